@@ -1,0 +1,301 @@
+// Soft-bit FIFO testbench
+`timescale 1ps/1ps
+module sbfifo_tb;
+
+  localparam int WIDTH = 64;
+
+  // Clock periods and traffic rates from plusargs
+  int wr_period = 954;
+  int rd_period = 1000;
+  int seed = 1;
+  int write_percent = 70;
+  int read_percent = 70;
+
+  logic clk_wr = 1'b0;
+  logic clk_rd = 1'b0;
+  logic rst_wr = 1'b1;
+  logic rst_rd = 1'b1;
+  logic wr_valid = 1'b0;
+  logic wr_ready;
+  logic [WIDTH-1:0] wr_data = '0;
+  logic wr_first = 1'b0;
+  logic link_reset;
+  logic [WIDTH-1:0] rd_data;
+  logic rd_first;
+  logic rd_valid;
+  logic rd_ready = 1'b0;
+
+  int errors = 0;
+
+  ofdm_sbfifo dut (
+    .clk_wr     (clk_wr),
+    .rst_wr     (rst_wr),
+    .wr_valid   (wr_valid),
+    .wr_ready   (wr_ready),
+    .wr_data    (wr_data),
+    .wr_first   (wr_first),
+    .link_reset (link_reset),
+    .clk_rd     (clk_rd),
+    .rst_rd     (rst_rd),
+    .rd_data    (rd_data),
+    .rd_first   (rd_first),
+    .rd_valid   (rd_valid),
+    .rd_ready   (rd_ready)
+  );
+
+  initial begin
+    void'($value$plusargs("wr_period_ps=%d", wr_period));
+    void'($value$plusargs("rd_period_ps=%d", rd_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+  end
+
+  always #(wr_period / 2) clk_wr = ~clk_wr;
+  always #(rd_period / 2) clk_rd = ~clk_rd;
+
+  // Write numbered words at a random rate
+  int unsigned next_seq = 0;
+
+  function automatic logic [WIDTH-1:0] word_of(int unsigned seq);
+    return {seq, ~seq};
+  endfunction
+
+  always @(posedge clk_wr) begin
+    if (wr_valid && wr_ready) begin
+      next_seq <= next_seq + 1;
+    end
+  end
+
+  always @(negedge clk_wr) begin
+    wr_valid <= ($urandom_range(99) < write_percent);
+    wr_data <= word_of(next_seq);
+    wr_first <= (next_seq % 8 == 0);
+  end
+
+  always @(negedge clk_rd) begin
+    rd_ready <= ($urandom_range(99) < read_percent);
+  end
+
+  // Note where each reset sequence empties the read side
+  // The write side is stopped then, so every word written so far must be
+  // dropped, and the next one delivered is exactly the next written.
+  int unsigned first_allowed = 0;
+  bit cut = 1'b0;
+  logic rd_ack_before = 1'b0;
+
+  always @(posedge clk_rd) begin
+    rd_ack_before <= dut.rd_ack;
+    if (dut.rd_ack && !rd_ack_before) begin
+      if (!link_reset) begin
+        $display("FAIL %0t: read side cleared while the write side runs", $time);
+        errors++;
+      end
+      first_allowed = next_seq;
+      cut = 1'b1;
+    end
+  end
+
+  // Check each delivered word against the order of writing
+  int unsigned expected_seq = 0;
+  int received = 0;
+
+  always @(posedge clk_rd) begin
+    if (rd_valid && rd_ready) begin
+      automatic int unsigned seq = rd_data[63:32];
+      if (cut) begin
+        expected_seq = first_allowed;
+        cut = 1'b0;
+      end
+      if (rd_data != word_of(seq) || rd_first != (seq % 8 == 0)) begin
+        $display("FAIL %0t: corrupt word %h first %b", $time, rd_data, rd_first);
+        errors++;
+      end else if (seq != expected_seq) begin
+        $display("FAIL %0t: word %0d delivered where %0d was due", $time, seq, expected_seq);
+        errors++;
+      end
+      expected_seq = seq + 1;
+      received++;
+    end
+  end
+
+  // Check the port rules in every cycle
+  // A pointer may step by more than one Gray bit only while the other side
+  // is stopped, which is when it is cleared.
+  logic rst_rd_before = 1'b0;
+  logic [4:0] wr_gray_before = '0;
+  logic [4:0] rd_gray_before = '0;
+  logic read_side_stopped;
+
+  assign read_side_stopped = dut.rd_ack | dut.rd_request | dut.wr_stop_seen;
+
+  always @(posedge clk_wr) begin
+    if (wr_ready && (link_reset || rst_wr)) begin
+      $display("FAIL %0t: wr_ready high during a reset", $time);
+      errors++;
+    end
+    wr_gray_before <= dut.wr_gray;
+  end
+
+  always @(dut.wr_gray) begin
+    if (!read_side_stopped && $countones(dut.wr_gray ^ wr_gray_before) > 1) begin
+      $display("FAIL %0t: write pointer jumped while the read side runs", $time);
+      errors++;
+    end
+  end
+
+  always @(posedge clk_rd) begin
+    if (rd_valid && rst_rd_before) begin
+      $display("FAIL %0t: rd_valid high during a read-side reset", $time);
+      errors++;
+    end
+    rst_rd_before <= rst_rd;
+    rd_gray_before <= dut.rd_gray;
+  end
+
+  always @(dut.rd_gray) begin
+    if (!link_reset && $countones(dut.rd_gray ^ rd_gray_before) > 1) begin
+      $display("FAIL %0t: read pointer jumped while the write side runs", $time);
+      errors++;
+    end
+  end
+
+  // Reset drivers
+  task automatic reset_wr(int cycles);
+    @(negedge clk_wr);
+    rst_wr = 1'b1;
+    repeat (cycles) @(negedge clk_wr);
+    rst_wr = 1'b0;
+  endtask
+
+  task automatic reset_rd(int cycles);
+    @(negedge clk_rd);
+    rst_rd = 1'b1;
+    repeat (cycles) @(negedge clk_rd);
+    rst_rd = 1'b0;
+  endtask
+
+  task automatic run_for(int cycles);
+    repeat (cycles) @(posedge clk_wr);
+  endtask
+
+  // Let the FIFO drain and check that nothing written is missing
+  task automatic drain(string phase);
+    write_percent = 0;
+    read_percent = 100;
+    run_for(200);
+    if (expected_seq != next_seq) begin
+      $display("FAIL %s: %0d words written, next delivered would be %0d", phase, next_seq, expected_seq);
+      errors++;
+    end else begin
+      $display("ok   %s: %0d words written, %0d delivered in all", phase, next_seq, received);
+    end
+    write_percent = 70;
+    read_percent = 70;
+  endtask
+
+  initial begin
+    #1;
+    $display("clk_wr %0d ps, clk_rd %0d ps, seed %0d", wr_period, rd_period, seed);
+
+    // Leave both resets together
+    fork
+      reset_wr(20);
+      reset_rd(20);
+    join
+    run_for(2000);
+    drain("traffic");
+
+    // Short pulses on each side
+    run_for(300);
+    reset_wr(1);
+    run_for(300);
+    drain("one-cycle write reset");
+    run_for(300);
+    reset_rd(1);
+    run_for(300);
+    drain("one-cycle read reset");
+
+    // Long reset of one side while the other runs
+    write_percent = 100;
+    run_for(300);
+    reset_rd(600);
+    run_for(300);
+    drain("long read reset");
+    read_percent = 100;
+    run_for(300);
+    reset_wr(600);
+    run_for(300);
+    drain("long write reset");
+
+    // Both sides, and one inside the other's sequence
+    run_for(300);
+    fork
+      reset_wr(5);
+      reset_rd(3);
+    join
+    run_for(300);
+    drain("both resets");
+    run_for(300);
+    fork
+      reset_wr(2);
+      begin
+        repeat (6) @(posedge clk_rd);
+        reset_rd(2);
+      end
+    join
+    run_for(300);
+    drain("read reset inside a write-side sequence");
+
+    // Backpressure until full, then a reset while full
+    read_percent = 0;
+    write_percent = 100;
+    run_for(100);
+    if (wr_ready) begin
+      $display("FAIL: FIFO still ready after 100 cycles without reads");
+      errors++;
+    end
+    reset_rd(2);
+    read_percent = 70;
+    run_for(300);
+    drain("reset while full");
+
+    // Random resets, including a second reset soon after the first
+    for (int i = 0; i < 60; i++) begin
+      run_for($urandom_range(40));
+      case ($urandom_range(3))
+        0: reset_wr($urandom_range(1, 30));
+        1: reset_rd($urandom_range(1, 30));
+        2: fork
+             reset_wr($urandom_range(1, 10));
+             reset_rd($urandom_range(1, 10));
+           join
+        default: begin
+          reset_wr(1);
+          repeat ($urandom_range(1, 12)) @(posedge clk_wr);
+          reset_wr(1);
+        end
+      endcase
+    end
+    run_for(300);
+    drain("random resets");
+
+    if (received < 1000) begin
+      $display("FAIL: only %0d words delivered", received);
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  // Stop a hung run
+  initial begin
+    #(20ms);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
