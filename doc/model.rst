@@ -1,0 +1,314 @@
+Reference model
+===============
+
+The reference model is a DAB mode I transmitter, a channel for each tuner and
+a floating-point receiver, written in Python 3.11 with NumPy.
+It writes the test cases in ``tests/cases/`` that the testbench plays into the
+block, and it confirms that each case can be decoded without bit errors by the
+algorithms that the block uses.
+Its tests run with pytest.
+
+The unit models that are bit-exact with the RTL stand beside it in ``model/``
+and are described with their units.
+The floating-point receiver stands in for a bit-accurate chain until those
+models cover the whole path from samples to soft bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``model/dab.py``
+     - frame sizes, carrier numbering, frequency interleaving, reference phases, DQPSK mapping
+   * - ``model/tables.py``
+     - contents of the ``TWIDDLE`` and ``DEINT`` tables
+   * - ``model/transmitter.py``
+     - complex baseband of a transmitter with random data, at any sample time
+   * - ``model/channel.py``
+     - frequency offset, start time, sample-clock drift, antenna gain and phase, noise
+   * - ``model/receiver.py``
+     - floating-point receiver and the case check
+   * - ``model/casefiles.py``
+     - reading and writing the case files
+   * - ``model/cases.py``
+     - the case list and the generator
+
+Frame
+-----
+
+A frame is a null symbol of 2656 samples and 76 symbols of 2552 samples (a
+guard of 504 and a useful part of 2048), 196,608 samples or 96 ms at
+2.048 MS/s.
+Symbol 1 is the phase-reference symbol and symbols 2 to 76 carry data.
+The 1536 carriers are *k* = -768 to -1 and 1 to 768, at bin *k* of the
+transform for *k* > 0 and bin 2048 + *k* for *k* < 0.
+
+Output position *n* (0 to 1535) is carried by carrier *F(n)* of the frequency
+interleaving rule of mode I (Radio broadcasting systems; Digital Audio
+Broadcasting (DAB) to mobile, portable and fixed receivers, section 14.6).
+Its two bits are ``p[n]`` on the real part and ``p[n+1536]`` on the imaginary
+part, and bit 0 is sent as +1.
+Each data symbol multiplies the previous symbol's carrier by this increment.
+
+The reference phases are the project's own and are not those of the
+broadcast standard.
+Carrier *k* of the phase-reference symbol is exp(j*pi/2*v), where v is taken
+from a 31-bit linear congruential generator
+x = (1103515245 x + 12345) mod 2^31, started at x = 0x0FD0 and stepped once a
+carrier in the order -768 to -1, 1 to 768, as the top two bits of x (bits 30
+and 29).
+The first eight phases are 0, 3, 3, 0, 3, 2, 3, 1.
+
+Tables
+------
+
+The tables are loaded through the register port at ``TWIDDLE`` and ``DEINT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entry
+     - Contents
+   * - ``TWIDDLE``
+     - *a* = 0 to 255
+     - [15:0] round(32767 cos(2 pi *a*/2048)), [31:16] round(32767 sin(2 pi *a*/2048)), two's complement
+   * - ``DEINT``
+     - *j* = 0 to 1535, in word *j*/8 at bits [16(*j* mod 8)+15 : 16(*j* mod 8)]
+     - [10:0] output position *n* of the *j*-th used bin, [12:11] its reference phase v, [15:13] 0
+
+The ordinal *j* counts the used bins in the order in which the transform sends
+them, which is bit-reversed bin order: bin 512 first, then 1536, 256, 1280, 768
+and 1792.
+Words 192 to 255 of ``DEINT`` are 0.
+
+Transmitter and channel
+-----------------------
+
+The transmitter evaluates each symbol as the sum of its carriers at any
+time, so that a channel can take samples at fractional times without an
+interpolation filter.
+Time counts samples from the start of frame 0's null symbol.
+Each carrier has an amplitude of 13, which gives I and Q an rms of 360 and
+keeps the peaks of every case below 2048, within 12 bits of the 16-bit sample.
+The data bits of a symbol are drawn from the transmitter's seed, the frame
+and the symbol, so they do not depend on what else was generated.
+
+A tuner is one transmitter seen through two antennas.
+Both antennas share the tuner's start time, frequency offset and sample
+clock, and each has its own gain, phase and noise.
+Line *n* of a case is taken at transmitter time
+``start + n (1 + drift_ppm 1e-6)``.
+The frequency offset is given in carrier spacings (1 kHz) and rotates the
+samples by ``exp(j 2 pi offset n / 2048)``.
+The SNR of an antenna is its own signal power over its noise power across the
+whole 2.048 MHz band.
+An absent antenna delivers noise alone, at the power that its signal would
+have had, as a tuner's gain control would leave it.
+The two tuners have different transmitters and bits but the same reference
+phases.
+
+Floating-point receiver
+-----------------------
+
+The receiver treats each stream alone and combines the two streams of a tuner
+only where both have locked.
+It works as follows.
+
+1. The null detector forms the sliding sum of \|I\|+\|Q\| over 256 samples and
+   a running level of that sum, held while the sum is low.
+   A null is a run of at least 1024 sums below a quarter of the level, and its
+   end is where the sum rises above a quarter again.
+2. The maximum-likelihood cyclic-prefix estimator searches 128 samples either
+   side of the null's end for the guard of the phase-reference symbol.
+   It maximizes the magnitude of the lag-2048 correlation over 504 samples
+   less the energy term of the same samples, and the correlation's angle gives
+   the fractional frequency offset.
+3. The phase-reference correlation finds the integer offset as the shift, within
+   plus or minus 16 carriers, whose differential correlation (each carrier
+   times the conjugate of its lower neighbour) best matches the reference.
+   A stream locks when the normalized correlation exceeds 0.5.
+4. The product of the carriers with the conjugate reference phases is inverse
+   transformed, and the peak of the impulse response gives the timing in whole
+   samples.
+   A line fitted to the remaining phase slope gives the fraction.
+   The window moves to the nearest sample and the fraction is kept as a phase
+   slope.
+5. On each data symbol the receiver predicts the timing from the last change,
+   forms the DQPSK products and fits a line to their phase errors after
+   decision, which corrects the slope and the common phase.
+   When the predicted timing passes half a sample, the window moves by one
+   sample and the slope steps back by one sample in the same symbol.
+6. The products of a tuner's locked streams are summed, deinterleaved and
+   decided.
+
+Case files
+----------
+
+``python3 -m model.cases`` writes every case, and
+``python3 -m model.cases NAME`` writes one.
+The files are generated, and you should never edit them by hand.
+Each case is a folder ``tests/cases/NAME/`` with these files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Lines
+     - Contents
+   * - ``samples.hex``
+     - one per sample time
+     - 32 hex digits, {q3, i3, q2, i2, q1, i1, q0, i0}, 16 bits each, stream 0 in the low bits
+   * - ``twiddle.hex``
+     - 256
+     - ``TWIDDLE`` entries, 8 hex digits
+   * - ``deint.hex``
+     - 256
+     - ``DEINT`` words, 32 hex digits, part 3 in the top bits
+   * - ``expect0.hex``, ``expect1.hex``
+     - 192 per expected symbol
+     - hard bits of tuner 0 and tuner 1, 16 hex digits a data word
+   * - ``params.hex``
+     - 9
+     - case parameters, 8 hex digits each
+
+In line *w* of a symbol's block of an expect file, bits [8j+7:8j+4] hold the
+real-part bit of output position 8w+j and bits [8j+3:8j] its imaginary-part
+bit, for j = 0 to 7, which matches the soft-bit positions of data word *w*.
+Each nibble is 0 or 1.
+A bit of 0 means that the soft bit must be positive.
+Both expect files hold the bits that were sent, even for a tuner that is not
+expected to send.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Parameter
+   * - 0
+     - number of lines of ``samples.hex``
+   * - 1
+     - number of expected data symbols of each expected tuner
+   * - 2
+     - symbol index of the first expected data symbol
+   * - 3
+     - 0, the frame count is not checked
+   * - 4
+     - stream enable mask
+   * - 5
+     - bit *t* is set when tuner *t* is expected to send combined symbols
+   * - 6
+     - bit errors allowed per symbol
+   * - 7
+     - line of the last sample of the first expected symbol's useful part on stream 0
+   * - 8
+     - bit *t* is set when tuner *t* is expected to send the expected symbols; a clear bit means that it sends nothing
+
+Cases
+-----
+
+Every case starts about 512 lines before the null symbol, in the last data
+symbol of the previous frame, and ends 32 lines after the useful part of
+symbol 3.
+Symbols 2 and 3 of both tuners are expected, all four streams are enabled,
+the SNR is 30 dB and no bit error is allowed.
+The timing in the table is the fractional line at which the phase-reference
+symbol's useful part starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Tuner 0
+     - Tuner 1
+     - What it checks
+   * - ``workload``
+     - 10,857
+     - +0.031 carriers, timing 3672.3
+     - -0.024 carriers, timing 3672.3
+     - Generated. Both tuners aligned and combined, small fractional offsets. The testbench measures ``symbol_cycles`` on it.
+   * - ``acquisition``
+     - 10,858
+     - +0.018 carriers, timing 3671.6
+     - +3.27 carriers, timing 3673.4
+     - Generated. Tuner 1 has an integer offset of 3 carriers and a fraction, and must send nothing in this frame, while tuner 0 decodes.
+   * - ``antenna_absent``
+     - 10,857
+     - -0.015 carriers, timing 3672.7, stream 1 noise only
+     - +0.022 carriers, timing 3672.7
+     - Generated. Tuner 0 sends stream 0 alone (not combined), tuner 1 combines.
+   * - ``tuner_offset``
+     - 11,114
+     - +0.027 carriers, timing 3460.4
+     - -0.033 carriers, timing 3929.4
+     - Generated. Tuner 1 is 469 lines later than tuner 0.
+   * - ``drift``
+     - 10,857
+     - +60 ppm, +0.012 carriers, timing 3671.66
+     - -60 ppm, -0.009 carriers, timing 3672.34
+     - Generated. Sample-clock drift that makes the window of each tuner slip once, in opposite directions.
+
+The testbench presents one line every 128 clk_dsp cycles.
+The 469 lines of ``tuner_offset`` are therefore 60,032 clk_dsp cycles, which
+is the 60,000-cycle gap between the two tuners' transforms on frame-aligned
+ensembles.
+At the DAB rate of 512 cycles a sample the same gap would be 117 samples.
+
+Drift of 60 ppm moves the timing by 0.153 samples a symbol.
+In ``drift`` the timing at the centre of the phase-reference window is 0.40
+samples from the nearest sample, towards the side to which the drift moves
+it.
+It is 0.55 samples off on symbol 2, so that a loop that has followed the
+drift from the phase-reference symbol on slips the window before symbol 3.
+A loop that measured the phase-reference timing to within 0.2 samples
+slips by symbol 3.
+A slip cannot be forced from every starting timing in this length, because
+that takes a whole sample of drift in two symbols (196 ppm), which turns the
+edge carriers by 69 degrees from one symbol to the next before a loop can
+follow it.
+Without any drift correction, the edge carriers of symbol 2 turn by
+21 degrees.
+
+Results
+-------
+
+``python3 -m model.receiver tests/cases/NAME`` prints what each stream found
+and the bit errors of each tuner.
+``python3 -m pytest tests/model`` checks every case with it, together with the
+tables and the generator, in about 5 seconds.
+The margin is the smallest angle between a decision value and a decision
+boundary in the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Tuner 0 errors, margin
+     - Tuner 1 errors, margin
+     - Notes
+   * - ``workload``
+     - 0 and 0, 40.9 and 40.7 degrees
+     - 0 and 0, 41.0 and 41.4 degrees
+     -
+   * - ``acquisition``
+     - 0 and 0, 40.6 and 41.1 degrees
+     - 0 and 0, 40.7 and 40.9 degrees
+     - integer offset 3 found on streams 2 and 3
+   * - ``antenna_absent``
+     - 0 and 0, 39.6 and 39.5 degrees
+     - 0 and 0, 41.2 and 41.2 degrees
+     - stream 1 not acquired
+   * - ``tuner_offset``
+     - 0 and 0, 41.0 and 41.5 degrees
+     - 0 and 0, 41.7 and 41.4 degrees
+     - windows 469 lines apart
+   * - ``drift``
+     - 0 and 0, 32.0 and 32.5 degrees
+     - 0 and 0, 30.1 and 32.4 degrees
+     - one slip on each stream, before symbol 3
+
+The floating-point receiver decodes tuner 1 of ``acquisition`` as well, which
+shows that the case itself is decodable.
+The model has no multipath, no fading and no fixed-point effects, and the
+margins above are those of floating-point arithmetic.

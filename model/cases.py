@@ -1,0 +1,200 @@
+# Test case generator
+import argparse
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+from model import casefiles, dab, tables
+from model.channel import Antenna, Tuner, receive
+from model.transmitter import Transmitter
+
+CASE_FOLDER = Path(__file__).resolve().parents[1] / "tests" / "cases"
+
+# Data symbols checked in every case
+FIRST_SYMBOL = dab.FIRST_DATA_SYMBOL
+EXPECTED_SYMBOLS = 2
+
+# Lines kept after the last useful part
+TAIL_LINES = 32
+
+# 60,000 clk_dsp cycles at the testbench's 128 cycles a line
+TUNER_DELAY_LINES = 469
+
+
+def start_for(line, drift_ppm=0.0):
+    """Transmitter time of line 0 that puts the phase-reference symbol's useful part at a line."""
+    return dab.useful_start(dab.PHASE_REFERENCE_SYMBOL) - line * (1 + drift_ppm * 1e-6)
+
+
+@dataclass
+class CaseSpec:
+    name: str
+    tuners: list
+    snr_db: float
+    noise_seed: int
+    expected_tuners: int = 0b11
+    combined_tuners: int = 0b11
+    max_errors: int = 0
+
+
+def case_specs():
+    return [
+        CaseSpec(
+            name="workload",
+            tuners=[
+                Tuner(
+                    seed=101,
+                    start=start_for(3672.3),
+                    frequency_offset=0.031,
+                    antennas=[Antenna(1.0, 0.4), Antenna(0.85, -1.9)],
+                ),
+                Tuner(
+                    seed=102,
+                    start=start_for(3672.3),
+                    frequency_offset=-0.024,
+                    antennas=[Antenna(0.9, 2.2), Antenna(1.0, 0.9)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=1,
+        ),
+        CaseSpec(
+            name="acquisition",
+            tuners=[
+                Tuner(
+                    seed=201,
+                    start=start_for(3671.6),
+                    frequency_offset=0.018,
+                    antennas=[Antenna(0.95, -0.7), Antenna(1.0, 1.3)],
+                ),
+                Tuner(
+                    seed=202,
+                    start=start_for(3673.4),
+                    frequency_offset=3.27,
+                    antennas=[Antenna(1.0, 0.2), Antenna(0.8, -2.6)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=2,
+            expected_tuners=0b01,
+            combined_tuners=0b01,
+        ),
+        CaseSpec(
+            name="antenna_absent",
+            tuners=[
+                Tuner(
+                    seed=301,
+                    start=start_for(3672.7),
+                    frequency_offset=-0.015,
+                    antennas=[Antenna(1.0, 1.1), Antenna(1.0, 0.0, present=False)],
+                ),
+                Tuner(
+                    seed=302,
+                    start=start_for(3672.7),
+                    frequency_offset=0.022,
+                    antennas=[Antenna(0.9, -0.4), Antenna(1.0, 2.8)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=3,
+            combined_tuners=0b10,
+        ),
+        CaseSpec(
+            name="tuner_offset",
+            tuners=[
+                Tuner(
+                    seed=401,
+                    start=start_for(3460.4),
+                    frequency_offset=0.027,
+                    antennas=[Antenna(1.0, -1.2), Antenna(0.9, 0.6)],
+                ),
+                Tuner(
+                    seed=402,
+                    start=start_for(3460.4 + TUNER_DELAY_LINES),
+                    frequency_offset=-0.033,
+                    antennas=[Antenna(0.85, 1.7), Antenna(1.0, -0.3)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=4,
+        ),
+        CaseSpec(
+            name="drift",
+            tuners=[
+                Tuner(
+                    seed=501,
+                    start=start_for(3671.66, 60.0),
+                    frequency_offset=0.012,
+                    drift_ppm=60.0,
+                    antennas=[Antenna(1.0, 0.8), Antenna(0.9, -2.0)],
+                ),
+                Tuner(
+                    seed=502,
+                    start=start_for(3672.34, -60.0),
+                    frequency_offset=-0.009,
+                    drift_ppm=-60.0,
+                    antennas=[Antenna(0.95, 2.5), Antenna(1.0, -0.1)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=5,
+        ),
+    ]
+
+
+def last_useful_line(tuner, symbol):
+    return tuner.line_of(dab.useful_start(symbol) + dab.FFT_POINTS) - 1
+
+
+def build(spec):
+    """Samples, params and expected bits of one case."""
+    last_symbol = FIRST_SYMBOL + EXPECTED_SYMBOLS - 1
+    lines = max(last_useful_line(tuner, last_symbol) for tuner in spec.tuners) + 1 + TAIL_LINES
+    generator = np.random.default_rng(spec.noise_seed)
+    streams = []
+    expected = []
+    for tuner in spec.tuners:
+        transmitter = Transmitter(tuner.seed)
+        streams.extend(receive(transmitter, tuner, lines, spec.snr_db, generator))
+        symbols = range(FIRST_SYMBOL, last_symbol + 1)
+        expected.append([transmitter.bits(0, symbol) for symbol in symbols])
+
+    params = [0] * casefiles.PARAM_COUNT
+    params[casefiles.PARAM_LINES] = lines
+    params[casefiles.PARAM_SYMBOLS] = EXPECTED_SYMBOLS
+    params[casefiles.PARAM_FIRST_SYMBOL] = FIRST_SYMBOL
+    params[casefiles.PARAM_FRAME_CHECK] = 0
+    params[casefiles.PARAM_STREAM_MASK] = 0xF
+    params[casefiles.PARAM_COMBINED] = spec.combined_tuners
+    params[casefiles.PARAM_MAX_ERRORS] = spec.max_errors
+    params[casefiles.PARAM_USEFUL_END] = last_useful_line(spec.tuners[0], FIRST_SYMBOL)
+    params[casefiles.PARAM_TUNER_MASK] = spec.expected_tuners
+    return np.stack(streams, axis=1), params, expected
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="folder of the case folders")
+    arguments = parser.parse_args()
+
+    specs = case_specs()
+    known = {spec.name for spec in specs}
+    unknown = set(arguments.names) - known
+    if unknown:
+        parser.error(f"unknown cases: {', '.join(sorted(unknown))}")
+
+    twiddle = tables.twiddle_words()
+    deint = tables.deint_words()
+    for spec in specs:
+        if arguments.names and spec.name not in arguments.names:
+            continue
+        samples, params, expected = build(spec)
+        casefiles.write_case(arguments.out / spec.name, samples, params, expected, twiddle, deint)
+        peak = int(np.max(np.abs(np.concatenate([samples.real, samples.imag]))))
+        print(f"{spec.name}: {params[0]} lines, peak sample {peak}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,109 @@
+# Committed test cases
+import filecmp
+import shutil
+
+import numpy as np
+import pytest
+
+from model import casefiles, cases, receiver, tables
+
+NAMES = [spec.name for spec in cases.case_specs()]
+
+
+@pytest.fixture(scope="module")
+def decoded():
+    """Float receiver results of every committed case, computed once."""
+    results = {}
+    for name in NAMES:
+        print(f"decoding {name}")
+        results[name] = receiver.check_case(cases.CASE_FOLDER / name, report=print)
+    return results
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_case_files_are_well_formed(name):
+    case = casefiles.read_case(cases.CASE_FOLDER / name)
+    peak = np.max(np.abs(np.concatenate([case.samples.real, case.samples.imag])))
+    assert 1024 <= peak < 2048
+    assert case.twiddle == tables.twiddle_words()
+    assert case.deint == tables.deint_words()
+    assert case.params[casefiles.PARAM_STREAM_MASK] == 0xF
+    assert case.params[casefiles.PARAM_USEFUL_END] < case.params[casefiles.PARAM_LINES]
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_float_receiver_decodes_every_tuner(name, decoded):
+    errors, results = decoded[name]
+    for tuner, counts in enumerate(errors):
+        assert [count for _, count in counts] == [0, 0], f"tuner {tuner}: {counts}"
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_combining_matches_params(name, decoded):
+    case = casefiles.read_case(cases.CASE_FOLDER / name)
+    results = decoded[name][1]
+    combined = case.params[casefiles.PARAM_COMBINED]
+    expected = case.params[casefiles.PARAM_TUNER_MASK]
+    for tuner, result in enumerate(results):
+        if expected >> tuner & 1:
+            assert result.combined == bool(combined >> tuner & 1)
+
+
+def test_absent_antenna_is_not_acquired(decoded):
+    results = decoded["antenna_absent"][1]
+    assert results[0].streams[1] is None
+    assert all(entry is not None for entry in results[1].streams)
+
+
+def test_acquisition_finds_integer_offset(decoded):
+    results = decoded["acquisition"][1]
+    assert [entry.acquisition.integer_offset for entry in results[1].streams] == [3, 3]
+    assert [entry.acquisition.integer_offset for entry in results[0].streams] == [0, 0]
+
+
+def test_tuners_are_offset_by_469_lines(decoded):
+    results = decoded["tuner_offset"][1]
+    windows = [result.streams[0].acquisition.window for result in results]
+    assert windows[1] - windows[0] == cases.TUNER_DELAY_LINES
+
+
+def test_drift_slips_each_tuner_once(decoded):
+    results = decoded["drift"][1]
+    for result in results:
+        for entry in result.streams:
+            slips = [slip for slip in entry.slips.values() if slip]
+            assert len(slips) == 1
+
+
+def test_check_counts_a_wrong_expected_bit(tmp_path):
+    folder = tmp_path / "workload"
+    shutil.copytree(cases.CASE_FOLDER / "workload", folder)
+    path = folder / "expect0.hex"
+    lines = path.read_text().splitlines()
+    lines[200] = f"{int(lines[200], 16) ^ 0x10:016x}"
+    path.write_text("\n".join(lines) + "\n")
+    errors, _ = receiver.check_case(folder, report=print)
+    assert errors[0] == [(2, 0), (3, 1)]
+
+
+def test_truncated_case_is_refused(tmp_path):
+    folder = tmp_path / "workload"
+    shutil.copytree(cases.CASE_FOLDER / "workload", folder)
+    path = folder / "samples.hex"
+    path.write_text("\n".join(path.read_text().splitlines()[:-1]) + "\n")
+    with pytest.raises(ValueError):
+        casefiles.read_case(folder)
+
+
+@pytest.mark.parametrize("name", NAMES)
+def test_generator_rewrites_committed_files(name, tmp_path):
+    spec = next(spec for spec in cases.case_specs() if spec.name == name)
+    samples, params, expected = cases.build(spec)
+    twiddle = tables.twiddle_words()
+    deint = tables.deint_words()
+    casefiles.write_case(tmp_path / name, samples, params, expected, twiddle, deint)
+    files = sorted(path.name for path in (cases.CASE_FOLDER / name).iterdir())
+    _, mismatch, missing = filecmp.cmpfiles(
+        cases.CASE_FOLDER / name, tmp_path / name, files, shallow=False
+    )
+    assert mismatch == [] and missing == []
