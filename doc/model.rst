@@ -207,9 +207,9 @@ expected to send.
 Cases
 -----
 
-Every case starts about 512 lines before the null symbol, in the last data
-symbol of the previous frame, and ends 32 lines after the useful part of
-symbol 3.
+Every case starts in the last data symbol of the previous frame, about 512
+lines before the null symbol (300 for tuner 0 of ``tuner_offset``), and ends
+32 lines after the useful part of symbol 3 of the later tuner.
 Symbols 2 and 3 of both tuners are expected, all four streams are enabled,
 the SNR is 30 dB and no bit error is allowed.
 The timing in the table is the fractional line at which the phase-reference
@@ -258,23 +258,26 @@ At the DAB rate of 512 cycles a sample the same gap would be 117 samples.
 Drift of 60 ppm moves the timing by 0.153 samples a symbol.
 In ``drift`` the timing at the centre of the phase-reference window is 0.40
 samples from the nearest sample, towards the side to which the drift moves
-it.
-It is 0.55 samples off on symbol 2, so that a loop that has followed the
-drift from the phase-reference symbol on slips the window before symbol 3.
-A loop that measured the phase-reference timing to within 0.2 samples
-slips by symbol 3.
-A slip cannot be forced from every starting timing in this length, because
-that takes a whole sample of drift in two symbols (196 ppm), which turns the
-edge carriers by 69 degrees from one symbol to the next before a loop can
-follow it.
-Without any drift correction, the edge carriers of symbol 2 turn by
-21 degrees.
+it, and 0.55 samples on symbol 2.
+A loop that follows the drift from symbol to symbol therefore slips the window
+before symbol 3, provided that it measured the phase-reference timing to
+within 0.2 samples.
+A loop that corrects the timing only on phase-reference symbols does not slip
+in this case, and it must decode symbols 2 and 3 with the drift uncorrected,
+which turns the edge carriers by 21 degrees from one symbol to the next.
+No case of this length can force a slip on such a loop, because it has only
+one phase-reference symbol.
+Nor can drift alone force a slip from every starting timing, because that
+takes a whole sample of drift in two symbols (196 ppm), which turns the edge
+carriers by 69 degrees from one symbol to the next.
 
 Results
 -------
 
 ``python3 -m model.receiver tests/cases/NAME`` prints what each stream found
-and the bit errors of each tuner.
+and the bit errors of each tuner, and exits with 1 on any bit error.
+With ``--hold-timing`` it keeps the timing that the phase-reference symbol
+gave and follows no drift.
 ``python3 -m pytest tests/model`` checks every case with it, together with the
 tables and the generator, in about 5 seconds.
 The margin is the smallest angle between a decision value and a decision
@@ -307,6 +310,10 @@ boundary in the symbol.
      - 0 and 0, 32.0 and 32.5 degrees
      - 0 and 0, 30.1 and 32.4 degrees
      - one slip on each stream, before symbol 3
+   * - ``drift``, timing held
+     - 0 and 0, 12.4 and 13.7 degrees
+     - 0 and 0, 10.1 and 15.3 degrees
+     - no slip
 
 The floating-point receiver decodes tuner 1 of ``acquisition`` as well, which
 shows that the case itself is decodable.

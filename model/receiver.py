@@ -1,4 +1,5 @@
 # Floating-point reference receiver
+import argparse
 import sys
 from dataclasses import dataclass, field
 
@@ -217,13 +218,15 @@ def residual_timing(products, passes=2):
     return change, phase
 
 
-def track(samples, acquisition):
+def track(samples, acquisition, follow_drift=True):
     """Follow timing drift over the data symbols, slipping the window by whole samples.
 
     The timing of each symbol is predicted from the last change and
     corrected by the residual phase slope of its DQPSK products. When the
     prediction passes half a sample the window moves by one sample and the
     slope steps back by one sample, so that the products keep their phase.
+    Without follow_drift the timing stays as the phase-reference symbol
+    found it, and only the common phase of the products is corrected.
     """
     result = StreamTrack(acquisition=acquisition)
     window = acquisition.window
@@ -244,7 +247,8 @@ def track(samples, acquisition):
             break
 
         carriers = carriers_at(samples, window, frequency, predicted)
-        change, phase = residual_timing(carriers * np.conj(previous))
+        passes = 2 if follow_drift else 0
+        change, phase = residual_timing(carriers * np.conj(previous), passes)
         carriers = carriers * np.exp(2j * np.pi * dab.CARRIER_INDEX * change / N)
         products = carriers * np.conj(previous) * np.exp(-1j * phase)
 
@@ -264,12 +268,15 @@ def decision_margin(values):
     return float(np.degrees(np.pi / 4 - np.max(np.abs(error))))
 
 
-def receive_tuner(streams):
+def receive_tuner(streams, follow_drift=True):
     """Acquire and demodulate the two antennas of one tuner."""
     tracks = []
     for samples in streams:
         acquisition = acquire(samples)
-        tracks.append(None if acquisition is None else track(samples, acquisition))
+        if acquisition is None:
+            tracks.append(None)
+        else:
+            tracks.append(track(samples, acquisition, follow_drift))
     locked = [entry for entry in tracks if entry is not None]
     bits = {}
     margins = {}
@@ -285,12 +292,16 @@ def receive_tuner(streams):
     return TunerResult(streams=tracks, combined=len(locked) == 2, bits=bits, margins=margins)
 
 
-def receive(samples):
+def receive(samples, follow_drift=True):
     """Both tuners of a four-stream sample array (lines x 4, complex)."""
-    return [receive_tuner([samples[:, 2 * tuner], samples[:, 2 * tuner + 1]]) for tuner in range(2)]
+    results = []
+    for tuner in range(2):
+        streams = [samples[:, 2 * tuner], samples[:, 2 * tuner + 1]]
+        results.append(receive_tuner(streams, follow_drift))
+    return results
 
 
-def check_case(folder, report=print):
+def check_case(folder, report=print, follow_drift=True):
     """Bit errors of the float receiver against a case's expected bits.
 
     Returns a list per tuner of (symbol, errors) pairs and the tuner results.
@@ -298,7 +309,7 @@ def check_case(folder, report=print):
     of them as wrong.
     """
     case = casefiles.read_case(folder)
-    results = receive(case.samples)
+    results = receive(case.samples, follow_drift)
     errors = []
     for tuner, result in enumerate(results):
         expected = case.expected[tuner]
@@ -329,7 +340,20 @@ def check_case(folder, report=print):
     return errors, results
 
 
-if __name__ == "__main__":
-    for folder in sys.argv[1:]:
+def main():
+    parser = argparse.ArgumentParser(description="Decode test cases with the float receiver.")
+    parser.add_argument("folders", nargs="+", help="case folders")
+    parser.add_argument(
+        "--hold-timing", action="store_true", help="keep the phase-reference timing, follow no drift"
+    )
+    arguments = parser.parse_args()
+    failed = False
+    for folder in arguments.folders:
         print(f"{folder}:")
-        check_case(folder)
+        errors, _ = check_case(folder, follow_drift=not arguments.hold_timing)
+        failed |= any(count for counts in errors for _, count in counts)
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

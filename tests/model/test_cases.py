@@ -75,6 +75,14 @@ def test_drift_slips_each_tuner_once(decoded):
             assert len(slips) == 1
 
 
+def test_drift_decodes_with_timing_held():
+    errors, results = receiver.check_case(cases.CASE_FOLDER / "drift", report=print, follow_drift=False)
+    assert all(count == 0 for counts in errors for _, count in counts)
+    for result in results:
+        for entry in result.streams:
+            assert not any(entry.slips.values())
+
+
 def test_check_counts_a_wrong_expected_bit(tmp_path):
     folder = tmp_path / "workload"
     shutil.copytree(cases.CASE_FOLDER / "workload", folder)
