@@ -106,7 +106,14 @@ A sample of stream *s* is taken in every ``clk_dsp`` cycle in which ``smp_valid[
 The DAB rate gives one sample every 512 cycles.
 The block accepts one sample per stream every 128 cycles or more slowly, and the streams' strobes may coincide.
 A faster stream is not supported, and its samples may be lost.
+On average a stream must keep to the DAB rate within 100 ppm, because the symbol schedule is timed for it.
 Samples are ignored while ``rst_dsp_n`` is asserted or its release is still in the synchronizer, and while the stream is disabled in ``CTRL``.
+
+Setting a stream's enable bit in ``CTRL`` starts the stream in the null search with its next sample.
+Clearing the bit returns the stream to the off state at once.
+A symbol of that stream already in the transform engine or the demapper may then be sent, alone or combined, or not sent.
+Every symbol that is sent is complete and correctly flagged.
+A sample that arrives in the cycle in which its enable bit changes may be taken or ignored.
 
 Soft-bit link
 -------------
@@ -140,7 +147,7 @@ Header word:
      - frame count of the tuner, modulo 4096
    * - 39:32
      - symbol
-     - symbol index in the frame, 2 to 75 (the phase-reference symbol is 1 and is never sent)
+     - symbol index in the frame, 2 to 76 (the phase-reference symbol is 1 and is never sent)
    * - 31:8
      - reserved
      - 0
@@ -165,6 +172,50 @@ Bits ``[8j+7:8j+4]`` hold the soft bit of the real part of position ``8w+j`` and
 A soft bit is a 4-bit two's complement value from -7 to +7, and a positive value means bit 0.
 The value -8 is never sent.
 
+Symbols and antennas
+~~~~~~~~~~~~~~~~~~~~
+
+The 193 words of a symbol are sent together, so the symbols of the two tuners never interleave.
+A tuner's symbols are sent in the order of their index.
+When both tuners have a symbol ready at once, tuner 0 goes first.
+Within one frame a tuner sends each symbol index at most once.
+
+A tuner's two streams are combined (``combined`` set) when ``CTRL[4]`` is set and both streams are tracking with the same frame count and symbol index at the moment the first of them finishes its transform.
+Otherwise exactly one stream sends the symbol, the first of the pair to finish, with ``combined`` clear and ``antenna`` naming it.
+The other stream's symbol of the same index is not sent.
+If the second stream leaves tracking before its products are added, the first stream's products are sent alone in the same way.
+
+The frame count of a tuner takes an arbitrary value when the tuner's first stream reaches tracking.
+It then advances by one at each phase-reference symbol, modulo 4096, and a stream that reaches tracking while its partner tracks takes the partner's count.
+The two antennas of a tuner therefore always report the same frame.
+
+``slip`` is set when the window of a contributing stream moved by one sample at this symbol.
+The slip does not disturb the DQPSK product, so the soft bits of that symbol are as good as those of its neighbours.
+
+Cut symbols
+~~~~~~~~~~~
+
+A tuner's soft bits wait in a capture memory until they have entered the FIFO, and they must leave it before the next useful part is captured there.
+If the link stalls past that deadline, the symbol is cut.
+A cut symbol has fewer than 192 data words after its header, and the next word on the link is a header (``sb_first`` high).
+A receiver resynchronizes by discarding words until the next ``sb_first``.
+
+The ``cut`` bit is set in the next header of a tuner after each of these events.
+
+* A symbol of the tuner was cut at the deadline.
+* A data symbol of the tuner was not sent because the tuner's earlier symbol was still being read out.
+* The link was reset from either side, whether or not a word was lost (both tuners).
+* The ``clk_dsp`` domain left reset (both tuners).
+
+``LINK_STATUS`` counts the symbols cut at the deadline and the symbols whose readout a link reset stopped.
+Symbols lost to a reset of the ``clk_dsp`` domain are not counted, because the counter is cleared by that reset.
+
+No symbol is cut while the receiver accepts every offered word within 250 ``clk_noc`` cycles.
+A stall of 300 us with ``sb_valid`` high always cuts the symbol on offer if fewer than 160 of its words have been accepted.
+
+``sb_valid`` falls without a transfer only at the start of a link reset, within the times given under Resets.
+A receiver must then drop the word that was on offer.
+
 Register port
 -------------
 
@@ -174,6 +225,12 @@ For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 The requester then drops ``reg_req``, and ``reg_ack`` falls after it.
 A new request may start once ``reg_ack`` is low.
 An address that holds no register reads as 0, ignores writes, and is acknowledged like any other.
+A write to a read-only register or to a reserved field is acknowledged and has no effect, and reserved fields read as 0.
+
+Requests are served one at a time, in the order given.
+``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored from the rise of ``reg_ack`` until the next request, and a request held high after ``reg_ack`` rises is not repeated.
+A write takes effect before its ``reg_ack`` rises, so a read that follows a write to the same address returns the written value.
+A read returns every field of a register as it stood in one ``clk_dsp`` cycle.
 
 Addresses count 32-bit words.
 
@@ -219,12 +276,12 @@ Addresses count 32-bit words.
      - ``STREAM_FREQ``
      - RO
      - 0
-     - frequency correction word of stream *s*
+     - frequency correction word of stream *s*, 24 bits signed and sign-extended, in units of 2\ :sup:`-24` cycles a sample (8192 a carrier spacing)
    * - ``0x0018`` + *s*
      - ``STREAM_TIMING``
      - RO
      - 0
-     - window position and phase slope of stream *s*
+     - window position and phase slope of stream *s*, with [31:16] the window position in samples (signed, positive later) and [11:0] the phase slope in 1/16 sample (signed)
    * - ``0x1000`` + *a*
      - ``TWIDDLE``
      - RW
@@ -241,13 +298,129 @@ Addresses count 32-bit words.
      - 0
      - [0] capture enable of the ``clk_dsp`` controller, [1] of the ``clk_noc`` controller
 
+The state field of ``STREAM_STATUS`` takes these values.
+The symbol index and frame count are those of the stream's last useful part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - 0
+     - off, the stream is disabled in ``CTRL``
+   * - 1
+     - searching for the null symbol
+   * - 2
+     - in the null symbol
+   * - 3
+     - coarse timing and frequency on the phase-reference symbol
+   * - 4
+     - waiting for the next phase-reference symbol
+   * - 5
+     - tracking, soft bits are sent
+   * - 6, 7
+     - not used
+
+``LINK_STATUS`` saturates at 65535 and is cleared only by the ``clk_dsp`` reset.
+Software normally sets ``CTRL`` last, after the tables and the loop settings.
+
+Access time
+~~~~~~~~~~~
+
+``reg_ack`` rises at most 8 ``clk_reg`` cycles after ``reg_req`` rises, and falls at most 8 ``clk_reg`` cycles after ``reg_req`` falls, while no reset is in progress.
+``TEST_CTRL`` is held in the ``clk_reg`` domain, so an access to it does not involve ``clk_dsp`` and is served even while the ``clk_dsp`` domain is in reset.
+An access to a ``TWIDDLE`` or ``DEINT`` entry also waits for a cycle in which the datapath leaves the table free.
+No unit keeps a table busy for more than 4,096 consecutive ``clk_dsp`` cycles, so such an access is acknowledged within 800 ``clk_reg`` cycles (4 us).
+
+Tables
+~~~~~~
+
+A ``TWIDDLE`` entry is written and read whole.
+A ``DEINT`` entry is written in four parts, part *p* holding bits ``[32p+31:32p]`` of the 128-bit word.
+Writes to parts 0, 1 and 2 are held in one staging register and do not change the table, and the entry number of such a write is ignored.
+A write to part 3 of entry *e* writes the staged parts and the new part 3 to entry *e* in one access.
+You must therefore write parts 0, 1 and 2 of an entry before its part 3, with no other ``DEINT`` write in between.
+A read of part *p* returns that part of the stored entry, never the staged value, and the staging register is unknown after power-up.
+
+Load the tables while every stream is disabled.
+A register access never delays the datapath, and reading a table or writing an entry with the value that it already holds never changes the block's output.
+A write that changes an entry while a stream runs takes effect from an unspecified carrier or butterfly on.
+The soft bits of the symbols in progress are then unspecified, but their headers and framing are not affected.
+
 Resets
 ------
 
-Each domain has its own reset.
-No port accepts a transfer while the logic behind it is in reset.
-``rst_reg_n`` resets the register port handshake and ``TEST_CTRL``.
-``rst_dsp_n`` resets the datapath and the register file to the values above.
-``rst_noc_n`` resets the read side of the soft-bit FIFO.
-The pass-through stages have no reset and keep passing data under every reset.
-The table memories keep their contents under every reset.
+Each domain has its own reset, and no port accepts a transfer while the logic behind it is in reset.
+A reset pin is sampled on its domain's clock, so the clock must run for the reset to act.
+The domain enters reset three or four cycles of its clock after the pin falls and leaves it three or four cycles after the pin rises.
+The table memories keep their contents under every reset, and the pass-through stages have no reset and keep passing data under every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - At the ports
+   * - ``rst_dsp_n``
+     - the datapath, the register file (to the reset values above), the FIFO write side and, through the FIFO's handshake, its read side
+     - every SRAM, ``TEST_CTRL``, the register port handshake
+     - Samples are ignored. ``sb_valid`` falls within 16 ``clk_noc`` cycles. A register request other than ``TEST_CTRL`` waits.
+   * - ``rst_noc_n``
+     - the FIFO read side and, through the FIFO's handshake, its write side
+     - everything else
+     - ``sb_valid`` falls within 5 ``clk_noc`` cycles. The pass-through is unaffected.
+   * - ``rst_reg_n``
+     - the register port handshake and ``TEST_CTRL``
+     - everything else
+     - ``reg_ack`` falls within 4 ``clk_reg`` cycles.
+
+The ``clk_dsp`` reset blocks the SRAMs' enables first and clears the flops four cycles later, so that the tables survive it.
+After it, every stream is disabled and the first header of each tuner has ``cut`` set.
+
+The soft-bit FIFO is emptied by a reset of either of its domains.
+Words on offer or in the FIFO are dropped and never sent later, and no word is sent twice.
+The link stays idle until both domain resets have ended and the FIFO's handshake has closed, which takes about 16 cycles of the slower clock.
+``clk_noc`` must therefore run for the link to recover from a ``clk_dsp`` reset, and ``clk_dsp`` from a ``clk_noc`` reset.
+The first word sent afterwards is a header.
+
+A register request that meets a reset is acknowledged exactly once.
+A request that the ``clk_dsp`` side had not finished when the reset came is served after the reset ends.
+Its access is made at least once, before or after the reset, and a write may be made twice with the same data.
+A read returns a value from before or after the reset.
+A write to a register that the reset clears may therefore be lost, so write it again after the reset ends.
+
+A pulse on a reset pin that the synchronizer does not see is ignored, and a pulse of two clock cycles or more is always seen.
+A pulse that is seen is applied in full, however short it is.
+The ``clk_dsp`` reset then clears the flops after blocking the SRAMs, and the FIFO's handshake runs to its end.
+
+Resets may be asserted and released in any order and at any time relative to each other.
+The outcome once all have ended does not depend on the order.
+When ``rst_dsp_n`` and ``rst_noc_n`` overlap or end in the same cycle, the link starts empty and its first word is a header with ``cut`` set.
+When ``rst_dsp_n`` and ``rst_reg_n`` overlap, a held request is served once both have ended.
+
+At power-up assert all three resets with every clock running for at least 16 cycles.
+The tables hold unknown values until software loads them.
+
+In ``test_mode`` the synchronizers are bypassed and each domain is in reset exactly while its pin is low.
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - samples of one stream
+     - one every 512 ``clk_dsp`` cycles on average, at least 128 cycles apart
+   * - soft bits of one tuner
+     - 193 link words for each data symbol, 386 words for both tuners every 1,306,624 ``clk_dsp`` cycles
+   * - ``symbol_cycles``: from the edge that takes the last sample of a data symbol's useful part on four aligned streams, to the transfer of the last data word of both tuners with ``sb_ready`` held high
+     - at most 60,000 ``clk_dsp`` cycles at ``FFT_BUTTERFLIES`` = 1
+   * - time from enabling a stream to tracking (state 5), for a frequency offset of up to 16 carrier spacings either way
+     - at most three frames (288 ms)
+   * - register access
+     - see Access time above
+   * - pass-through
+     - exactly two ``clk_noc`` cycles from pin to pin in each direction, a word every cycle, no flow control
