@@ -87,7 +87,7 @@ If a neighbour places its facing pins at the same heights and layers, every link
 The exact coordinates are those of the LEF.
 
 The other pins stand in three groups.
-The samples, ``clk_dsp`` and ``rst_dsp_n`` are on the north edge within 60 um of its centre, streams 0 and 1 feeding the west half of the block and streams 2 and 3 the east half.
+The samples, ``clk_dsp`` and ``rst_dsp_n`` are on the north edge within 60 um of its centre.
 On the south edge the soft-bit link is within 20 um of the centre, the register port lies 25 to 80 um east of the centre, and the test, clock and reset pins lie 25 to 80 um west of it.
 
 Clocks and resets

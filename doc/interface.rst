@@ -323,6 +323,7 @@ The symbol index and frame count are those of the stream's last useful part.
 
 ``LINK_STATUS`` saturates at 65535 and is cleared only by the ``clk_dsp`` reset.
 Software normally sets ``CTRL`` last, after the tables and the loop settings.
+``NULL_CFG`` and ``LOOP_CFG`` may be changed at any time, and a change takes effect at each stream's next null-detector block or loop update.
 
 Access time
 ~~~~~~~~~~~
@@ -373,7 +374,7 @@ The table memories keep their contents under every reset, and the pass-through s
    * - ``rst_reg_n``
      - the register port handshake and ``TEST_CTRL``
      - everything else
-     - ``reg_ack`` falls within 4 ``clk_reg`` cycles.
+     - ``reg_ack`` falls within 5 ``clk_reg`` cycles.
 
 The ``clk_dsp`` reset blocks the SRAMs' enables first and clears the flops four cycles later, so that the tables survive it.
 After it, every stream is disabled and the first header of each tuner has ``cut`` set.
