@@ -110,7 +110,7 @@ Clocks and resets
      - active low, asynchronous, each held low for at least 16 cycles of its domain's clock with that clock running
 
 The three functional clocks are asynchronous to each other, and the block synchronizes every crossing itself.
-Its setup uncertainty allows 30 ps of jitter on clk_dsp and clk_noc and 150 ps on clk_reg.
+The block's setup uncertainty (30 ps on clk_dsp and clk_noc, 150 ps on clk_reg) must cover the jitter of each source.
 Each reset acts only while its domain's clock runs, because the reset is sampled on that clock.
 The soft-bit link recovers from a reset of either of its domains only when both clk_dsp and clk_noc run.
 At power-up assert all three resets with every clock running, then release them in any order.
@@ -179,7 +179,7 @@ The stages have no reset, and after power-up their outputs are unknown until two
 What the neighbours must budget
 -------------------------------
 
-* Their outputs must reach the block's input pins within 500 ps of the clk_noc edge, measured at the block's mean arrival, and must not change before that edge (the block takes 0 ps of hold margin at its inputs).
+* Their outputs must reach the block's input pins within 500 ps of the clk_noc edge, measured at the block's mean arrival, and must not change before that edge, because the block's constraints take a minimum input delay of 0.
 * The block's outputs reach their pins within 500 ps of the edge and may change as early as the edge itself, so their capturing flops must meet setup in the remaining 500 ps and hold against a change at the edge.
 * Any offset between their clk_noc tree and the block's mean arrival comes out of their half of the cycle.
 * The link's latency is their own stages plus two cycles in the block.

@@ -182,6 +182,7 @@ Within one frame a tuner sends each symbol index at most once.
 
 A tuner's two streams are combined (``combined`` set) when ``CTRL[4]`` is set and both streams are tracking with the same frame count and symbol index at the moment the first of them finishes its transform.
 Otherwise exactly one stream sends the symbol, the first of the pair to finish, with ``combined`` clear and ``antenna`` naming it.
+Streams whose useful parts end in the same cycle are transformed in stream order, so with aligned antennas the lower-numbered stream of a pair finishes first.
 The other stream's symbol of the same index is not sent.
 If the second stream leaves tracking before its products are added, the first stream's products are sent alone in the same way.
 
@@ -231,6 +232,7 @@ Requests are served one at a time, in the order given.
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` are ignored from the rise of ``reg_ack`` until the next request, and a request held high after ``reg_ack`` rises is not repeated.
 A write takes effect before its ``reg_ack`` rises, so a read that follows a write to the same address returns the written value.
 A read returns every field of a register as it stood in one ``clk_dsp`` cycle.
+No register is written by both software and hardware, so a register write never meets a hardware update.
 
 Addresses count 32-bit words.
 

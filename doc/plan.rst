@@ -700,7 +700,7 @@ The cells add about 20 mW (estimate, to be replaced by the workload's power).
      - Derivation
      - Drop (mV)
    * - Followpins between straps
-     - 1 uA a micron of rail over 5.4 um at about 28 ohm/um for M1 and M2 together
+     - 1 uA a micron of rail (four times the average cell current) over 5.4 um, at about 28 ohm/um for M1 and M2 together
      - 0.1
    * - M5 strap over a 256x256 macro, the densest load
      - 4.1 uA/um2 over a 5.4 um share, 3.9 ohm/um, fed every 20 um
@@ -709,7 +709,7 @@ The cells add about 20 mW (estimate, to be replaced by the workload's power).
      - what remains of the limit
      - up to 16
 
-The strap resistance is the kit's per-micron figure for M5 scaled to the 0.12 um width.
+The rail and strap resistances are the ASAP7 platform's per-micron extraction figures, 19.3 ohm/um for a 24 nm M5 wire scaled to the 0.12 um strap.
 The mesh and via share is measured, not derived, by the IR-drop run of sign-off on the workload's power.
 
 Test
