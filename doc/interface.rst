@@ -343,7 +343,8 @@ A ``DEINT`` entry is written in four parts, part *p* holding bits ``[32p+31:32p]
 Writes to parts 0, 1 and 2 are held in one staging register and do not change the table, and the entry number of such a write is ignored.
 A write to part 3 of entry *e* writes the staged parts and the new part 3 to entry *e* in one access.
 You must therefore write parts 0, 1 and 2 of an entry before its part 3, with no other ``DEINT`` write in between.
-A read of part *p* returns that part of the stored entry, never the staged value, and the staging register is unknown after power-up.
+A read of part *p* returns that part of the stored entry, never the staged value.
+The staging register has no reset, so it keeps its value across every reset and is unknown after power-up.
 
 Load the tables while every stream is disabled.
 A register access never delays the datapath, and reading a table or writing an entry with the value that it already holds never changes the block's output.
