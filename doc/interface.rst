@@ -106,7 +106,8 @@ A sample of stream *s* is taken in every ``clk_dsp`` cycle in which ``smp_valid[
 The DAB rate gives one sample every 512 cycles.
 The block accepts one sample per stream every 128 cycles or more slowly, and the streams' strobes may coincide.
 A faster stream is not supported, and its samples may be lost.
-On average a stream must keep to the DAB rate within 100 ppm, because the symbol schedule is timed for it.
+The symbol schedule needs about 60,000 cycles within each guard interval of 504 samples, so the block keeps up at any steady rate down to 128 cycles a sample.
+The testbench uses that fastest rate to shorten its runs.
 Samples are ignored while ``rst_dsp_n`` is asserted or its release is still in the synchronizer, and while the stream is disabled in ``CTRL``.
 
 Setting a stream's enable bit in ``CTRL`` starts the stream in the null search with its next sample.
@@ -417,7 +418,7 @@ Throughput and latency
    * - Figure
      - Value
    * - samples of one stream
-     - one every 512 ``clk_dsp`` cycles on average, at least 128 cycles apart
+     - one every 512 ``clk_dsp`` cycles at the DAB rate, at least 128 cycles apart
    * - soft bits of one tuner
      - 193 link words for each data symbol, 386 words for both tuners every 1,306,624 ``clk_dsp`` cycles
    * - ``symbol_cycles``: from the edge that takes the last sample of a data symbol's useful part on four aligned streams, to the transfer of the last data word of both tuners with ``sb_ready`` held high
