@@ -26,6 +26,7 @@ module sbfifo_tb;
   logic rd_ready = 1'b0;
 
   int errors = 0;
+  realtime settle = 0;
 
   ofdm_sbfifo dut (
     .clk_wr     (clk_wr),
@@ -48,6 +49,7 @@ module sbfifo_tb;
     void'($value$plusargs("rd_period_ps=%d", rd_period));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    settle = 8.0 * (wr_period + rd_period);
   end
 
   always #(wr_period / 2) clk_wr = ~clk_wr;
@@ -150,6 +152,38 @@ module sbfifo_tb;
     end
     rst_rd_before <= rst_rd;
     rd_gray_before <= dut.rd_gray;
+  end
+
+  // A side in a long reset keeps the other side stopped
+  // The bound leaves room for one more sequence after a reset of the other
+  // side, which the write side starts only once the previous one is over.
+  realtime rst_wr_rise = 0;
+  realtime rst_rd_rise = 0;
+  realtime rst_wr_last = 0;
+  realtime rst_rd_last = 0;
+
+  always @(posedge rst_wr) rst_wr_rise = $realtime;
+  always @(posedge rst_rd) rst_rd_rise = $realtime;
+  always @(negedge rst_wr) rst_wr_last = $realtime;
+  always @(negedge rst_rd) rst_rd_last = $realtime;
+
+  logic rst_rd_held = 1'b0;
+  logic rst_wr_held = 1'b0;
+
+  always @(posedge clk_wr) begin
+    if (rst_rd_held && $realtime - rst_rd_rise > settle && $realtime - rst_wr_last > settle && !link_reset) begin
+      $display("FAIL %0t: write side runs during a long read-side reset", $time);
+      errors++;
+    end
+    rst_rd_held <= rst_rd;
+  end
+
+  always @(posedge clk_rd) begin
+    if (rst_wr_held && $realtime - rst_wr_rise > settle && $realtime - rst_rd_last > settle && !read_side_stopped) begin
+      $display("FAIL %0t: read side runs during a long write-side reset", $time);
+      errors++;
+    end
+    rst_wr_held <= rst_wr;
   end
 
   always @(dut.rd_gray) begin
