@@ -177,6 +177,23 @@ module regs_tb;
     end
   end
 
+  // Control outputs are known once the first reset has acted
+  bit settled = 1'b0;
+
+  always @(posedge clk_dsp) begin
+    if (settled && $isunknown({twd_req, dint_req, cfg_ctrl, cfg_null, cfg_loop})) begin
+      $display("FAIL %0t: clk_dsp control output unknown", $time);
+      errors++;
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (settled && $isunknown({reg_ack, occ_dsp_capture_en, occ_noc_capture_en})) begin
+      $display("FAIL %0t: clk_reg control output unknown", $time);
+      errors++;
+    end
+  end
+
   // Requester
   int max_wait = 0;
 
@@ -309,6 +326,7 @@ module regs_tb;
       reset_reg(4);
       reset_dsp(20);
     join
+    settled = 1'b1;
 
     // Reset values and status words
     $display("reset values and status");

@@ -193,6 +193,23 @@ module sbfifo_tb;
     end
   end
 
+  // Control outputs are known once the first reset has acted
+  bit settled = 1'b0;
+
+  always @(posedge clk_wr) begin
+    if (settled && $isunknown({wr_ready, link_reset})) begin
+      $display("FAIL %0t: write-side control output unknown", $time);
+      errors++;
+    end
+  end
+
+  always @(posedge clk_rd) begin
+    if (settled && $isunknown({rd_valid, rd_first})) begin
+      $display("FAIL %0t: read-side control output unknown", $time);
+      errors++;
+    end
+  end
+
   // Reset drivers
   task automatic reset_wr(int cycles);
     @(negedge clk_wr);
@@ -236,6 +253,7 @@ module sbfifo_tb;
       reset_wr(20);
       reset_rd(20);
     join
+    settled = 1'b1;
     run_for(2000);
     drain("traffic");
 
