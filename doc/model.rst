@@ -113,6 +113,8 @@ Floating-point receiver
 
 The receiver treats each stream alone and combines the two streams of a tuner
 only where both have locked.
+It acquires on the last null whose phase-reference symbol the case holds, so
+that it decodes the expected frame of a case that runs over two frames.
 It works as follows.
 
 1. The null detector forms the sliding sum of \|I\|+\|Q\| over 256 samples and
@@ -148,6 +150,14 @@ Case files
 ``python3 -m model.cases`` writes every case, and
 ``python3 -m model.cases NAME`` writes one.
 The files are generated, and you should never edit them by hand.
+With ``--frame 1`` (and ``--out`` to another folder) the generator runs the case
+on into the next frame and expects symbols 2 and 3 of that frame instead.
+The block needs this, because a stream that has found the null reaches
+tracking only on the next frame's phase-reference symbol (Specification,
+Loops and acquisition).
+Such a case holds about 207,500 lines (6.8 MB) and takes 26.6 million clk_dsp
+cycles at the testbench's rate, which is why the committed cases expect frame
+0.
 Each case is a folder ``tests/cases/NAME/`` with these files.
 
 .. list-table::

@@ -143,14 +143,16 @@ def case_specs():
     ]
 
 
-def last_useful_line(tuner, symbol):
-    return tuner.line_of(dab.useful_start(symbol) + dab.FFT_POINTS) - 1
+def last_useful_line(tuner, symbol, frame=0):
+    end = frame * dab.FRAME_SAMPLES + dab.useful_start(symbol) + dab.FFT_POINTS
+    return tuner.line_of(end) - 1
 
 
-def build(spec):
-    """Samples, params and expected bits of one case."""
+def build(spec, frame=0):
+    """Samples, params and expected bits of one case, expecting symbols of the given frame."""
     last_symbol = FIRST_SYMBOL + EXPECTED_SYMBOLS - 1
-    lines = max(last_useful_line(tuner, last_symbol) for tuner in spec.tuners) + 1 + TAIL_LINES
+    ends = [last_useful_line(tuner, last_symbol, frame) for tuner in spec.tuners]
+    lines = max(ends) + 1 + TAIL_LINES
     generator = np.random.default_rng(spec.noise_seed)
     streams = []
     expected = []
@@ -158,7 +160,7 @@ def build(spec):
         transmitter = Transmitter(tuner.seed)
         streams.extend(receive(transmitter, tuner, lines, spec.snr_db, generator))
         symbols = range(FIRST_SYMBOL, last_symbol + 1)
-        expected.append([transmitter.bits(0, symbol) for symbol in symbols])
+        expected.append([transmitter.bits(frame, symbol) for symbol in symbols])
 
     params = [0] * casefiles.PARAM_COUNT
     params[casefiles.PARAM_LINES] = lines
@@ -168,7 +170,7 @@ def build(spec):
     params[casefiles.PARAM_STREAM_MASK] = 0xF
     params[casefiles.PARAM_COMBINED] = spec.combined_tuners
     params[casefiles.PARAM_MAX_ERRORS] = spec.max_errors
-    params[casefiles.PARAM_USEFUL_END] = last_useful_line(spec.tuners[0], FIRST_SYMBOL)
+    params[casefiles.PARAM_USEFUL_END] = last_useful_line(spec.tuners[0], FIRST_SYMBOL, frame)
     params[casefiles.PARAM_TUNER_MASK] = spec.expected_tuners
     return np.stack(streams, axis=1), params, expected
 
@@ -177,6 +179,9 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test cases.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="folder of the case folders")
+    parser.add_argument(
+        "--frame", type=int, default=0, help="frame whose symbols 2 and 3 are expected (default 0)"
+    )
     arguments = parser.parse_args()
 
     specs = case_specs()
@@ -190,7 +195,7 @@ def main():
     for spec in specs:
         if arguments.names and spec.name not in arguments.names:
             continue
-        samples, params, expected = build(spec)
+        samples, params, expected = build(spec, arguments.frame)
         casefiles.write_case(arguments.out / spec.name, samples, params, expected, twiddle, deint)
         peak = int(np.max(np.abs(np.concatenate([samples.real, samples.imag]))))
         print(f"{spec.name}: {params[0]} lines, peak sample {peak}")

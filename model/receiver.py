@@ -62,14 +62,17 @@ def sliding_sum(values, length):
     return total[length:] - total[:-length]
 
 
-def detect_null(samples):
-    """Line at which the null's sliding sum rises again, or None.
+def detect_null(samples, start=0):
+    """Line at which the first null after start ends, or None.
 
     The running level follows the 256-sample sum of |I|+|Q| and holds
     while the sum is below the threshold, so that the null itself does
     not pull the level down.
     """
-    sums = sliding_sum(np.abs(samples.real) + np.abs(samples.imag), NULL_WINDOW)
+    part = samples[start:]
+    if len(part) < NULL_WINDOW:
+        return None
+    sums = sliding_sum(np.abs(part.real) + np.abs(part.imag), NULL_WINDOW)
     level = sums[0]
     below = None
     for index, value in enumerate(sums):
@@ -78,7 +81,7 @@ def detect_null(samples):
                 below = index
             continue
         if below is not None and index - below >= NULL_MINIMUM:
-            return index + NULL_WINDOW - 1
+            return start + index + NULL_WINDOW - 1
         below = None
         level += (value - level) / LEVEL_SAMPLES
     return None
@@ -162,9 +165,9 @@ def fine_timing(values, reference):
     return peak - phase_line(residual)[1] * N / (2 * np.pi)
 
 
-def acquire(samples):
+def acquire(samples, start=0):
     reference = dab.reference_symbol()
-    null_end = detect_null(samples)
+    null_end = detect_null(samples, start)
     if null_end is None:
         return None
     estimate = prefix_estimate(samples, null_end - int(NULL_THRESHOLD * NULL_WINDOW))
@@ -268,11 +271,22 @@ def decision_margin(values):
     return float(np.degrees(np.pi / 4 - np.max(np.abs(error))))
 
 
+def acquire_last(samples):
+    """Acquisition on the last phase-reference symbol that the samples hold."""
+    found = acquire(samples)
+    while found is not None:
+        later = acquire(samples, found.window + (dab.SYMBOLS_PER_FRAME - 2) * dab.SYMBOL_SAMPLES)
+        if later is None:
+            break
+        found = later
+    return found
+
+
 def receive_tuner(streams, follow_drift=True):
-    """Acquire and demodulate the two antennas of one tuner."""
+    """Acquire and demodulate the two antennas of one tuner, in the last frame that starts in the samples."""
     tracks = []
     for samples in streams:
-        acquisition = acquire(samples)
+        acquisition = acquire_last(samples)
         if acquisition is None:
             tracks.append(None)
         else:

@@ -83,6 +83,16 @@ def test_drift_decodes_with_timing_held():
             assert not any(entry.slips.values())
 
 
+def test_second_frame_decodes():
+    spec = next(spec for spec in cases.case_specs() if spec.name == "workload")
+    samples, params, expected = cases.build(spec, frame=1)
+    print(f"workload with frame 1 expected: {params[casefiles.PARAM_LINES]} lines")
+    results = receiver.receive(np.rint(samples))
+    for tuner, result in enumerate(results):
+        for index, bits in enumerate(expected[tuner]):
+            assert np.array_equal(result.bits[cases.FIRST_SYMBOL + index], bits)
+
+
 def test_check_counts_a_wrong_expected_bit(tmp_path):
     folder = tmp_path / "workload"
     shutil.copytree(cases.CASE_FOLDER / "workload", folder)
