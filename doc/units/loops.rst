@@ -1,0 +1,290 @@
+Loop controller
+===============
+
+The loop controller (``ofdm_loops``) holds one controller for each stream
+(``ofdm_loops_stream``).
+It finds the frame from the front end's reports, counts samples and symbols,
+tells the front end what each stream's next sample is for, requests the
+forward transforms, and closes the frequency loop (AFC) and the sample-clock
+loop of the stream.
+Streams 2*t* and 2*t*+1 belong to tuner *t* and share their frame count.
+
+Stream states
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Memory use
+     - Leaves on
+   * - 0
+     - off (stream disabled)
+     - none
+     - enable
+   * - 1
+     - search for the null
+     - none
+     - a block with the null condition while ``dm_cap_hold[s]`` is low
+   * - 2
+     - in the null
+     - delay line
+     - a block without the null condition
+   * - 3
+     - coarse timing and frequency
+     - delay line
+     - the end of the search window
+   * - 4
+     - wait for the phase reference
+     - useful parts and guard copies
+     - a phase-reference result
+   * - 5
+     - tracking
+     - useful parts and guard copies
+     - a phase-reference result with an offset, or three failed ones
+
+Clearing ``cfg_ctrl[s]`` puts the stream in state 0 at once and clears its
+controller.
+
+Acquisition
+-----------
+
+In state 1 the stream waits for a block with the null condition.
+The sample after it starts the delay line, and the stream counts its samples
+in state 2.
+A block without the null condition ends the null.
+When the null lasted 1536 samples or more, that sample becomes the reference
+(index 0) of state 3; otherwise, and when the null lasts 4096 samples, the
+stream returns to state 1.
+
+In state 3 the samples with index 1400 to 3447 form the search window.
+At the reference value of ``cfg_null`` the null ends 64 to 96 samples into the
+phase-reference symbol, so its last useful sample, where the correlator's
+metric peaks, has index 2455 to 2487, and the window holds no other symbol's
+peak.
+The best sample of the window is taken as the last useful sample of symbol 1.
+The controller then places the window 4 samples early: the sample that follows
+the best one by *d* samples gets count ``d + 3`` of symbol 2.
+The phase slope starts at 64 (4 samples, see below), the pending timing
+correction at 0, the window position at 0, and the stream enters state 4.
+When no sample of the window had a positive metric it returns to state 1
+instead.
+The angle of the best correlator sum arrives shortly after and corrects the
+frequency word in full.
+
+Symbol timing
+-------------
+
+In states 4 and 5 the stream counts samples within the current symbol.
+The null symbol (index 0) has 2656 samples and the others 2552: guard samples
+have counts 0 to 503 and useful sample *n* has count ``504 + n``.
+After symbol 76 comes the null symbol, and the frame count (12 bits) goes up by
+one when symbol 1 begins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Next sample
+     - Action (front end code)
+     - Address
+   * - any sample of symbol 0
+     - none (0)
+     -
+   * - count 0 to 127
+     - guard sample before the copies (4)
+     -
+   * - count 128 to 503
+     - guard copy (5)
+     - ``1544 + count``
+   * - count 504 to 2550
+     - useful sample (6)
+     - ``count - 504``
+   * - count 2551
+     - last useful sample (7)
+     - 2047
+   * - other counts
+     - none (0)
+     -
+
+In states 2 and 3 the action is the delay line (1), the first sample of
+state 2 has code 2 and the last sample of the window code 3, and the search
+flag marks the window.
+
+``cap_deadline[s]`` is high in states 4 and 5 while the next sample of a symbol
+other than 0 has a count from 496 to 504, that is from 8 samples before the
+useful part until its first sample has been written.
+``trk_tracking[s]`` is high in state 5.
+``trk_symbol`` and ``trk_frame`` take the symbol and frame of each last useful
+sample.
+
+Transform requests
+------------------
+
+After the last useful sample of a symbol the stream queues a forward transform
+when it is in state 5 (symbols 1 to 76) or in state 4 (symbol 1 only).
+The request carries the tag of the package's layout (stream, symbol, frame
+and the symbol's slip flag) and the current phase slope on ``fwd_req_slope``.
+Queuing raises ``lp_read_clear[s]`` for one cycle.
+Pending requests are offered on ``fwd_req_valid`` one at a time, lowest stream
+first, from registers, and each is held until ``fwd_req_ready``.
+A stream whose previous request is still pending when the next one is queued
+replaces it.
+
+Frequency loop
+--------------
+
+The frequency word ``f`` (24 bits signed, units of ``2**-24`` cycles a sample)
+is the input's estimated offset, and the front end rotates by ``-f``.
+For a vectored angle ``a`` (one turn is ``2**20``) the residual is
+``c = -(a >>> 7)``, in the same units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Update
+   * - angle of the search window's best sum
+     - ``f += c``
+   * - angle of a symbol's guard correlation (states 4 and 5)
+     - ``f += c >>> cfg_loop[3:0]``
+   * - phase-reference result with integer offset ``m`` not 0
+     - ``f += m * 8192``, and a tracking stream goes to state 4
+
+A non-zero ``pr_int_offset`` means that the received spectrum lies that many
+carriers above its place.
+After it the stream waits in state 4 for the next frame's phase-reference
+symbol.
+
+Sample-clock loop
+-----------------
+
+The phase slope ``s`` (12 bits signed, 1/16 sample) is sent with each transform
+request, and it corrects a window that lies ``-s/16`` samples late.
+The window is meant to start 4 samples before the end of the guard, so the slope
+stays near 64 and a well-placed phase-reference symbol shows a peak at 0.
+The controller keeps the slope equal to minus its estimate of the window's
+lateness, so the estimate and the window can only part by drift.
+
+``pr_fine_timing`` = *p* says that the phase-reference symbol, as transformed,
+looked *p* samples late.
+That transform already carried the slope ``s1`` of that symbol, so the window
+itself was ``p - s1/16`` samples late, and the estimate was wrong by exactly
+*p*.
+The controller therefore sets the pending correction to ``-16*p``.
+Using *p* as the window's own lateness instead would ignore the slope that
+earlier slips left in place, and the window would run away.
+
+At the start of each symbol the controller moves the slope toward the pending
+correction and then slips the window by whole samples:
+
+.. code-block:: text
+
+   step = pending >>> cfg_loop[7:4]     (at least one toward 0 when pending is not 0,
+                                          at most 1024 in size)
+   s1   = s + step,  pending -= step
+   w    = 64 - s1                       (lateness beyond the target, 1/16 sample)
+   N    = (w + 8) >>> 4                 (at most 127 in size)
+   s    = s1 + 16*N
+
+For ``N > 0`` the symbol starts ``N`` samples early (its first count is ``N``),
+and for ``N < 0`` its count stays at 0 for ``-N`` more samples.
+Each slip therefore comes with the opposite step of the slope in the same
+symbol, so consecutive symbols keep their carrier phases, and the symbol's slip
+flag is set.
+The window position (sum of the slips, positive later) is kept for the
+status.
+The step is skipped between a phase-reference request and its result, because
+the result replaces the pending correction.
+
+Phase-reference results
+-----------------------
+
+A result (``pr_result_valid``) is used in states 4 and 5 only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Action
+   * - ``pr_int_offset`` not 0
+     - frequency step as above
+   * - offset 0, ``pr_result_ok``
+     - pending correction ``-16*p``, failure count cleared; a stream in state 4
+       enters state 5 at once while it is still in symbol 2, and otherwise
+       when the next symbol 1 starts
+   * - offset 0, not ``pr_result_ok``
+     - failure count up; the third failure in a row returns the stream to state 1
+
+A stream that enters state 5 takes its partner's frame count when the partner
+is tracking: the partner's count, plus one when the partner is in symbol 0 or
+in symbols 38 to 76 and has therefore not yet started the stream's frame.
+Both antennas of a tuner then report the same frame.
+
+A result is held for one cycle when it meets a sample report of its stream.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word of stream *s*
+     - Bits
+     - Content
+   * - ``st_stream``
+     - 31:28, 27:16, 15:8, 7:3, 2:0
+     - 0, frame, symbol (``trk_*``), 0, state
+   * - ``st_freq``
+     - 31:0
+     - frequency word, sign-extended
+   * - ``st_timing``
+     - 31:16, 15:12, 11:0
+     - window position (samples, signed), 0, phase slope
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``cfg_ctrl``, ``cfg_loop``
+     - in
+     - 32, 32
+     - stream enables, loop gain shifts
+   * - ``fe_event_*``, ``fe_angle_*``
+     - in
+     -
+     - sample reports and angles from the front end
+   * - ``lp_freq``, ``lp_action``, ``lp_addr``, ``lp_search``, ``lp_slip``
+     - out
+     - 96, 12, 44, 4, 4
+     - to the front end, from registers
+   * - ``lp_read_clear``
+     - out
+     - 4
+     - to the capture unit
+   * - ``fwd_req_valid``, ``fwd_req_ready``, ``fwd_req_tag``, ``fwd_req_slope``
+     - out, in, out, out
+     - 1, 1, 22, 12
+     - forward transform requests
+   * - ``pr_result_valid``, ``pr_result_stream``, ``pr_result_ok``, ``pr_int_offset``, ``pr_fine_timing``
+     - in
+     - 1, 2, 1, 6, 12
+     - phase-reference results
+   * - ``trk_tracking``, ``trk_frame``, ``trk_symbol``, ``cap_deadline``
+     - out
+     - 4, 48, 28, 4
+     - stream state for the demapper
+   * - ``dm_cap_hold``
+     - in
+     - 4
+     - the demapper holds the stream's memory
+   * - ``st_stream``, ``st_freq``, ``st_timing``
+     - out
+     - 128 each
+     - status words
