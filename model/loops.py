@@ -1,0 +1,216 @@
+"""Loop controller of one stream, bit-accurate."""
+
+from frontend import (ACT_NONE, ACT_DELAY, ACT_DELAY_FIRST, ACT_DELAY_LAST,
+                      ACT_GUARD_CLEAR, ACT_GUARD_COPY, ACT_USEFUL,
+                      ACT_USEFUL_LAST, wrap)
+
+OFF = 0
+SEARCH = 1
+NULL = 2
+COARSE = 3
+WAIT = 4
+TRACK = 5
+
+NULL_MIN = 1536
+NULL_MAX = 4095
+WINDOW_FIRST = 1400
+WINDOW_LAST = 3447
+ADVANCE = 4
+SLOPE_TARGET = 16 * ADVANCE
+STEP_MAX = 1024
+SLIP_MAX = 127
+
+
+class StreamLoop:
+    """Acquisition, symbol timing, AFC and sample-clock loop of a stream."""
+
+    def __init__(self, stream):
+        self.stream = stream
+        self.clear()
+
+    def clear(self):
+        """Return to the state after reset or disable."""
+        self.state = OFF
+        self.freq = 0
+        self.enter_search()
+        self.trk_symbol = 0
+        self.trk_frame = 0
+        self.frame = 0
+
+    def enter_search(self):
+        """Forget the frame and look for the null."""
+        if self.state != OFF:
+            self.state = SEARCH
+        self.timer = 0
+        self.since = 0
+        self.peak_seen = False
+        self.count = 0
+        self.hold = 0
+        self.symbol = 0
+        self.slope = 0
+        self.pending = 0
+        self.window = 0
+        self.slip = False
+        self.fails = 0
+        self.pr_wait = False
+        self.lock_pending = False
+        self.coarse_angle = False
+
+    def enable(self, on):
+        """Follow the stream's enable bit."""
+        if not on:
+            self.clear()
+        elif self.state == OFF:
+            self.state = SEARCH
+
+    def action(self):
+        """Action, address and search flag of the next sample."""
+        if self.state == NULL:
+            return (ACT_DELAY_FIRST if self.timer == 0 else ACT_DELAY), 0, False
+        if self.state == COARSE:
+            search = WINDOW_FIRST <= self.timer <= WINDOW_LAST
+            code = ACT_DELAY_LAST if self.timer == WINDOW_LAST else ACT_DELAY
+            return code, 0, search
+        if self.state in (WAIT, TRACK) and self.symbol != 0:
+            if self.count < 128:
+                return ACT_GUARD_CLEAR, 0, False
+            if self.count < 504:
+                return ACT_GUARD_COPY, 1544 + self.count, False
+            if self.count < 2551:
+                return ACT_USEFUL, self.count - 504, False
+            return ACT_USEFUL_LAST, 2047, False
+        return ACT_NONE, 0, False
+
+    def deadline(self):
+        """Level that warns the demapper of the next useful part."""
+        return (self.state in (WAIT, TRACK) and self.symbol != 0
+                and 496 <= self.count <= 504)
+
+    def lock(self, partner):
+        """Enter tracking, taking the partner's frame count."""
+        self.state = TRACK
+        if partner.state == TRACK:
+            late = partner.symbol == 0 or partner.symbol >= 38
+            self.frame = (partner.frame + int(late)) % 4096
+
+    def step_timing(self, timing_shift):
+        """Move the slope toward the correction and slip the window."""
+        step = 0
+        if not self.pr_wait:
+            step = self.pending >> timing_shift
+            if step == 0 and self.pending != 0:
+                step = 1 if self.pending > 0 else -1
+            step = max(-STEP_MAX, min(STEP_MAX, step))
+        slope = self.slope + step
+        self.pending -= step
+        lateness = SLOPE_TARGET - slope
+        slip = max(-SLIP_MAX, min(SLIP_MAX, (lateness + 8) >> 4))
+        self.slope = slope + 16 * slip
+        self.window = wrap(self.window - slip, 16)
+        self.slip = slip != 0
+        if slip > 0:
+            self.count = slip
+        elif slip < 0:
+            self.hold = -slip
+
+    def event(self, block, low, peak, hold, partner, timing_shift):
+        """Take a sample report; return a transform request or None."""
+        request = None
+        if self.state == SEARCH:
+            if block and low and not hold:
+                self.state = NULL
+                self.timer = 0
+        elif self.state == NULL:
+            self.timer = min(self.timer + 1, NULL_MAX)
+            if block and not low:
+                if self.timer >= NULL_MIN:
+                    self.state = COARSE
+                    self.timer = 1
+                    self.since = 0
+                    self.peak_seen = False
+                else:
+                    self.enter_search()
+            elif self.timer >= NULL_MAX:
+                self.enter_search()
+        elif self.state == COARSE:
+            self.since = 1 if peak else self.since + 1
+            self.peak_seen = self.peak_seen or peak
+            if self.timer == WINDOW_LAST:
+                if self.peak_seen:
+                    self.state = WAIT
+                    self.count = self.since + ADVANCE - 1
+                    self.symbol = 2
+                    self.slope = SLOPE_TARGET
+                    self.pending = 0
+                    self.window = 0
+                    self.slip = False
+                    self.fails = 0
+                    self.coarse_angle = True
+                else:
+                    self.enter_search()
+            else:
+                self.timer += 1
+        elif self.state in (WAIT, TRACK):
+            if self.symbol != 0 and self.count == 2551:
+                self.trk_symbol = self.symbol
+                self.trk_frame = self.frame
+                if self.state == TRACK or self.symbol == 1:
+                    tag = (self.stream | self.symbol << 2 | self.frame << 9
+                           | int(self.slip) << 21)
+                    request = (tag, self.slope & 0xFFF)
+                    if self.symbol == 1:
+                        self.pr_wait = True
+            if self.hold > 0:
+                self.hold -= 1
+            else:
+                self.count += 1
+                period = 2656 if self.symbol == 0 else 2552
+                if self.count == period:
+                    self.count = 0
+                    self.symbol = 0 if self.symbol == 76 else self.symbol + 1
+                    if self.symbol == 1:
+                        self.frame = (self.frame + 1) % 4096
+                        if self.lock_pending:
+                            self.lock_pending = False
+                            self.lock(partner)
+                    self.step_timing(timing_shift)
+        return request
+
+    def angle(self, value, frequency_shift):
+        """Take a vectored angle from the front end."""
+        correction = -(value >> 7)
+        if self.coarse_angle:
+            self.coarse_angle = False
+            self.freq = wrap(self.freq + correction, 24)
+        elif self.state in (WAIT, TRACK):
+            self.freq = wrap(self.freq + (correction >> frequency_shift), 24)
+
+    def result(self, offset, ok, timing, partner):
+        """Take a phase-reference result."""
+        if self.state not in (WAIT, TRACK):
+            return
+        self.pr_wait = False
+        if offset != 0:
+            self.freq = wrap(self.freq + offset * 8192, 24)
+            self.state = WAIT
+            self.lock_pending = False
+        elif ok:
+            self.pending = -16 * timing
+            self.fails = 0
+            if self.state == WAIT:
+                if self.symbol == 2:
+                    self.lock(partner)
+                else:
+                    self.lock_pending = True
+        else:
+            self.fails += 1
+            if self.fails == 3:
+                self.enter_search()
+                self.state = SEARCH
+
+    def status(self):
+        """Status words of the stream."""
+        stream_word = (self.trk_frame << 16 | self.trk_symbol << 8
+                       | self.state)
+        timing_word = (self.window & 0xFFFF) << 16 | (self.slope & 0xFFF)
+        return stream_word, self.freq & 0xFFFFFFFF, timing_word
