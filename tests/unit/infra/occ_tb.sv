@@ -54,6 +54,20 @@ module occ_tb;
     end
   end
 
+  // Number PLL edges from the fall of scan_en and note those that pass
+  int edges_since_shift = 0;
+  int pulse_edges [$];
+
+  always @(negedge scan_en) edges_since_shift = 0;
+
+  always @(posedge clk_pll) begin
+    edges_since_shift++;
+    #1;
+    if (clk_out === 1'b1 && !scan_en) begin
+      pulse_edges.push_back(edges_since_shift);
+    end
+  end
+
   always @(negedge clk_out) begin
     if ($realtime - rise_time < narrow_high) begin
       narrow_high = $realtime - rise_time;
@@ -105,8 +119,17 @@ module occ_tb;
   task automatic capture(logic enable, int pulses_expected);
     capture_enable = enable;
     clear_counts();
+    pulse_edges.delete();
     repeat (WAIT_CYCLES + 40) @(posedge clk_pll);
     expect_counts($sformatf("capture with enable %0d", enable), pulses_expected, 0);
+    if (pulses_expected == 2 && pulse_edges.size() == 2) begin
+      if (pulse_edges[0] < WAIT_CYCLES + 4 || pulse_edges[0] > WAIT_CYCLES + 5 || pulse_edges[1] != pulse_edges[0] + 1) begin
+        $display("FAIL capture pulses on PLL edges %0d and %0d after scan_en fell", pulse_edges[0], pulse_edges[1]);
+        errors++;
+      end else begin
+        $display("ok   capture pulses on PLL edges %0d and %0d after scan_en fell", pulse_edges[0], pulse_edges[1]);
+      end
+    end
   endtask
 
   initial begin
@@ -136,7 +159,7 @@ module occ_tb;
     repeat (60) @(posedge clk_pll);
     expect_counts("idle after capture", 0, 0);
 
-    // Shorter shift than the synchronizer would still rearm at four PLL cycles
+    // A one-pulse shift rearms the controller too
     shift(1);
     capture(1'b1, 2);
 

@@ -1,0 +1,1 @@
+tests/unit/infra/occ_tb.sv
