@@ -74,8 +74,8 @@ read data into a holding register and one cycle later raises a done level.
 When the ``clk_reg`` side sees done, it copies the holding register into
 ``reg_rdata`` and raises ``reg_ack``.
 The holding register does not change while done is high.
-A register access is acknowledged three or four ``clk_reg`` cycles after
-``reg_req`` rises.
+At the nominal clocks, ``reg_ack`` for a register rises about five ``clk_reg``
+cycles after ``reg_req``.
 
 When ``reg_req`` falls, ``reg_ack`` falls on the next ``clk_reg`` edge and the
 request level drops.

@@ -196,6 +196,7 @@ module regs_tb;
 
   // Requester
   int max_wait = 0;
+  int min_wait = 1000000;
 
   task automatic access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata);
@@ -212,6 +213,9 @@ module regs_tb;
     rdata = reg_rdata;
     if (cycles > max_wait) begin
       max_wait = cycles;
+    end
+    if (addr != 16'hFF00 && cycles < min_wait) begin
+      min_wait = cycles;
     end
     @(negedge clk_reg);
     reg_req = 1'b0;
@@ -509,7 +513,7 @@ module regs_tb;
     end
     check_config("after random traffic");
 
-    $display("longest wait for reg_ack: %0d clk_reg cycles", max_wait);
+    $display("wait for reg_ack: %0d to %0d clk_reg cycles", min_wait, max_wait);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
