@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Make a four-stream acquisition case and its expected results.
+
+The transmitter is a plain DAB mode I one: random reference phases,
+random DQPSK data, a null symbol and a 504-sample guard.  Each stream gets
+its own delay, frequency offset and noise.  The loop controller and front
+end models run closed loop on the samples, with the same stand-in for the
+transform and phase-reference units as the testbench, and the expected
+transform requests and status words are written beside the samples.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
+
+from frontend import StreamFrontEnd  # noqa: E402
+from loops import StreamLoop  # noqa: E402
+
+FRAME = 196608
+NULL_LENGTH = 2656
+SYMBOL = 2552
+RESULT_DELAY = 1000
+FREQUENCY_SHIFT = 3
+TIMING_SHIFT = 4
+THRESHOLD = 64
+
+# Channel of each stream: start in the frame, offset in carriers, timing
+# bias of the stand-in (samples the true window lies earlier), noise
+STREAMS = [
+    (190000, 0.30, 0, 0.02),
+    (189997, 0.27, 0, 0.02),
+    (189000, 2.10, 0, 0.02),
+    (189020, -0.45, 100, 0.02),
+]
+
+
+def transmitter(rng, frames):
+    """Baseband frames of one tuner, complex, unit power in symbols."""
+    carriers = np.r_[np.arange(-768, 0), np.arange(1, 769)] % 2048
+    out = []
+    for _ in range(frames):
+        out.append(np.zeros(NULL_LENGTH, complex))
+        phase = rng.integers(0, 4, carriers.size)
+        for _ in range(76):
+            spectrum = np.zeros(2048, complex)
+            spectrum[carriers] = np.exp(1j * np.pi / 2 * phase + 1j * np.pi / 4)
+            body = np.fft.ifft(spectrum) * np.sqrt(2048 * 2048 / 1536)
+            out.append(np.r_[body[-504:], body])
+            phase = (phase + rng.integers(0, 4, carriers.size)) % 4
+    return np.concatenate(out)
+
+
+def checksum(memory):
+    """Checksum of a capture memory as the stand-in reads it."""
+    total = 0
+    for word in memory:
+        total = (total * 33 + (word & 0xFFFFFFFF) + (word >> 32)) & 0xFFFFFFFF
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("out", help="folder for the case files")
+    parser.add_argument("--samples", type=int, default=408000)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    rng = np.random.default_rng(args.seed)
+
+    # Build the received streams
+    frames = (args.samples + 200000) // FRAME + 1
+    tuners = [transmitter(rng, frames), transmitter(rng, frames)]
+    received = []
+    for s, (start, offset, _, noise) in enumerate(STREAMS):
+        base = tuners[s // 2][start:start + args.samples]
+        n = np.arange(args.samples)
+        signal = base * np.exp(2j * np.pi * offset * n / 2048)
+        signal += noise * (rng.standard_normal(args.samples)
+                           + 1j * rng.standard_normal(args.samples))
+        signal *= 2000
+        i = np.clip(np.round(signal.real), -32768, 32767).astype(int)
+        q = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
+        received.append((i.tolist(), q.tolist()))
+    print(f"streams built: {args.samples} samples each", flush=True)
+
+    # True last useful sample of the first phase-reference symbol
+    truth = []
+    for start, offset, bias, _ in STREAMS:
+        first = (FRAME - start) % FRAME + NULL_LENGTH + SYMBOL - 1 - bias
+        truth.append((first, int(round(offset * 8192))))
+
+    with open(os.path.join(args.out, "sync_samples.hex"), "w") as f:
+        for n in range(args.samples):
+            words = []
+            for s in reversed(range(4)):
+                i, q = received[s]
+                words.append(f"{q[n] & 0xFFFF:04x}{i[n] & 0xFFFF:04x}")
+            f.write("".join(words) + "\n")
+    with open(os.path.join(args.out, "sync_truth.hex"), "w") as f:
+        for first, freq in truth:
+            f.write(f"{first & 0xFFFFFFFF:08x} {freq & 0xFFFFFFFF:08x}\n")
+
+    # Run the models closed loop
+    ends = [StreamFrontEnd() for _ in range(4)]
+    loops = [StreamLoop(s) for s in range(4)]
+    for loop in loops:
+        loop.enable(True)
+    waiting = [None] * 4
+    requests = []
+    for n in range(args.samples):
+        if n % 50000 == 0:
+            print(f"model: sample {n}", flush=True)
+        for s in range(4):
+            loop = loops[s]
+            action, address, search = loop.action()
+            report = ends[s].sample(received[s][0][n], received[s][1][n],
+                                    loop.freq, action, address, search,
+                                    loop.slip, True, THRESHOLD)
+            request = loop.event(report["block"], report["low"],
+                                 report["peak"], False, loops[s ^ 1],
+                                 TIMING_SHIFT)
+            if waiting[s] is not None:
+                waiting[s][0] -= 1
+                if waiting[s][0] == 0:
+                    _, offset, ok, timing = waiting[s]
+                    loop.result(offset, ok, timing, loops[s ^ 1])
+                    waiting[s] = None
+            if request is not None:
+                tag, slope = request
+                requests.append((s, n, tag, slope, checksum(ends[s].memory)))
+                if (tag >> 2) & 127 == 1:
+                    first, freq = truth[s]
+                    end = first + round((n - first) / FRAME) * FRAME
+                    lateness = n - end
+                    signed_slope = slope - 4096 if slope >= 2048 else slope
+                    timing = (16 * lateness + signed_slope + 8) >> 4
+                    offset = (freq - loop.freq + 4096) >> 13
+                    ok = int(offset == 0 and -1024 <= timing < 1024)
+                    if offset != 0:
+                        timing = 0
+                    waiting[s] = [RESULT_DELAY, offset, ok, timing]
+                    print(f"model: stream {s} phase reference at {n}: "
+                          f"offset {offset} timing {timing} ok {ok}",
+                          flush=True)
+            if report["angle"] is not None:
+                loop.angle(report["angle"], FREQUENCY_SHIFT)
+
+    with open(os.path.join(args.out, "sync_requests.hex"), "w") as f:
+        for s, n, tag, slope, total in requests:
+            f.write(f"{s:x} {n:08x} {tag:06x} {slope:03x} {total:08x}\n")
+    with open(os.path.join(args.out, "sync_status.hex"), "w") as f:
+        for loop in loops:
+            words = loop.status()
+            f.write(" ".join(f"{w:08x}" for w in words) + "\n")
+    for s, loop in enumerate(loops):
+        print(f"stream {s}: state {loop.state} frame {loop.trk_frame} "
+              f"symbol {loop.trk_symbol} freq {loop.freq} "
+              f"(true {truth[s][1]}) slope {loop.slope} window {loop.window}")
+    print(f"requests: {len(requests)}")
+
+
+if __name__ == "__main__":
+    main()
