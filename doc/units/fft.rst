@@ -2,7 +2,8 @@ Transform engine
 ================
 
 The transform engine (``ofdm_fft``) computes the 2048-point transforms of the
-block, one at a time, with one radix-2 butterfly a cycle.
+block, one at a time, with one radix-2 butterfly a cycle, or two in the
+middle stages of a forward transform when the parameter ``BUTTERFLIES`` is 2.
 A forward transform turns the useful part of one stream, read from its capture
 memory, into the 1536 used carriers, and applies the stream's timing slope on
 the way out.
@@ -182,6 +183,7 @@ the engine takes them through a 4-to-1 select straight from the macro
 output into its butterfly register.
 A word is written once its eight results are complete.
 To make this possible, the layout changes from stage to stage.
+
 In the table below *m* is the position *i* of a forward transform and the
 bit-reversed position ``bitrev11(i)`` of an inverse one, and a word address
 made of the bits that remain keeps them in their order.
@@ -204,6 +206,14 @@ The bit-reversed storage lets both directions share one address pattern: the
 pair distance of an inverse stage is bit ``11 - t`` of *m*, as it is of *i* in
 the forward stage with the same number.
 
+With ``BUTTERFLIES`` = 2, stages 2 to 10 of a forward transform run two
+butterflies a cycle on the pairs ``2h`` and ``2h+1`` of one word, the values
+``4h`` to ``4h+3``.
+Those pairs differ only in index bits above the distance bit, so they share one
+twiddle, and a word of results is written every second cycle.
+In an inverse transform the pairs of a word have different twiddles, so the
+inverse and the first and last stages keep one butterfly a cycle.
+
 Timing
 ------
 
@@ -218,27 +228,37 @@ boundary costs about 10 cycles.
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Cycles, ``BUTTERFLIES`` = 1
+     - Cycles, ``BUTTERFLIES`` = 2
    * - stage 1, forward
      - 2048, one capture read a cycle when granted
+     - 2048
    * - stage 1, inverse
      - 2048, one value a cycle when offered
-   * - stages 2 to 10
+     - 2048
+   * - stages 2 to 10, forward
+     - 1024 each
+     - 512 each
+   * - stages 2 to 10, inverse
+     - 1024 each
      - 1024 each
    * - stage 11, forward
      - 1536, one result a cycle while ``fo_ready`` is high
+     - 1536
    * - stage 11, inverse
+     - 2048
      - 2048
    * - forward transform, start to last result
      - 12,912
+     - 8,304
    * - inverse transform, start to last result
+     - 13,419
      - 13,419
 
 The last two rows are measured in the unit test with every grant given, every
 value offered and ``fo_ready`` high.
 A transform starts two cycles after the previous one has handed over its last
 result, so back-to-back transforms follow each other at these intervals.
-The engine has one butterfly, whatever the value of ``BUTTERFLIES``.
 
 Capture reads
 -------------

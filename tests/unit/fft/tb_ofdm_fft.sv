@@ -1,5 +1,7 @@
 // Transform engine unit testbench
-module tb_ofdm_fft;
+module tb_ofdm_fft #(
+  parameter int BUTTERFLIES = 1
+);
 
   localparam int MAX_JOBS = 16;
   localparam int POINTS = 2048;
@@ -47,7 +49,7 @@ module tb_ofdm_fft;
   logic [31:0] twd_rdata;
   logic        busy;
 
-  ofdm_fft #(.BUTTERFLIES(1)) dut (
+  ofdm_fft #(.BUTTERFLIES(BUTTERFLIES)) dut (
     .clk            (clk),
     .rst            (rst),
     .sram_quiet     (rst),
@@ -373,7 +375,7 @@ module tb_ofdm_fft;
         forward_jobs++;
       end
     end
-    $display("%0d transforms, stalls %s", job_count, stall != 0 ? "on" : "off");
+    $display("%0d transforms, %0d butterflies, stalls %s", job_count, BUTTERFLIES, stall != 0 ? "on" : "off");
 
     fwd_req_valid = 1'b0;
     inv_req_valid = 1'b0;
