@@ -42,7 +42,9 @@ stream is multiplied by ``exp(-j*2*pi*phase[k]/2**24)``.
 The frequency word is the estimated offset of the input in units of
 ``2**-24`` cycles a sample, so one carrier (1 kHz) is 8192.
 
-The rotator is a CORDIC of 18 pipeline stages, shared with the vectoring below.
+The rotator is a CORDIC, shared with the vectoring below.
+It has two iteration units of eight iterations each, one after the other, so it
+takes a new operation every 8 cycles, which is exactly the issue slot.
 
 .. list-table::
    :header-rows: 1
