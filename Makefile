@@ -1,0 +1,130 @@
+# Implementation of chennai_ofdm
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+TOP = chennai_ofdm
+FLOW = build/flow
+LOGS = $(FLOW)/logs
+REPORTS = $(FLOW)/reports
+STAMPS = $(FLOW)/stamps
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODES = func shift capture
+
+export TOP THREADS DONT_USE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
+export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_CHANNEL FFT_CHANNEL DEMAP_CHANNEL NORTH_STRIP SIGNAL_LAYERS
+export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
+export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
+
+.PHONY: all synth floorplan grid scan gplace stitch place def timing picture check-floorplan check-floorplan-bad eqcheck early bench ci clean FORCE
+
+all: place
+
+# Stage stamps change only when the content of a stage's inputs changes
+define stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D) $(LOGS) $(REPORTS)
+	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+$(eval $(call stamp,synth,$(RTL_FILES) constraints/func.sdc,tools/synth.tcl,$(FFT_BUTTERFLIES) $(DONT_USE) $(SLOW_LIBS)))
+$(FLOW)/1_synth.v: $(STAMPS)/synth
+	@echo "synthesis: $(words $(RTL_FILES)) files, FFT_BUTTERFLIES=$(FFT_BUTTERFLIES)"
+	rm -rf $(FLOW)/synth_stages
+	@SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" DONT_USE="$(DONT_USE)" \
+	FFT_BUTTERFLIES=$(FFT_BUTTERFLIES) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	SYNTH_STAGES=$(FLOW)/synth_stages SYNTH_NETLIST=$@.tmp \
+	$(SYNTH) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	mv $@.tmp $@
+synth: $(FLOW)/1_synth.v
+
+# Layout stages, each saving its database
+LAYOUT_COMMON = flow/setup.tcl constraints/func.sdc
+define layout_stage
+$$(eval $$(call stamp,$(1),$(2),$(3) $(LAYOUT_COMMON),$(4)))
+$(FLOW)/$(1).odb: $(STAMPS)/$(1)
+	@echo "$(1): $(3)"
+	STAGE_IN=$(2) STAGE_OUT=$$@.tmp $(PNR) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(BAND_HEIGHT) $(MACRO_HALO) $(CAPTURE_CHANNEL) $(FFT_CHANNEL) $(DEMAP_CHANNEL) $(NORTH_STRIP) $(SIGNAL_LAYERS)
+GRID_SETTINGS = $(TAP_DISTANCE) $(MACRO_HALO) $(RAIL_WIDTH) $(M5_STRAP_WIDTH) $(M5_STRAP_PITCH) $(MESH_WIDTH) $(MESH_PITCH)
+
+$(eval $(call layout_stage,2_floorplan,$(FLOW)/1_synth.v,flow/floorplan.tcl,$(FLOORPLAN_SETTINGS)))
+$(eval $(call layout_stage,3_grid,$(FLOW)/2_floorplan.odb,flow/grid.tcl,$(GRID_SETTINGS)))
+$(eval $(call layout_stage,4_scan,$(FLOW)/3_grid.odb,flow/scan_swap.tcl,))
+$(eval $(call layout_stage,5_gplace,$(FLOW)/4_scan.odb,flow/global_place.tcl,$(PLACE_DENSITY)))
+$(eval $(call layout_stage,6_stitch,$(FLOW)/5_gplace.odb,flow/scan_stitch.tcl,$(SCAN_CHAINS)))
+$(eval $(call layout_stage,7_place,$(FLOW)/6_stitch.odb,flow/detail_place.tcl,))
+$(FLOW)/7_place.def: $(FLOW)/7_place.odb
+
+floorplan: $(FLOW)/2_floorplan.odb
+grid: $(FLOW)/3_grid.odb
+scan: $(FLOW)/4_scan.odb
+gplace: $(FLOW)/5_gplace.odb
+stitch: $(FLOW)/6_stitch.odb
+place: $(FLOW)/7_place.odb
+
+def: $(FLOW)/7_place.def
+
+# Constraint, macro and supply checks of each mode, with its timing at the slow corner
+$(REPORTS)/7_place_%.rpt: $(FLOW)/7_place.odb constraints/%.sdc flow/check.tcl
+	@echo "timing: $* mode"
+	STAGE_IN=$< MODE=$* REPORT=$@.tmp $(PNR) flow/check.tcl > $(LOGS)/check_$*.log 2>&1 || { tail -20 $(LOGS)/check_$*.log; exit 1; }
+	mv $@.tmp $@
+	@head -3 $@
+timing: $(foreach mode,$(MODES),$(REPORTS)/7_place_$(mode).rpt)
+
+# Floorplan and scan targets on the placed design, and once on a design that breaks them
+check-floorplan: $(FLOW)/7_place.odb
+	STAGE_IN=$< $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^  |^check_floorplan'
+check-floorplan-bad: $(FLOW)/7_place.odb
+	STAGE_IN=$< STAGE_OUT=$(FLOW)/bad_floorplan.odb $(PNR) tests/cases/floorplan/break.tcl > $(LOGS)/bad_floorplan.log 2>&1
+	@if STAGE_IN=$(FLOW)/bad_floorplan.odb $(PNR) scripts/check_floorplan.tcl > $(LOGS)/check_bad_floorplan.log 2>&1; then \
+	  echo "check_floorplan passed a design with a turned macro and a pin on the wrong edge"; exit 1; fi
+	@grep FAIL $(LOGS)/check_bad_floorplan.log
+	@echo "check_floorplan: failed on the broken design, as it should"
+
+# Layout picture
+PICTURE_RESOLUTION = 0.35
+doc/layout.png: $(FLOW)/7_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+picture: doc/layout.png
+
+# Equivalence of the placed netlist with the RTL
+$(FLOW)/7_place.v: $(FLOW)/7_place.odb flow/write_netlist.tcl
+	STAGE_IN=$< NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1
+eqcheck: $(FLOW)/7_place.v
+	$(call equivalence,$<)
+
+# Early sign-off of the constraints and taps on the placed DEF
+early: $(FLOW)/7_place.def
+	signoff run signoff/$(TOP).toml --early $<
+
+# Sign-off of the lock, the design description and the testbench
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+# Continuous integration, each step counted
+CI_STEPS = bench place timing eqcheck early check-floorplan check-floorplan-bad
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(FLOW)
