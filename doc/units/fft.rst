@@ -256,7 +256,7 @@ boundary costs about 10 cycles.
      - 13,419
 
 The last two rows are measured in the unit test with every grant given, every
-value offered and ``fo_ready`` high.
+value offered, ``fo_ready`` high and no table access.
 A transform starts two cycles after the previous one has handed over its last
 result, so back-to-back transforms follow each other at these intervals.
 
@@ -299,11 +299,12 @@ The register port reads and writes ``u_twiddle`` on ``twd_req``, ``twd_we``,
 ``twd_ack`` is a one-cycle pulse, and for a read ``twd_rdata`` is valid with it.
 The engine serves the access in the first cycle in which it does not read the
 table itself, and ``twd_ack`` follows one cycle later.
-The engine reads the table once a butterfly in stages 2 to 10, once a result in
-stage 11, and once a pair of capture reads in stage 1 of a forward transform.
-The longest run of such reads is stage 11 of an inverse transform, so
-``twd_ack`` comes at most 2,049 cycles after ``twd_req`` rises, and at most
-1,537 cycles during a forward transform.
+In stages 2 to 11 a waiting access takes the table at once, and the engine
+issues no butterfly in that cycle, so each access costs a transform one cycle.
+In stage 1 of a forward transform the engine reads the table at most every
+second cycle, in a cycle fixed by the capture grants, and the access takes the
+next free cycle.
+``twd_ack`` therefore rises at most two cycles after ``twd_req``.
 A table write during a transform changes that transform's results, so
 software should load the table while ``busy`` is low.
 

@@ -7,6 +7,7 @@ module tb_ofdm_fft #(
   localparam int POINTS = 2048;
   localparam int CARRIERS = 1536;
   localparam int TIMEOUT = 600000;
+  localparam int TABLE_WAIT_LIMIT = 1;
 
   // Clock and reset
   logic clk = 1'b0;
@@ -98,6 +99,7 @@ module tb_ofdm_fft #(
   int job_count;
   int jobs_expected;
   int stall;
+  int poke;
   logic bench_restart = 1'b0;
   int errors = 0;
   int cycle = 0;
@@ -275,6 +277,9 @@ module tb_ofdm_fft #(
     if (waited > table_wait_most) begin
       table_wait_most = waited;
     end
+    if (waited > TABLE_WAIT_LIMIT) begin
+      fail($sformatf("table access waited %0d cycles", waited));
+    end
   endtask
 
   // Offer the requests in job order, an inverse together with a forward before it
@@ -318,8 +323,14 @@ module tb_ofdm_fft #(
     logic [31:0] data;
     logic [7:0]  address;
     address = 8'd3;
-    while (output_job < jobs_expected) begin
-      repeat (2999) @(posedge clk);
+    while (output_job < jobs_expected && poke != 0) begin
+      // Wait about 3000 cycles, or for the first result of an inverse transform, where the longest wait starts
+      for (int waited = 0; waited < 2999; waited++) begin
+        @(negedge clk);
+        if (fo_valid && fo_first && fo_inverse) begin
+          break;
+        end
+      end
       address = address + 8'd77;
       table_access(1'b0, address, '0, data);
       if (data != table_word[address]) begin
@@ -357,6 +368,9 @@ module tb_ofdm_fft #(
     if (!$value$plusargs("stall=%d", stall)) begin
       stall = 1;
     end
+    if (!$value$plusargs("poke=%d", poke)) begin
+      poke = 1;
+    end
     $readmemh({vectors, "/jobs.hex"}, job_word);
     $readmemh({vectors, "/table.hex"}, table_word);
     $readmemh({vectors, "/capture.hex"}, capture);
@@ -375,7 +389,8 @@ module tb_ofdm_fft #(
         forward_jobs++;
       end
     end
-    $display("%0d transforms, %0d butterflies, stalls %s", job_count, BUTTERFLIES, stall != 0 ? "on" : "off");
+    $display("%0d transforms, %0d butterflies, stalls %s, table accesses %s", job_count, BUTTERFLIES,
+             stall != 0 ? "on" : "off", poke != 0 ? "on" : "off");
 
     fwd_req_valid = 1'b0;
     inv_req_valid = 1'b0;
