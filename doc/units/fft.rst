@@ -39,10 +39,12 @@ Number format
 Every value inside the engine is a complex number with 16-bit two's complement
 parts.
 On entry, each part of a capture word (``[18:0]`` I, ``[37:19]`` Q) is clipped
-to -32768 to 32767.
+to -32767 to 32767.
 The window-slip flag in bit 38 is ignored.
-The values of the phase-reference unit already have 16 bits and are taken as
-they are.
+The values of the phase-reference unit already have 16 bits, and only -32768
+is raised to -32767.
+The range is kept symmetric everywhere, so that ``half(a - b)`` of two values in
+it stays in it.
 
 Two rounding operations are used, each on the real and the imaginary part
 alone, with ``>>`` an arithmetic shift:
@@ -57,8 +59,8 @@ alone, with ``>>`` an arithmetic shift:
 Rounding half up instead would leave a bias of up to 3 LSB in the lowest bins,
 where the bias of every stage adds up.
 ``rot`` multiplies by ``(c + j*s)/32768``, rounds half up, and ``clip`` limits
-each part to -32768 to 32767.
-It clips only when the input's magnitude exceeds 32768, which needs parts near
+each part to -32767 to 32767.
+It can clip only when the magnitude of *x* exceeds 32767, which needs parts near
 full scale in both I and Q.
 
 Twiddles
@@ -109,7 +111,7 @@ The input ``x[i]`` (*i* = 0 to 2047) is the capture memory of the tag's stream a
 address *i*, clipped as above.
 The transform is radix-2 decimation in frequency in eleven stages.
 Stage *t* (1 to 10) has the pair distance ``h = 2**(11-t)`` and replaces each
-pair ``i``, ``i+h`` with bit *t* of the distance clear in *i* by
+pair ``i``, ``i+h`` with bit ``11-t`` clear in *i* by
 
 .. code-block:: text
 
@@ -128,7 +130,8 @@ For position *p* with ``a = x[p & ~1]`` and ``b = x[p | 1]``:
 .. code-block:: text
 
    y   = half(a + b)    for even p,   half(a - b)   for odd p
-   k   = bin, as an 11-bit signed number (b for b < 1024, b - 2048 otherwise)
+   n   = bitrev11(p), the bin
+   k   = n for n < 1024, n - 2048 otherwise
    idx = (k * s) >> 4, its low 11 bits          (s = fwd_req_slope, signed)
    Y'  = rot(y, W(idx))
 
@@ -162,7 +165,7 @@ pair ``i``, ``i+h`` with bit *t-1* clear in *i* by
 Stage 1 uses the constant ``W = (32767, 0)`` and does not read the table.
 After stage 11, ``x[n]`` is the forward DFT of the bin sequence divided by 2048
 and leaves in natural order with ``fo_inverse`` high and ``fo_index = n``
-(0 to 2047).
+(0 to 2047), ``fo_first`` marking 0 and ``fo_last`` marking 2047.
 Stage 11 writes no memory: each result is formed from its own pair as it
 leaves.
 
@@ -385,3 +388,53 @@ Reset
 A reset empties the queue and stops any transform at once, without results for
 it.
 The stores and the table keep their contents.
+
+Unit test
+---------
+
+``model/fft.py`` is the bit-accurate model of this document, and run alone it
+checks itself against a floating-point transform (at most 2 LSB apart).
+``tests/unit/fft/gen_vectors.py DIR`` writes the table, six transforms and
+their expected results into *DIR*, and the bench reads ``build/fft/vectors``
+unless ``+vectors=DIR`` names another folder.
+The bench ``tb_ofdm_fft`` (sources in ``tests/unit/fft/files.f``) loads the
+table through the register port, offers the requests as fast as the queue
+takes them, a forward and an inverse one together twice, and compares every
+result and its flags with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transform
+     - Input
+     - Slope
+   * - forward, stream 1
+     - random symbol, carriers of about 76
+     - 0
+   * - inverse, stream 2
+     - random full-scale values, -32768 included
+     -
+   * - forward, stream 3
+     - random values up to 200,000, clipped on entry and in ``rot``
+     - -37
+   * - forward, stream 0
+     - random symbol, carriers of about 230
+     - 2047
+   * - forward, stream 2
+     - full-scale tone in bin 3
+     - -2048
+   * - inverse, stream 1
+     - an impulse response at 5 samples
+     -
+
+The plusargs ``+stall=0`` (every grant, value and ``fo_ready``) or
+``+stall=1`` (random gaps and stalls of up to 200 cycles, the default), and
+``+poke=0`` (no table access during the transforms) select the run, and the
+bench's parameter ``BUTTERFLIES`` is passed down.
+The bench also reads and rewrites the table during the transforms and checks
+the two-cycle bound of ``twd_ack``, checks that the control outputs are known
+after reset, and resets the engine in the middle of a forward transform,
+after which the same request, made in the first cycle, must give the same
+results.
+It prints the cycles between the last results of consecutive transforms,
+which give the figures of the timing table with ``+stall=0 +poke=0``.

@@ -289,7 +289,6 @@ module tb_ofdm_fft #(
     logic inverse_taken;
     job = 0;
     while (job < last) begin
-      @(negedge clk);
       if (!job_inverse(job)) begin
         fwd_req_valid = 1'b1;
         fwd_req_tag = job_tag(job);
@@ -455,16 +454,19 @@ module tb_ofdm_fft #(
     if (fwd_req_ready || inv_req_ready || pi_ready || cap_rd_req || fo_valid || twd_ack) begin
       fail("a port is open during reset");
     end
-    repeat (3) @(negedge clk);
+    repeat (2) @(negedge clk);
+    bench_restart = 1'b1;
+    @(negedge clk);
+    bench_restart = 1'b0;
+    jobs_expected = 1;
     rst = 1'b0;
     check_known("after the second reset");
     if (busy || fo_valid) begin
       fail("transform left running by the reset");
     end
-    bench_restart = 1'b1;
-    @(negedge clk);
-    bench_restart = 1'b0;
-    jobs_expected = 1;
+    if (!fwd_req_ready) begin
+      fail("request refused in the first cycle after reset");
+    end
     send_requests(1);
     wait_results(TIMEOUT);
     $display("transform after the reset checked");
