@@ -18,8 +18,10 @@ EXPECTED_SYMBOLS = 2
 # Lines kept after the last useful part
 TAIL_LINES = 32
 
-# 60,000 clk_dsp cycles at the testbench's 128 cycles a line
-TUNER_DELAY_LINES = 469
+# Tuner offset of 60,000 clk_dsp cycles at the testbench's rate
+BENCH_CYCLES_PER_LINE = 128
+TUNER_DELAY_CYCLES = 60000
+TUNER_DELAY_LINES = round(TUNER_DELAY_CYCLES / BENCH_CYCLES_PER_LINE)
 
 
 def start_for(line, drift_ppm=0.0):
