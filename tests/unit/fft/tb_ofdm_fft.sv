@@ -13,7 +13,7 @@ module tb_ofdm_fft #(
   logic clk = 1'b0;
   logic rst = 1'b1;
 
-  always #1 clk = ~clk;
+  always #2 clk = ~clk;
 
   // Engine ports
   logic        fwd_req_valid;
@@ -302,6 +302,8 @@ module tb_ofdm_fft #(
         inv_req_stream = job_tag(job)[1:0];
       end
       while (fwd_req_valid || inv_req_valid) begin
+        // Sample the readies a quarter period before the edge, once they have settled
+        #1;
         forward_taken = fwd_req_valid & fwd_req_ready;
         inverse_taken = inv_req_valid & inv_req_ready;
         @(negedge clk);
@@ -464,11 +466,18 @@ module tb_ofdm_fft #(
     if (busy || fo_valid) begin
       fail("transform left running by the reset");
     end
-    if (!fwd_req_ready) begin
-      fail("request refused in the first cycle after reset");
+    fork
+      send_requests(1);
+    join_none
+    #1;
+    if (!fwd_req_ready || !fwd_req_valid) begin
+      fail("request not taken in the first cycle after reset");
     end
-    send_requests(1);
     wait_results(TIMEOUT);
+    repeat (4) @(negedge clk);
+    if (busy) begin
+      fail("busy still high after the transform that followed the reset");
+    end
     $display("transform after the reset checked");
 
     if (errors != 0) begin
