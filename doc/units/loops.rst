@@ -2,7 +2,8 @@ Loop controller
 ===============
 
 The loop controller (``ofdm_loops``) holds one controller for each stream
-(``ofdm_loops_stream``).
+(``ofdm_loops_stream``) and one timing-step unit (``ofdm_loops_step``) that
+the four share.
 It finds the frame from the front end's reports, counts samples and symbols,
 tells the front end what each stream's next sample is for, requests the
 forward transforms, and closes the frequency loop (AFC) and the sample-clock
@@ -194,6 +195,9 @@ symbol, so consecutive symbols keep their carrier phases, and the symbol's slip
 flag is set.
 The window position (sum of the slips, positive later) is kept for the
 status.
+The shared unit takes the steps of the streams one at a time, lowest stream
+first, in 5 cycles each, so all four are done long before any stream's next
+sample.
 The step is skipped between a phase-reference request and its result, because
 the result replaces the pending correction.
 
@@ -221,7 +225,8 @@ is tracking: the partner's count, plus one when the partner is in symbol 0 or
 in symbols 38 to 76 and has therefore not yet started the stream's frame.
 Both antennas of a tuner then report the same frame.
 
-A result is held for one cycle when it meets a sample report of its stream.
+A result is held until its stream is idle, that is, in no cycle of a sample
+report, an angle or a timing step of the stream.
 
 Status
 ------
