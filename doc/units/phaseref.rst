@@ -1,0 +1,138 @@
+Phase reference
+===============
+
+The phase-reference unit (``ofdm_phaseref``) works on the phase-reference symbol
+(symbol 1) of each stream after the demapper has stored its carriers in
+``u_prev``.
+It finds the integer carrier offset by differential correlation against the
+reference phases in ``u_deint``.
+When the offset is 0 it feeds the product of the carriers and the conjugate
+reference phases to an inverse transform and finds the peak of the impulse
+response for fine timing.
+It has no memory of its own and reads the demapper's memories through the
+``pr_mem_*`` port described in the demapper's specification.
+
+Carrier access
+--------------
+
+Carrier *k* (-768 to 768, 0 unused) is in bin ``b = k mod 2048``.
+Its position in the transform's output order is ``p = bitrev11(b)`` and its
+ordinal is
+
+.. code-block:: text
+
+   j = p - ((p + 6) >> 3) - ((p + 1) >> 3) + [p > 6] - [p > 0]
+
+which subtracts the unused positions below *p* (``p%8 = 1`` holds bins 1024 to
+1279, ``p%8 = 6`` with ``p > 6`` holds bins 769 to 1023, and ``p = 0`` bin 0).
+The carrier is then read from slot ``j%12`` of word ``128*(s%2) + j/12`` of
+``u_prev``, and its reference phase *v* from bits ``[12:11]`` of entry ``j%8`` of
+word ``j/8`` of ``u_deint``.
+Every read returns one carrier or one phase.
+
+Work order
+----------
+
+Handovers from the demapper set a pending bit per stream.
+The unit serves the lowest pending stream and finishes it before the next.
+
+Integer offset
+--------------
+
+For an offset *d* the unit computes
+
+.. code-block:: text
+
+   C(d) = sum over m of  Y[m+1] * conj(Y[m]) * conj(R[m+1-d]) * R[m-d]
+
+over *m* from -769 to 767, where *Y* is the stored 10-bit carrier and
+``R[k] = j^v[k]``.
+A term counts only when all four carriers are used ones, so bins outside -768 to
+768 and bin 0 contribute nothing.
+The products are exact (21 bits), the phase factor is a rotation by a multiple
+of 90 degrees, and the sums are kept in 32 bits, which cannot overflow.
+Each *m* takes two reads, so a value of *d* takes about 3,080 cycles and the
+search over *d* from -16 to +16 about 102,000 cycles when the demapper leaves
+the memories free.
+
+The size of ``C(d)`` is taken as ``max(|re|, |im|) + min(|re|, |im|)/2``.
+The first *d* with the largest size wins, and ``pr_int_offset`` reports it.
+A positive *d* means that the received spectrum lies *d* carriers above its
+nominal place.
+
+Inverse transform input
+-----------------------
+
+With *d* = 0 the unit raises ``inv_req_valid`` with the stream until
+``inv_req_ready``.
+It then sends exactly 2048 values on ``pi_valid``/``pi_ready``.
+Value *p* (0 to 2047) belongs to bin ``b = bitrev11(p)`` and is the conjugate of
+``Y[b] * conj(R[b])`` scaled by 64, or 0 for an unused bin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *v*
+     - ``pi_re``
+     - ``pi_im``
+   * - 0
+     - ``64*Y_re``
+     - ``-64*Y_im``
+   * - 1
+     - ``64*Y_im``
+     - ``64*Y_re``
+   * - 2
+     - ``-64*Y_re``
+     - ``64*Y_im``
+   * - 3
+     - ``-64*Y_im``
+     - ``-64*Y_re``
+
+The stored carriers lie within -511 to 511, so every value fits 16 bits.
+At the nominal carrier level the peak of the impulse response comes out near
+1000.
+Reading the values in this order walks ``u_prev`` and ``u_deint`` forward, so the
+transform gets its input without any working memory held between transforms.
+
+Fine timing
+-----------
+
+The inverse results arrive on ``fo_valid`` with ``fo_index`` = *n* in natural
+order.
+``pr_fo_ready`` is always high.
+For each result the unit forms ``|h[n]|^2 = re^2 + im^2`` exactly, keeps the
+first *n* with the largest value, and sums all 2048 values.
+The peak is clear when ``64 * peak >= sum`` and the peak is not 0, that is, when
+it is at least 32 times the mean.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``pr_result_ok``
+     - ``pr_int_offset``
+     - ``pr_fine_timing``
+   * - *d* not 0
+     - 0
+     - *d*
+     - 0
+   * - *d* = 0, peak not clear
+     - 0
+     - 0
+     - timing of the peak
+   * - *d* = 0, clear peak
+     - 1
+     - 0
+     - timing of the peak
+
+The timing of the peak is *n* for *n* below 1024 and ``n - 2048`` otherwise, in
+whole samples.
+``pr_result_valid`` is high for one cycle with ``pr_result_stream``.
+For *d* not 0 no inverse transform is requested, and the result follows the
+search at once.
+A stream's results must be complete before its symbol 2 overwrites ``u_prev``,
+about 1.3 million cycles later.
+Four streams take about 4 x 106,000 cycles plus the wait for the transforms.
