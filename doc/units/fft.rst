@@ -429,8 +429,9 @@ result and its flags with the model.
 
 The plusargs ``+stall=0`` (every grant, value and ``fo_ready``) or
 ``+stall=1`` (random gaps and stalls of up to 200 cycles, the default), and
-``+poke=0`` (no table access during the transforms) select the run, and the
-bench's parameter ``BUTTERFLIES`` is passed down.
+``+poke=0`` (no table access during the transforms) select the run,
+``+seed=N`` draws other stalls, and the bench's parameter ``BUTTERFLIES`` is
+passed down.
 The bench also reads and rewrites the table during the transforms and checks
 the two-cycle bound of ``twd_ack``, checks that the control outputs are known
 after reset, and resets the engine in the middle of a forward transform,

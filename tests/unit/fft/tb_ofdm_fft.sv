@@ -140,10 +140,21 @@ module tb_ofdm_fft #(
     return value;
   endfunction
 
-  logic [31:0] grant_random = 32'h1234_5678;
-  logic [31:0] stream_random = 32'h9abc_def1;
-  logic [31:0] ready_random = 32'h2468_ace1;
+  logic [31:0] grant_random;
+  logic [31:0] stream_random;
+  logic [31:0] ready_random;
+  logic [31:0] seed;
   int          ready_hold = 0;
+
+  // Start each generator from its own constant, changed by +seed
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+    end
+    grant_random = 32'h1234_5678 ^ (seed * 32'h9e37_79b9);
+    stream_random = 32'h9abc_def1 ^ (seed * 32'h85eb_ca6b);
+    ready_random = 32'h2468_ace1 ^ (seed * 32'hc2b2_ae35);
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
