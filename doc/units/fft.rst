@@ -259,7 +259,7 @@ boundary costs about 10 cycles.
      - 13,419
 
 The last two rows are measured in the unit test with every grant given, every
-value offered, ``fo_ready`` high and no table access.
+value offered and ``fo_ready`` high.
 A transform starts two cycles after the previous one has handed over its last
 result, so back-to-back transforms follow each other at these intervals.
 
@@ -301,13 +301,15 @@ The register port reads and writes ``u_twiddle`` on ``twd_req``, ``twd_we``,
 ``twd_addr`` and ``twd_wdata``, held until ``twd_ack``.
 ``twd_ack`` is a one-cycle pulse, and for a read ``twd_rdata`` is valid with it.
 The engine serves the access in the first cycle in which it does not read the
-table itself, and ``twd_ack`` follows one cycle later.
-In stages 2 to 11 a waiting access takes the table at once, and the engine
-issues no butterfly in that cycle, so each access costs a transform one cycle.
-In stage 1 of a forward transform the engine reads the table at most every
-second cycle, in a cycle fixed by the capture grants, and the access takes the
-next free cycle.
-``twd_ack`` therefore rises at most two cycles after ``twd_req``.
+table itself, and ``twd_ack`` follows one cycle later, so an access never
+delays a transform.
+The engine reads the table once a butterfly in stages 2 to 10 (once a cycle
+with two butterflies), once a result in stage 11, and once a pair of capture
+reads in stage 1 of a forward transform, and it leaves the table free for
+about 10 cycles between stages.
+The longest run of such reads is stage 11 of an inverse transform, so
+``twd_ack`` comes at most 2,049 cycles after ``twd_req`` rises, and at most
+1,537 cycles during a forward transform.
 A table write during a transform changes that transform's results, so
 software should load the table while ``busy`` is low.
 
@@ -433,9 +435,10 @@ The plusargs ``+stall=0`` (every grant, value and ``fo_ready``) or
 ``+seed=N`` draws other stalls, and the bench's parameter ``BUTTERFLIES`` is
 passed down.
 The bench also reads and rewrites the table during the transforms and checks
-the two-cycle bound of ``twd_ack``, checks that the control outputs are known
-after reset, and resets the engine in the middle of a forward transform,
-after which the same request, made in the first cycle, must give the same
-results.
+the bound on the wait for ``twd_ack``, also for an access that starts with
+the last stage of an inverse transform.
+It checks that the control outputs are known after reset, and resets the
+engine in the middle of a forward transform, after which the same request,
+made in the first cycle, must give the same results.
 It prints the cycles between the last results of consecutive transforms,
-which give the figures of the timing table with ``+stall=0 +poke=0``.
+which give the figures of the timing table with ``+stall=0``.

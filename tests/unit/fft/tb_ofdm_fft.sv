@@ -7,7 +7,7 @@ module tb_ofdm_fft #(
   localparam int POINTS = 2048;
   localparam int CARRIERS = 1536;
   localparam int TIMEOUT = 600000;
-  localparam int TABLE_WAIT_LIMIT = 1;
+  localparam int TABLE_WAIT_LIMIT = 2049;
 
   // Clock and reset
   logic clk = 1'b0;
