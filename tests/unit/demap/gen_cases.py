@@ -28,6 +28,8 @@ CHECK_LINK = 0x09
 RESULTS = 0x0A
 CHECK_HOLD = 0x0B
 TABLE_READS = 0x0C
+RESET = 0x0D
+PART = 0x0E
 END = 0x00
 
 
@@ -389,7 +391,84 @@ def rate_case(seed):
     return case
 
 
-CASES = {"pairing": pairing_case, "rate": rate_case}
+def reset_case(seed):
+    """Datapath resets in a readout and in a transform, with traffic in the first cycle after each."""
+    case = Case(seed, snr_db=20)
+    frame = 17
+    case.command(TABLE)
+    case.command(CTRL, 0, 0x1F)
+    case.frames = [frame] * 4
+    case.symbols = [1] * 4
+    case.track()
+
+    print("reference symbols of tuner 0, offsets 0 and 2")
+    for tuner in range(2):
+        case.transmitted[tuner] = np.array([1j ** case.phase_of_carrier[int(k)] for k in case.carrier_of_ordinal])
+    for stream, shift in ((0, 0), (1, 2)):
+        re, im = case.receive(stream, case.transmitted[0], shift)
+        case.stored[stream] = demap.stored(re, im)
+        case.send(stream, frame, 1, re, im, gap=3000)
+        case.expect_reference(stream)
+    case.command(RESULTS, 0, 2)
+
+    print("symbol 2 combined, and a reset in its readout")
+    case.data_symbol(0)
+    case.symbols = [2] * 4
+    case.track()
+    case.stream_data(0, frame, 2, gap=100)
+    case.stream_data(1, frame, 2, gap=1000)
+    case.command(RESET, 0, 20)
+    case.packet(0, frame, 2, 0, 1, may_cut=True)
+    case.cut[0] = 1
+    case.command(CHECK_LINK, 0, 0)
+    case.command(CHECK_HOLD, 0, 0)
+
+    print("symbol 3 offered in the first cycle after the reset, with table reads")
+    case.data_symbol(0)
+    case.symbols = [3] * 4
+    case.track()
+    case.command(TABLE_READS, 0, 1)
+    case.stream_data(0, frame, 3, gap=100)
+    case.command(TABLE_READS, 0, 0)
+    case.stream_data(1, frame, 3, gap=100)
+    case.packet(0, frame, 3, 0, 1)
+    case.command(DRAIN, 0, case.words)
+
+    print("symbol 4 of stream 0 cut by a reset, then a new frame")
+    case.data_symbol(0)
+    re, im = case.receive(0, case.transmitted[0])
+    offset = len(case.carriers) // demap.CARRIERS
+    for value_re, value_im in zip(re, im):
+        case.carriers.append(f"{(int(value_im) & 0xFFFF) << 16 | (int(value_re) & 0xFFFF):08x}")
+    case.command(PART, 0, (frame & 0xFFF) << 8 | 4 << 1, offset, 700)
+    case.command(RESET, 0, 3)
+    case.cut[0] = 1
+    case.command(CHECK_HOLD, 0, 0)
+    frame += 1
+    case.frames = [frame] * 4
+    case.symbols = [1] * 4
+    case.track()
+    for tuner in range(2):
+        case.transmitted[tuner] = np.array([1j ** case.phase_of_carrier[int(k)] for k in case.carrier_of_ordinal])
+    for stream in (0, 1):
+        re, im = case.receive(stream, case.transmitted[0])
+        case.stored[stream] = demap.stored(re, im)
+        case.send(stream, frame, 1, re, im, gap=3000)
+        case.expect_reference(stream)
+    case.command(RESULTS, 0, 4)
+    case.data_symbol(0)
+    case.symbols = [2] * 4
+    case.track()
+    case.stream_data(0, frame, 2, gap=100)
+    case.stream_data(1, frame, 2, gap=100)
+    case.packet(0, frame, 2, 0, 1)
+    case.command(DRAIN, 0, case.words)
+    case.command(CHECK_HOLD, 0, 0)
+    case.command(CHECK_LINK, 0, 0)
+    return case
+
+
+CASES = {"pairing": pairing_case, "rate": rate_case, "reset": reset_case}
 
 
 def main():

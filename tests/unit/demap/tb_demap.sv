@@ -384,11 +384,11 @@ module tb_demap;
   end
 
   // Forward transform results
-  task automatic send_symbol(input logic [1:0] stream, input logic [31:0] tag_bits, input int offset);
+  task automatic send_symbol(input logic [1:0] stream, input logic [31:0] tag_bits, input int offset, input int count);
     int j;
     logic accepted;
     j = 0;
-    while (j < CARRIERS) begin
+    while (j < count) begin
       fo_valid = $urandom_range(99) < valid_percent;
       fo_tag = '0;
       fo_tag[1:0] = stream;
@@ -408,6 +408,14 @@ module tb_demap;
     fo_valid = 1'b0;
   endtask
 
+  // Control outputs must be known once a reset ends
+  task automatic check_known();
+    if ($isunknown({fo_ready, dm_cap_req, dm_cap_hold, pr_mem_req, pr_mem_gnt, pr_mem_rvalid, dint_ack, sbf_wvalid, st_link,
+                    inv_req_valid, pi_valid, pr_result_valid})) begin
+      fail("a control output is unknown after reset");
+    end
+  endtask
+
   // Run the commands
   initial begin
     logic [127:0] command;
@@ -419,11 +427,10 @@ module tb_demap;
     logic [127:0] read;
     int           waited;
     longint       symbol_start;
-    repeat (4) @(negedge clk);
+    repeat (6) @(negedge clk);
     sram_quiet = 1'b0;
-    repeat (2) @(negedge clk);
     rst = 1'b0;
-    @(negedge clk);
+    check_known();
     for (int pc = 0; pc < MAX_COMMANDS; pc++) begin
       command = commands[pc];
       {op, a, b, c, d} = command;
@@ -445,7 +452,7 @@ module tb_demap;
         end
         8'h03: begin
           symbol_start = cycle;
-          send_symbol(a[1:0], b, int'(c));
+          send_symbol(a[1:0], b, int'(c), CARRIERS);
           $display("tb_demap: cycle %0d symbol %0d of stream %0d took %0d cycles", cycle, b[7:1], a[1:0], cycle - symbol_start);
         end
         8'h04: begin
@@ -499,6 +506,21 @@ module tb_demap;
         end
         8'h0C: begin
           table_reads = int'(b);
+        end
+        8'h0D: begin
+          $display("tb_demap: cycle %0d reset for %0d cycles", cycle, b);
+          sram_quiet = 1'b1;
+          repeat (4) @(negedge clk);
+          rst = 1'b1;
+          repeat (b) @(negedge clk);
+          sram_quiet = 1'b0;
+          rst = 1'b0;
+          in_packet = 1'b0;
+          check_known();
+        end
+        8'h0E: begin
+          $display("tb_demap: cycle %0d first %0d carriers of symbol %0d of stream %0d", cycle, d, b[7:1], a[1:0]);
+          send_symbol(a[1:0], b, int'(c), int'(d));
         end
         default: begin
           break;
