@@ -1,0 +1,224 @@
+Verification
+============
+
+The top-level testbench, ``chennai_ofdm_tb`` in ``tb/chennai_ofdm_tb.sv``, checks
+``chennai_ofdm`` at its ports against the Interface document.
+It was written from the specification and not from the RTL.
+It plays a case of the reference model into the four sample streams, loads the
+tables and ``CTRL`` through the register port, takes the soft bits off the link
+and compares their signs with the bits that the case says were sent.
+Every clock runs at its own period, and every reset is applied at its pin.
+The design stands once, as ``dut``, with its default parameters, and the bench
+never looks inside it.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - File
+     - Role
+   * - ``chennai_ofdm_tb``
+     - ``tb/chennai_ofdm_tb.sv``
+     - bench top, the runs, the case loader and the verdict
+   * - ``ofdm_tb_clocks``
+     - ``tb/ofdm_tb_clocks.sv``
+     - the four clocks and the three reset pins
+   * - ``ofdm_tb_regport``
+     - ``tb/ofdm_tb_regport.sv``
+     - four-phase requester, handshake monitor and access-time bounds
+   * - ``ofdm_tb_samples``
+     - ``tb/ofdm_tb_samples.sv``
+     - plays ``samples.hex`` into ``smp_valid``, ``smp_i`` and ``smp_q``
+   * - ``ofdm_tb_link``
+     - ``tb/ofdm_tb_link.sv``
+     - drives ``sb_ready`` and checks the valid/ready rule and the link under reset
+   * - ``ofdm_tb_scoreboard``
+     - ``tb/ofdm_tb_scoreboard.sv``
+     - checks headers, framing, cut flags and the soft bits of every packet
+   * - ``ofdm_tb_passthru``
+     - ``tb/ofdm_tb_passthru.sv``
+     - drives random words into both pass-through directions and checks the outputs
+
+The simulation models of the four SRAM macros in ``tb/models/`` belong to the
+bench's file list, together with the kit's cell models for the clock gate and
+the clock mux cells that the RTL instantiates.
+
+Running the bench
+-----------------
+
+Each run is selected by ``+test=NAME`` and takes the ``clk_dsp`` period in
+nanoseconds from ``+period_ns`` (0.953674 by default).
+``clk_noc`` runs at 1.0 ns, ``clk_reg`` at 5.0 ns, and ``scan_clk`` at 10 ns only
+while a run shifts.
+The bench must be started from the project's root, because it reads the cases
+from ``tests/cases/`` by relative path.
+
+.. code-block:: sh
+
+   verilator --binary --timing --top-module chennai_ofdm_tb -Mdir build/tb/sim \
+       CELL_MODELS tb/models/*.sv RTL_FILES tb/ofdm_tb_*.sv tb/chennai_ofdm_tb.sv -o tb
+   build/tb/sim/tb +test=workload +period_ns=0.953674
+
+A run passes when its last line is ``BENCH PASS``.
+Every failed check prints a line that starts with ``BENCH FAIL`` and names the
+check, and the run then goes on to collect more evidence.
+A run stops with ``BENCH FAIL`` after 50 failures, or when its watchdog
+expires, which is set from the case's length and allows 400 us besides.
+A case that cannot be read fails the run at once.
+
+Checks in every run
+-------------------
+
+These checks run in the background of every run.
+
+* The pass-through outputs equal the inputs of exactly two ``clk_noc`` cycles
+  before, in both directions, under every reset.
+  The bench drives a new random 300-bit word into each direction every cycle.
+  The check pauses in test mode and for eight cycles after it, while the
+  controller reopens its gate.
+* The register port keeps the four-phase handshake.
+  ``reg_ack`` rises only on a request, falls only after ``reg_req`` falls, and
+  ``reg_rdata`` holds while ``reg_ack`` is high on a read.
+  ``reg_ack`` rises within 8 ``clk_reg`` cycles of ``reg_req`` (800 for a table
+  entry) and falls within 8 cycles of its fall, unless a reset came within 16
+  cycles of the access.
+  ``reg_ack`` is low from the fifth ``clk_reg`` edge after ``rst_reg_n`` falls.
+* The link keeps the valid/ready rule.
+  A word on offer holds its value until it moves, except within 16 ``clk_noc``
+  cycles of the fall of ``rst_noc_n`` or ``rst_dsp_n``.
+  ``sb_valid`` is never unknown after power-up, and it is low once
+  ``rst_noc_n`` has been low for 5 ``clk_noc`` cycles or ``rst_dsp_n`` for 16.
+* Every packet is a header word with ``sb_first`` high and up to 192 data words.
+  The header has type ``4'hA``, zero reserved bits, a symbol index from 2 to 76,
+  and never names an antenna on a combined symbol.
+  A data word outside a packet fails, as does a 193rd data word or a soft value
+  of -8.
+* The ``cut`` flag is held to what the link showed.
+  After a packet ends short, after a reset of the link from either side, and
+  after a tuner skips an expected symbol, the tuner's next header must have
+  ``cut`` set.
+  A ``cut`` flag with none of these before it fails.
+* Each expected symbol arrives at most once and in order, and its soft bits
+  have at most the case's number of wrong signs.
+  A soft value of 0 counts as wrong, whichever bit was sent.
+  A tuner that the case expects to stay silent must send nothing.
+
+The frame count of a tuner starts at an arbitrary value, so the scoreboard
+takes the frame of the tuner's first header at the first expected symbol as its
+base, and numbers the expected symbols from there at 75 data symbols a frame.
+
+Runs
+----
+
+Runs that play a case load both tables and ``CTRL`` first, with every stream
+enabled and antenna pairs combined as ``params.hex`` asks.
+One sample of every enabled stream follows every 128 ``clk_dsp`` cycles, which
+is the fastest rate that the block accepts.
+``sb_ready`` is high in every cycle unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 30 30 14
+
+   * - Run
+     - Case
+     - Drives
+     - Checks
+     - Review cases
+   * - ``regmap``
+     - none
+     - every register and field, TWIDDLE and DEINT entries at each address bit set and clear, 16 unmapped addresses, requests held past ``reg_ack`` while the other inputs change
+     - reset values, read-write fields with reserved bits reading 0, read-only registers unchanged by writes, unmapped addresses reading 0 and aliasing nothing, DEINT staging (parts 0 to 2 reach the table only with part 3, and a staging write ignores its entry), held requests served once
+     -
+   * - ``controllers``
+     - none
+     - shift and capture with ``TEST_CTRL`` at 2, 1 and 0, shift with ``scan_clk`` pulses, and back to functional mode
+     - the pass-through stands still in shift, moves exactly as two consecutive ``clk_noc`` pulses would in capture with bit 1 set and not at all with bit 1 clear, and passes data again afterwards
+     - L2, L3
+   * - ``workload``
+     - ``workload``
+     - all four streams aligned, ``sb_ready`` always high
+     - every expected symbol of both tuners combined and without bit errors, ``LINK_STATUS`` at 0, every stream tracking, and ``FIGURE symbol_cycles``
+     - O1
+   * - ``acquisition``
+     - ``acquisition``
+     - tuner 0 at +0.018 and tuner 1 at +3.27 carrier spacings, ``sb_ready`` high in 80% of cycles
+     - tuner 0 tracks and sends its symbols, tuner 1 sends nothing and waits in state 4, ``STREAM_FREQ`` within 410 (0.05 carrier spacings) of each offset
+     - O5, L6
+   * - ``reset_dsp``
+     - ``workload``
+     - a 600 ns ``rst_dsp_n`` pulse halfway through tuner 0's first packet, with ``TEST_CTRL`` accessed and a ``LOOP_CFG`` write raised during it, then a pulse of 1.5 ``clk_dsp`` cycles with a write in the first cycle after it
+     - ``TEST_CTRL`` served during the reset, the held write not acknowledged until after it and then in effect, the register file and ``LINK_STATUS`` at their reset values, every stream off, the link silent and resynchronized with ``cut`` on both tuners, the short pulse applied in full, both tables intact
+     - L1, L5, L7, S3, S4
+   * - ``reset_noc``
+     - ``workload``
+     - a 40 ns ``rst_noc_n`` pulse halfway through tuner 0's first packet, then a pulse of 1.5 ``clk_noc`` cycles halfway through tuner 1's first packet, ``sb_ready`` high in the first cycle after each
+     - ``sb_valid`` low during the reset, both packets cut, no stale or repeated word, ``cut`` on the next header of both tuners, ``LINK_STATUS`` at 2, the second symbols whole and correct, registers and tables intact
+     - L1, L5, S3
+   * - ``reset_reg``
+     - ``workload``
+     - a 200 ns ``rst_reg_n`` pulse with a read raised during it, then a pulse of 1.5 ``clk_reg`` cycles with a read in the first cycle after it
+     - ``reg_ack`` low during the reset and the read served once after it, ``TEST_CTRL`` cleared by both pulses, the other registers kept, no packet cut, every symbol whole and correct
+     -
+   * - ``backpressure``
+     - ``workload``
+     - ``sb_ready`` held low for 100,000 ``clk_dsp`` cycles from tuner 0's 40th data word
+     - tuner 0's first symbol cut, ``cut`` on the next header of each tuner that lost a symbol, ``LINK_STATUS`` at least the number of packets seen cut short and at most the number of symbols lost, the second symbols whole and correct
+     - L1
+   * - ``table_collision``
+     - ``workload``
+     - back-to-back TWIDDLE and DEINT reads, and whole-entry writes of the loaded values, while the transforms and the demapper run, ``sb_ready`` high in 85% of cycles
+     - every read returns the loaded value, every access within 800 ``clk_reg`` cycles, the soft bits unchanged
+     -
+   * - ``antenna``
+     - ``antenna_absent``
+     - stream 1 carries noise alone throughout, and stream 3 is replaced by noise from the guard of the second expected symbol on
+     - one packet per tuner and symbol, tuner 0 sent from stream 0 alone, tuner 1 combined on its first symbol and never naming stream 3 afterwards, soft bits correct
+     - L4, S1, S5
+   * - ``tuner_offset``
+     - ``tuner_offset``
+     - tuner 1's symbols 469 lines (60,032 ``clk_dsp`` cycles) behind tuner 0's
+     - every symbol of both tuners whole and correct
+     - O2
+   * - ``drift``
+     - ``drift``
+     - sample-clock drift of +60 ppm on tuner 0 and -60 ppm on tuner 1
+     - every symbol correct, and at least one ``slip`` flag on each tuner
+     - O3, S2
+
+The ``symbol_cycles`` figure counts ``clk_dsp`` cycles from the rising edge that
+takes the last useful sample of an expected symbol on the four aligned streams
+to the last data word of that symbol on the link, over both tuners.
+The workload run prints it for each expected symbol and reports the largest as
+``FIGURE symbol_cycles``.
+The same run gives the activity for the power analysis.
+
+In ``controllers`` the bench watches the pass-through, because it is the only
+logic in the ``clk_noc`` domain with data paths from pin to pin.
+It records the inputs and outputs of 120 ``clk_noc`` cycles after ``scan_en``
+falls.
+With inputs new in every cycle, two pulses on consecutive edges leave the
+output at the input of the first pulse, from the second edge on, and a third
+or an earlier pulse would show another input.
+The bench enters shift without ``scan_clk`` pulses, so that ``TEST_CTRL`` keeps
+its value in a netlist with scan chains as well.
+After the pass with ``scan_clk`` pulses it applies the power-on reset again,
+because shift replaces the state of every scanned flop.
+
+Limits
+------
+
+* The ``clk_dsp`` controller's pulses cannot be seen at the ports, because no
+  ``clk_dsp`` path reaches an output without crossing to another clock.
+  Its pulse count is left to the controller's own netlist simulation.
+  ``scan_out`` is tied low in the RTL and stitched later, so the bench does not
+  check it.
+* The cases expect symbols 2 and 3 of one frame, so the runs do not see a frame
+  boundary, the frame count advancing, or the three-frame bound on acquisition.
+* The first symbol after a datapath reset needs a new acquisition, which the
+  ``workload`` case is too short to reach, so ``reset_dsp`` holds later packets
+  to framing only.
+* ``tuner_offset`` covers one offset between the tuners.
