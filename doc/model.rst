@@ -28,6 +28,8 @@ models cover the whole path from samples to soft bits.
      - frequency offset, start time, sample-clock drift, antenna gain and phase, noise
    * - ``model/receiver.py``
      - floating-point receiver and the case check
+   * - ``model/chain.py``
+     - the unit models joined into the block's receive chain
    * - ``model/casefiles.py``
      - reading and writing the case files
    * - ``model/cases.py``
@@ -143,6 +145,29 @@ It works as follows.
    sample and the slope steps back by one sample in the same symbol.
 6. The products of a tuner's locked streams are summed, deinterleaved and
    decided.
+
+Bit-accurate chain
+------------------
+
+``python3 -m model.chain tests/cases/NAME`` feeds a case line by line through
+the unit models of the front end, the loop controller, the transform engine,
+the phase-reference unit and the demapper, with the registers at their reset
+values and the tables from the case.
+It prints the phase-reference results of each stream and the bit errors of the
+soft bits that each tuner would send, where a soft value of 0 counts as an
+error.
+A run takes about 2 seconds on a committed case and about 40 on a case of two
+frames.
+
+A transform is computed when the loop controller requests it, and its result
+takes effect when a simple schedule says that it ends.
+The engine serves one transform at a time in request order, a forward
+transform taking 13,500 clk_dsp cycles and an inverse one 13,500.
+The phase-reference unit serves one stream at a time and takes 102,000 cycles
+for the offset search.
+Lines are 128 cycles apart, as in the testbench.
+The chain has no link, so it neither stalls nor cuts a symbol, and it pairs
+the two streams of a tuner whenever both parked the same frame and symbol.
 
 Case files
 ----------

@@ -1,0 +1,212 @@
+# Bit-accurate receive chain
+import argparse
+import heapq
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+from model import casefiles, dab
+
+# The unit models import each other by module name, so their folder goes on the path
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import demap  # noqa: E402
+import fft  # noqa: E402
+import frontend  # noqa: E402
+import loops  # noqa: E402
+import phaseref  # noqa: E402
+
+# Register reset values
+NULL_THRESHOLD = 0x40
+FREQUENCY_SHIFT = 3
+TIMING_SHIFT = 4
+
+# Schedule, in clk_dsp cycles
+CYCLES_PER_LINE = 128
+FORWARD_CYCLES = 13500
+INVERSE_CYCLES = 13500
+SEARCH_CYCLES = 102000
+
+# Lines run after the last sample, for the last transforms
+DRAIN_LINES = 2000
+
+
+@dataclass
+class Stream:
+    index: int
+    front: frontend.StreamFrontEnd = field(default_factory=frontend.StreamFrontEnd)
+    loop: loops.StreamLoop = None
+    previous: tuple = None
+    parked: dict = field(default_factory=dict)
+    results: list = field(default_factory=list)
+
+    def __post_init__(self):
+        self.loop = loops.StreamLoop(self.index)
+        self.loop.enable(True)
+
+
+def tag_fields(tag):
+    return tag & 3, (tag >> 2) & 0x7F, (tag >> 9) & 0xFFF, (tag >> 21) & 1
+
+
+class Chain:
+    """The unit models of one block, fed a case line by line.
+
+    Transforms are computed when they are requested and take effect
+    when the schedule says they end. Forward transforms are served one
+    at a time in request order. The phase-reference unit serves one
+    stream at a time, and its inverse transform waits for the engine.
+    """
+
+    def __init__(self, twiddle, deint):
+        self.table = twiddle
+        entries = []
+        for word in deint[: dab.CARRIERS // 8]:
+            entries.extend((word >> (16 * slot)) & 0xFFFF for slot in range(8))
+        self.entries = np.array(entries, dtype=np.int64)
+        self.phases = (self.entries >> 11) & 3
+        self.streams = [Stream(index) for index in range(4)]
+        self.events = []
+        self.sequence = 0
+        self.engine_free = 0
+        self.search_free = 0
+        self.cycle = 0
+
+    def schedule(self, cycle, action):
+        heapq.heappush(self.events, (cycle, self.sequence, action))
+        self.sequence += 1
+
+    def partner(self, stream):
+        return self.streams[stream.index ^ 1].loop
+
+    def forward(self, stream, tag, slope):
+        """Transform the capture memory now; use the carriers when the engine is done."""
+        words = [word & ((1 << 38) - 1) for word in stream.front.memory]
+        _, real, imag = fft.forward(words, slope, self.table)
+        start = max(self.cycle, self.engine_free)
+        self.engine_free = start + FORWARD_CYCLES
+        self.schedule(self.engine_free, lambda: self.carriers(stream, tag, real, imag))
+
+    def carriers(self, stream, tag, real, imag):
+        _, symbol, frame, slip = tag_fields(tag)
+        if symbol == dab.PHASE_REFERENCE_SYMBOL:
+            stream.previous = demap.stored(real, imag)
+            self.reference(stream)
+            return
+        if stream.previous is None:
+            return
+        new_real, new_imag, parked = demap.demap_symbol(real, imag, *stream.previous, self.entries)
+        stream.previous = (new_real, new_imag)
+        stream.parked[(frame, symbol)] = (parked, slip)
+
+    def reference(self, stream):
+        """Offset search, then the inverse transform when the offset is 0."""
+        stored_real, stored_imag = stream.previous
+        offset = phaseref.integer_offset(stored_real, stored_imag, self.phases)
+        start = max(self.cycle, self.search_free)
+        finish = start + SEARCH_CYCLES
+        if offset == 0:
+            values = phaseref.inverse_input(stored_real, stored_imag, self.phases)
+            response = fft.inverse(*values, self.table)
+            timing, clear, _ = phaseref.peak(*response)
+            finish = max(finish, self.engine_free) + INVERSE_CYCLES
+            self.engine_free = finish
+            result = (0, clear, timing)
+        else:
+            result = (offset, False, 0)
+        self.search_free = finish
+        stream.results.append(result)
+        self.schedule(finish, lambda: stream.loop.result(*result, self.partner(stream)))
+
+    def line(self, values):
+        """One sample of every stream."""
+        for stream, value in zip(self.streams, values):
+            loop = stream.loop
+            action, address, search = loop.action()
+            report = stream.front.sample(
+                int(value.real),
+                int(value.imag),
+                loop.freq,
+                action,
+                address,
+                search,
+                loop.slip,
+                True,
+                NULL_THRESHOLD,
+            )
+            request = loop.event(
+                report["block"], report["low"], report["peak"], False, self.partner(stream), TIMING_SHIFT
+            )
+            if report["angle"] is not None:
+                loop.angle(report["angle"], FREQUENCY_SHIFT)
+            if request is not None:
+                self.forward(stream, *request)
+
+    def run(self, samples, report=print):
+        lines = len(samples)
+        for number in range(lines + DRAIN_LINES):
+            self.cycle = number * CYCLES_PER_LINE
+            while self.events and self.events[0][0] <= self.cycle:
+                heapq.heappop(self.events)[2]()
+            if number < lines:
+                self.line(samples[number])
+            if number % 2000 == 0:
+                states = " ".join(str(stream.loop.state) for stream in self.streams)
+                report(f"line {number}: stream states {states}")
+        while self.events:
+            heapq.heappop(self.events)[2]()
+
+    def soft_bits(self, tuner):
+        """Soft values by output position for each (frame, symbol) that the tuner sent."""
+        first, second = self.streams[2 * tuner], self.streams[2 * tuner + 1]
+        symbols = {}
+        for key in sorted(set(first.parked) | set(second.parked)):
+            parts = [stream.parked[key][0] for stream in (first, second) if key in stream.parked]
+            total_real = 0
+            total_imag = 0
+            for words in parts:
+                real, imag = demap.unpark(words)
+                total_real = total_real + real
+                total_imag = total_imag + imag
+            symbols[key] = (demap.soft(total_real), demap.soft(total_imag), len(parts) == 2)
+        return symbols
+
+
+def check_case(folder, report=print):
+    """Bit errors of the chain against a case, per expected tuner and symbol."""
+    case = casefiles.read_case(folder)
+    chain = Chain(case.twiddle, case.deint)
+    chain.run(case.samples, report)
+    errors = []
+    for tuner in range(2):
+        sent = chain.soft_bits(tuner)
+        for stream in chain.streams[2 * tuner : 2 * tuner + 2]:
+            report(f"stream {stream.index}: phase-reference results {stream.results}")
+        counts = []
+        for index, bits in enumerate(case.expected[tuner]):
+            symbol = case.first_symbol + index
+            found = [value for key, value in sent.items() if key[1] == symbol]
+            if not found:
+                counts.append((symbol, None))
+                continue
+            soft_real, soft_imag, combined = found[0]
+            wrong_real = np.where(bits[: dab.CARRIERS] == 0, soft_real <= 0, soft_real >= 0)
+            wrong_imag = np.where(bits[dab.CARRIERS :] == 0, soft_imag <= 0, soft_imag >= 0)
+            counts.append((symbol, int(np.sum(wrong_real) + np.sum(wrong_imag))))
+        report(f"tuner {tuner}: sent {sorted(sent)}, errors {counts}")
+        errors.append(counts)
+    return errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run test cases through the bit-accurate chain.")
+    parser.add_argument("folders", nargs="+", help="case folders")
+    arguments = parser.parse_args()
+    for folder in arguments.folders:
+        print(f"{folder}:")
+        check_case(folder)
+
+
+if __name__ == "__main__":
+    main()
