@@ -71,6 +71,7 @@ def deint_words(entries):
 
 
 STORED_LIMIT = 511
+FACTOR_LIMIT = 2047
 PRODUCT_SHIFT = 3
 PRODUCT_LIMIT = 2047
 
@@ -96,8 +97,8 @@ def prev_words(v_re, v_im):
 
 def product(y_re, y_im, v_re, v_im):
     """Differential product scaled and limited to 12 bits a part."""
-    y_re = np.asarray(y_re, dtype=np.int64)
-    y_im = np.asarray(y_im, dtype=np.int64)
+    y_re = np.clip(np.asarray(y_re, dtype=np.int64), -FACTOR_LIMIT, FACTOR_LIMIT)
+    y_im = np.clip(np.asarray(y_im, dtype=np.int64), -FACTOR_LIMIT, FACTOR_LIMIT)
     v_re = np.asarray(v_re, dtype=np.int64)
     v_im = np.asarray(v_im, dtype=np.int64)
     p_re = y_re * v_re + y_im * v_im

@@ -76,8 +76,9 @@ demapper forms
 
 .. code-block:: text
 
-   P_re = Y_re*V_re + Y_im*V_im
-   P_im = Y_im*V_re - Y_re*V_im
+   L    = min(2047, max(-2047, Y))
+   P_re = L_re*V_re + L_im*V_im
+   P_im = L_im*V_re - L_re*V_im
    E    = min(2047, max(-2047, P >>> 3))
    S    = E_a + E_b   or   S = E_a    (combined or one antenna)
    soft = min(7, max(-7, (S + 8) >>> 4))
@@ -93,6 +94,8 @@ The block has no gain control, so a tuner whose level differs much from nominal
 gives soft values of another scale.
 The limit on ``E`` lies 18 times beyond the largest soft value, so it only
 changes a result when both antennas are very strong and disagree.
+The limit on ``L``, 40 dB above nominal, changes a result only when the
+previous carrier was below 8, since ``E`` is limited otherwise.
 The multiply takes two pipeline stages and the quantizer two more.
 
 Deinterleaver table

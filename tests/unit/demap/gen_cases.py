@@ -346,18 +346,18 @@ def rate_case(seed):
         case.packet(1, frame, symbol, 2, 3)
         case.command(DRAIN, 0, case.words)
 
-    print("symbol 5, stream 0 thirty times louder, so that its stored carriers and products saturate")
+    print("symbol 5, stream 0 120 times louder, so that its carriers, stored carriers and products reach their limits")
     case.data_symbol(0)
     case.data_symbol(1)
     case.symbols = [5] * 4
     case.track()
-    case.channel[0] = case.channel[0] * 30
+    case.channel[0] = case.channel[0] * 120
     for stream in range(4):
         case.stream_data(stream, frame, 5, gap=3500)
     case.packet(0, frame, 5, 0, 1)
     case.packet(1, frame, 5, 2, 3)
     case.command(DRAIN, 0, case.words)
-    case.channel[0] = case.channel[0] / 30
+    case.channel[0] = case.channel[0] / 120
 
     print("symbol 6 and 7, stream 0 arriving while its tuner still reads out")
     case.data_symbol(0)
