@@ -26,9 +26,9 @@ The demapper uses the tag's stream, symbol, frame and slip fields.
      - Treatment
    * - 1
      - phase reference: stored into ``u_prev`` and handed to the phase-reference unit
-   * - 2 to 75
+   * - 2 to 76
      - data: differential product, stored into ``u_prev``, and sent as below
-   * - 0, 76 to 127
+   * - 0, 77 to 127
      - stored into ``u_prev`` only
 
 ``fo_ready`` is registered.

@@ -388,6 +388,18 @@ def rate_case(seed):
     case.packet(0, frame, 8, 0, 1)
     case.command(DRAIN, 0, case.words)
     case.command(CHECK_HOLD, 0, 0)
+
+    print("symbol 76, the last data symbol, and symbol 77, which is only stored")
+    for symbol in (76, 77):
+        case.data_symbol(0)
+        case.symbols = [symbol] * 4
+        case.track()
+        case.stream_data(0, frame, symbol, park=symbol == 76, gap=100)
+        case.stream_data(1, frame, symbol, park=symbol == 76, gap=100)
+    case.packet(0, frame, 76, 0, 1)
+    case.command(DRAIN, 0, case.words)
+    case.command(WAIT, 0, 5000)
+    case.command(CHECK_HOLD, 0, 0)
     return case
 
 
