@@ -191,6 +191,8 @@ def check_case(folder, report=print):
                 counts.append((symbol, None))
                 continue
             soft_real, soft_imag, combined = found[0]
+            level = np.mean(np.abs(np.concatenate([soft_real, soft_imag])))
+            report(f"tuner {tuner} symbol {symbol}: combined {combined}, mean soft magnitude {level:.2f}")
             wrong_real = np.where(bits[: dab.CARRIERS] == 0, soft_real <= 0, soft_real >= 0)
             wrong_imag = np.where(bits[dab.CARRIERS :] == 0, soft_imag <= 0, soft_imag >= 0)
             counts.append((symbol, int(np.sum(wrong_real) + np.sum(wrong_imag))))
