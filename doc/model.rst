@@ -10,8 +10,9 @@ Its tests run with pytest.
 
 The unit models that are bit-exact with the RTL stand beside it in ``model/``
 and are described with their units.
-The floating-point receiver stands in for a bit-accurate chain until those
-models cover the whole path from samples to soft bits.
+The bit-accurate chain joins them into the block's receive path and shows what
+the block sends for a case, while the floating-point receiver shows that the
+case can be decoded at all.
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +94,9 @@ interpolation filter.
 Time counts samples from the start of frame 0's null symbol.
 Each carrier has an amplitude of 13, which gives I and Q an rms of 360 and
 keeps the peaks of every case below 2048, within 12 bits of the 16-bit sample.
+After the rotator's gain of 2G (G = 1.6468) and the transform's division by
+2048, a carrier has a magnitude of about 43 at the transform's output, or an
+rms of about 30 in each part.
 The data bits of a symbol are drawn from the transmitter's seed, the frame
 and the symbol, so they do not depend on what else was generated.
 
