@@ -32,9 +32,9 @@ The demapper uses the tag's stream, symbol, frame and slip fields.
      - stored into ``u_prev`` only
 
 ``fo_ready`` is registered.
-It stays high while fewer than eight accepted carriers wait for the capture
-port, so the demapper takes one carrier a cycle unless the capture port has
-refused grants for several cycles.
+It stays high while fewer than nine accepted carriers wait for the capture
+port, so the demapper takes one carrier a cycle unless the capture port refuses
+grants.
 After the last carrier of a symbol it stays low until every product of that
 symbol has been written, about eight cycles, so that the next symbol's role is
 chosen on the finished state of its tuner.
@@ -286,7 +286,7 @@ Latency
 
 The parking write of a carrier is presented on the capture port seven cycles
 after the carrier is accepted.
-A symbol of a stream takes 1,543 cycles at full rate, including the pause after
+A symbol of a stream takes 1,544 cycles at full rate, including the pause after
 its last carrier.
 When the port and the FIFO are free, a combined packet takes 3,077 cycles from
 its header to its last data word, 16 reads a data word, and a packet sent alone
