@@ -93,13 +93,18 @@ At the nominal carrier level the peak of the impulse response comes out near
 1000.
 Reading the values in this order walks ``u_prev`` and ``u_deint`` forward, so the
 transform gets its input without any working memory held between transforms.
+Each used value takes a carrier read and a phase read, and at most four values
+are in flight, so the 2048 values take about 4,600 cycles when the memories and
+the transform are free.
+The transform's first stage waits for them, which only matters when another
+stream's forward transform is queued behind the inverse one.
 
 Fine timing
 -----------
 
 The inverse results arrive on ``fo_valid`` with ``fo_index`` = *n* in natural
 order.
-``pr_fo_ready`` is always high.
+``fo_ready`` is high in every cycle out of reset.
 For each result the unit forms ``|h[n]|^2 = re^2 + im^2`` exactly, keeps the
 first *n* with the largest value, and sums all 2048 values.
 The peak is clear when ``64 * peak >= sum`` and the peak is not 0, that is, when
@@ -130,6 +135,9 @@ Results
 
 The timing of the peak is *n* for *n* below 1024 and ``n - 2048`` otherwise, in
 whole samples.
+A positive value means that the symbol, as transformed, looked that many samples
+late: a symbol delayed by *n* samples within the window gives its carriers the
+phase ``exp(-j*2*pi*k*n/2048)`` and its impulse response a peak at *n*.
 ``pr_result_valid`` is high for one cycle with ``pr_result_stream``.
 For *d* not 0 no inverse transform is requested, and the result follows the
 search at once.
