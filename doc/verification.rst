@@ -115,6 +115,12 @@ Runs
 
 Runs that play a case load both tables and ``CTRL`` first, with every stream
 enabled and antenna pairs combined as ``params.hex`` asks.
+The case files are described in the Reference model document, section Case
+files.
+A stream reaches tracking only on the phase-reference symbol of the frame after
+the one in which it found the null, so a case must expect the symbols of its
+second frame (``--frame 1``).
+Such a case takes about 26.6 million ``clk_dsp`` cycles.
 One sample of every enabled stream follows every 128 ``clk_dsp`` cycles, which
 is the fastest rate that the block accepts.
 ``sb_ready`` is high in every cycle unless the table says otherwise.
@@ -160,7 +166,7 @@ is the fastest rate that the block accepts.
      - L1, L5, S3
    * - ``reset_reg``
      - ``workload``
-     - a 200 ns ``rst_reg_n`` pulse with a read raised during it, then a pulse of 1.5 ``clk_reg`` cycles with a read in the first cycle after it
+     - tuner 1 45,000 ``clk_dsp`` cycles behind tuner 0, a 200 ns ``rst_reg_n`` pulse with a read raised during it, then a pulse of 1.5 ``clk_reg`` cycles with a read in the first cycle after it
      - ``reg_ack`` low during the reset and the read served once after it, ``TEST_CTRL`` cleared by both pulses, the other registers kept, no packet cut, every symbol whole and correct
      -
    * - ``backpressure``
@@ -170,7 +176,7 @@ is the fastest rate that the block accepts.
      - L1
    * - ``table_collision``
      - ``workload``
-     - back-to-back TWIDDLE and DEINT reads, and whole-entry writes of the loaded values, while the transforms and the demapper run, ``sb_ready`` high in 85% of cycles
+     - tuner 1 20,000 ``clk_dsp`` cycles behind tuner 0, back-to-back TWIDDLE and DEINT reads, and whole-entry writes of the loaded values, while the transforms and the demapper run, ``sb_ready`` high in 85% of cycles
      - every read returns the loaded value, every access within 800 ``clk_reg`` cycles, the soft bits unchanged
      -
    * - ``antenna``
@@ -181,7 +187,7 @@ is the fastest rate that the block accepts.
    * - ``tuner_offset``
      - ``tuner_offset``
      - tuner 1's symbols 469 lines (60,032 ``clk_dsp`` cycles) behind tuner 0's
-     - every symbol of both tuners whole and correct
+     - every symbol of both tuners whole and correct, and each stream of tuner 1 on the same window as its partner in tuner 0, with a phase slope within one sample
      - O2
    * - ``drift``
      - ``drift``
@@ -221,4 +227,7 @@ Limits
 * The first symbol after a datapath reset needs a new acquisition, which the
   ``workload`` case is too short to reach, so ``reset_dsp`` holds later packets
   to framing only.
-* ``tuner_offset`` covers one offset between the tuners.
+* The offsets between the tuners are 60,032 cycles in ``tuner_offset``, 20,000 in
+  ``table_collision`` and 45,000 in ``reset_reg``, where the bench delays
+  tuner 1 itself.
+  The last two check the soft bits but not the timing registers.
