@@ -30,6 +30,8 @@ CHECK_HOLD = 0x0B
 TABLE_READS = 0x0C
 RESET = 0x0D
 PART = 0x0E
+REST = 0x0F
+LINK_LEVEL = 0x10
 END = 0x00
 
 
@@ -480,7 +482,88 @@ def reset_case(seed):
     return case
 
 
-CASES = {"pairing": pairing_case, "rate": rate_case, "reset": reset_case}
+def abandon_case(seed):
+    """Deadlines while a stream parks, pairs that do not match, and a link reset before a readout."""
+    case = Case(seed, snr_db=20)
+    frame = 300
+    case.command(TABLE)
+    case.command(CTRL, 0, 0x1F)
+    case.frames = [frame] * 4
+    case.symbols = [1] * 4
+    case.track()
+
+    print("reference symbols, offsets 1, 0, 0 and -1")
+    case.reference(frame, shifts=[1, 0, 0, -1], delays=[0, 100, -1000, 0])
+    case.command(RESULTS, 0, 4)
+
+    print("symbol 2, a deadline while stream 0 parks as the first of its pair")
+    case.data_symbol(0)
+    case.data_symbol(1)
+    case.symbols = [2] * 4
+    case.track()
+    re, im = case.receive(0, case.transmitted[0])
+    v_re, v_im = case.stored[0]
+    case.stored[0] = demap.stored(re, im)
+    offset = len(case.carriers) // demap.CARRIERS
+    for value_re, value_im in zip(re, im):
+        case.carriers.append(f"{(int(value_im) & 0xFFFF) << 16 | (int(value_re) & 0xFFFF):08x}")
+    tag = (frame & 0xFFF) << 8 | 2 << 1
+    case.command(PART, 0, tag, offset, 700)
+    case.command(DEADLINE, 0x1, 2)
+    case.command(REST, 0, tag, offset, 700)
+    case.command(WAIT, 0, 200)
+    case.command(CHECK_HOLD, 0, 0)
+    case.command(CHECK_LINK, 0, 1)
+    case.cut[0] = 1
+    case.stream_data(1, frame, 2, gap=200)
+    case.command(CHECK_HOLD, 0, 0x2)
+    case.tracking = 0xE
+    case.track()
+    case.packet(0, frame, 2, 1)
+    case.command(DRAIN, 0, case.words)
+
+    print("symbol 2 of tuner 1, a deadline while stream 3 parks as the second of its pair")
+    case.tracking = 0xE
+    case.stream_data(2, frame, 2, gap=200)
+    case.command(CHECK_HOLD, 0, 0x4)
+    re, im = case.receive(3, case.transmitted[1])
+    case.stored[3] = demap.stored(re, im)
+    offset = len(case.carriers) // demap.CARRIERS
+    for value_re, value_im in zip(re, im):
+        case.carriers.append(f"{(int(value_im) & 0xFFFF) << 16 | (int(value_re) & 0xFFFF):08x}")
+    case.command(PART, 3, tag, offset, 500)
+    case.command(CHECK_HOLD, 0, 0xC)
+    case.command(DEADLINE, 0x8, 1)
+    case.command(REST, 3, tag, offset, 500)
+    case.command(WAIT, 0, 200)
+    case.command(CHECK_HOLD, 0, 0)
+    case.command(CHECK_LINK, 0, 2)
+    case.cut[1] = 1
+
+    print("symbol 3, stream 1 a symbol ahead, so stream 0 sends alone")
+    case.data_symbol(0)
+    case.data_symbol(1)
+    case.tracking = 0xF
+    case.symbols = [3, 4, 3, 3]
+    case.track()
+    case.stream_data(0, frame, 3)
+    case.stream_data(1, frame, 3, park=False)
+    case.packet(0, frame, 3, 0)
+
+    print("symbol 3 of tuner 1 while the link is in reset, sent once it ends")
+    case.command(LINK_LEVEL, 0, 1)
+    case.stream_data(2, frame, 3, gap=100)
+    case.stream_data(3, frame, 3, gap=3000)
+    case.command(CHECK_HOLD, 0, 0xC)
+    case.command(LINK_LEVEL, 0, 0)
+    case.packet(1, frame, 3, 2, 3)
+    case.command(DRAIN, 0, case.words)
+    case.command(CHECK_HOLD, 0, 0)
+    case.command(CHECK_LINK, 0, 2)
+    return case
+
+
+CASES = {"pairing": pairing_case, "rate": rate_case, "reset": reset_case, "abandon": abandon_case}
 
 
 def main():

@@ -230,6 +230,9 @@ module tb_demap;
     if (dm_cap_req & dm_cap_gnt & |(cap_deadline & (4'd1 << dm_cap_stream))) begin
       fail("capture access to an abandoned memory");
     end
+    if (!rst && dm_cap_req && dm_cap_gnt && !dm_cap_hold[dm_cap_stream]) begin
+      fail($sformatf("capture access to memory %0d, which is not held", dm_cap_stream));
+    end
   end
 
   // Packet checker, one expected queue per tuner
@@ -384,10 +387,10 @@ module tb_demap;
   end
 
   // Forward transform results
-  task automatic send_symbol(input logic [1:0] stream, input logic [31:0] tag_bits, input int offset, input int count);
+  task automatic send_symbol(input logic [1:0] stream, input logic [31:0] tag_bits, input int offset, input int start, input int count);
     int j;
     logic accepted;
-    j = 0;
+    j = start;
     while (j < count) begin
       fo_valid = $urandom_range(99) < valid_percent;
       fo_tag = '0;
@@ -452,7 +455,7 @@ module tb_demap;
         end
         8'h03: begin
           symbol_start = cycle;
-          send_symbol(a[1:0], b, int'(c), CARRIERS);
+          send_symbol(a[1:0], b, int'(c), 0, CARRIERS);
           $display("tb_demap: cycle %0d symbol %0d of stream %0d took %0d cycles", cycle, b[7:1], a[1:0], cycle - symbol_start);
         end
         8'h04: begin
@@ -520,7 +523,15 @@ module tb_demap;
         end
         8'h0E: begin
           $display("tb_demap: cycle %0d first %0d carriers of symbol %0d of stream %0d", cycle, d, b[7:1], a[1:0]);
-          send_symbol(a[1:0], b, int'(c), int'(d));
+          send_symbol(a[1:0], b, int'(c), 0, int'(d));
+        end
+        8'h0F: begin
+          $display("tb_demap: cycle %0d carriers from %0d of symbol %0d of stream %0d", cycle, d, b[7:1], a[1:0]);
+          send_symbol(a[1:0], b, int'(c), int'(d), CARRIERS);
+        end
+        8'h10: begin
+          $display("tb_demap: cycle %0d link reset %0s", cycle, b[0] ? "raised" : "dropped");
+          sbf_link_reset = b[0];
         end
         default: begin
           break;
