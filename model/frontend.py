@@ -136,6 +136,11 @@ class StreamFrontEnd:
         self.best_im = 0
         self.guard_ok = False
 
+    def disable(self):
+        """Clear what a disabled stream loses: oscillator and null detector."""
+        self.phase = 0
+        self.null = NullDetector()
+
     def delay_line(self, r_i, r_q, first):
         """One delay-line step; return the metric."""
         if first:
@@ -185,6 +190,7 @@ class StreamFrontEnd:
         peak = False
         angle = None
         if action in (ACT_DELAY, ACT_DELAY_FIRST, ACT_DELAY_LAST):
+            self.guard_ok = False
             metric = self.delay_line(r_i, r_q, action == ACT_DELAY_FIRST)
             if search and metric > self.best:
                 self.best = metric

@@ -18,7 +18,10 @@ WINDOW_LAST = 3447
 ADVANCE = 4
 SLOPE_TARGET = 16 * ADVANCE
 STEP_MAX = 1024
+STEP_FAST = 256
 SLIP_MAX = 127
+RATE_MAX = 32767
+RATE_MEASURE = 512
 
 
 class StreamLoop:
@@ -32,6 +35,7 @@ class StreamLoop:
         """Return to the state after reset or disable."""
         self.state = OFF
         self.freq = 0
+        self.timing_shift = 4
         self.enter_search()
         self.trk_symbol = 0
         self.trk_frame = 0
@@ -49,6 +53,8 @@ class StreamLoop:
         self.symbol = 0
         self.slope = 0
         self.pending = 0
+        self.rate = 0
+        self.rate_fraction = 0
         self.window = 0
         self.slip = False
         self.fails = 0
@@ -93,15 +99,22 @@ class StreamLoop:
             late = partner.symbol == 0 or partner.symbol >= 38
             self.frame = (partner.frame + int(late)) % 4096
 
-    def step_timing(self, timing_shift):
-        """Move the slope toward the correction and slip the window."""
+    def step_timing(self):
+        """Follow the drift, move toward the correction, slip the window.
+
+        The whole correction is taken when symbol 1 starts, where no
+        differential product spans the step, or when it is large.
+        """
+        total = self.rate + self.rate_fraction
+        drift = total >> 10
+        self.rate_fraction = total & 1023
         step = 0
         if not self.pr_wait:
-            step = self.pending >> timing_shift
-            if step == 0 and self.pending != 0:
+            if self.symbol == 1 or abs(self.pending) >= STEP_FAST:
+                step = max(-STEP_MAX, min(STEP_MAX, self.pending))
+            elif self.pending != 0:
                 step = 1 if self.pending > 0 else -1
-            step = max(-STEP_MAX, min(STEP_MAX, step))
-        slope = self.slope + step
+        slope = self.slope - drift + step
         self.pending -= step
         lateness = SLOPE_TARGET - slope
         slip = max(-SLIP_MAX, min(SLIP_MAX, (lateness + 8) >> 4))
@@ -113,8 +126,13 @@ class StreamLoop:
         elif slip < 0:
             self.hold = -slip
 
-    def event(self, block, low, peak, hold, partner, timing_shift):
-        """Take a sample report; return a transform request or None."""
+    def event(self, block, low, peak, hold, partner, timing_shift=4):
+        """Take a sample report; return a transform request or None.
+
+        The timing gain shift is the configuration at this sample, which a
+        later phase-reference result uses.
+        """
+        self.timing_shift = timing_shift
         request = None
         if self.state == SEARCH:
             if block and low and not hold:
@@ -142,6 +160,8 @@ class StreamLoop:
                     self.symbol = 2
                     self.slope = SLOPE_TARGET
                     self.pending = 0
+                    self.rate = 0
+                    self.rate_fraction = 0
                     self.window = 0
                     self.slip = False
                     self.fails = 0
@@ -173,7 +193,7 @@ class StreamLoop:
                         if self.lock_pending:
                             self.lock_pending = False
                             self.lock(partner)
-                    self.step_timing(timing_shift)
+                    self.step_timing()
         return request
 
     def angle(self, value, frequency_shift):
@@ -185,8 +205,10 @@ class StreamLoop:
         elif self.state in (WAIT, TRACK):
             self.freq = wrap(self.freq + (correction >> frequency_shift), 24)
 
-    def result(self, offset, ok, timing, partner):
+    def result(self, offset, ok, timing, partner, timing_shift=None):
         """Take a phase-reference result."""
+        if timing_shift is None:
+            timing_shift = self.timing_shift
         if self.state not in (WAIT, TRACK):
             return
         self.pr_wait = False
@@ -195,6 +217,10 @@ class StreamLoop:
             self.state = WAIT
             self.lock_pending = False
         elif ok:
+            error = 16 * timing + self.pending
+            if self.state == TRACK and abs(error) < RATE_MEASURE:
+                rate = self.rate + ((error << 7) >> timing_shift)
+                self.rate = max(-RATE_MAX, min(RATE_MAX, rate))
             self.pending = -16 * timing
             self.fails = 0
             if self.state == WAIT:

@@ -186,7 +186,8 @@ The sum is cleared by each guard sample before the copies.
 At the last useful sample ``gamma`` is vectored, and the angle goes to the
 loop controller.
 When the transform had not finished reading at guard sample 128, the symbol
-gives no angle.
+gives no angle, and neither does a symbol that began while the memory was a
+delay line.
 The guard copies stay clear of addresses 0 to 1535, which the demapper uses.
 
 Sample actions

@@ -176,14 +176,18 @@ The controller therefore sets the pending correction to ``-16*p``.
 Using *p* as the window's own lateness instead would ignore the slope that
 earlier slips left in place, and the window would run away.
 
-At the start of each symbol the controller moves the slope toward the pending
-correction and then slips the window by whole samples:
+The controller also keeps a drift rate ``r`` (16 bits signed, in ``2**-10`` of
+1/16 sample a symbol, at most 32767 in size) and its fraction ``q`` (10 bits),
+so that the slope follows a sample-clock offset between measurements.
+At the start of each symbol it moves the slope by the drift and toward the
+pending correction, and then slips the window by whole samples:
 
 .. code-block:: text
 
-   step = pending >>> cfg_loop[7:4]     (at least one toward 0 when pending is not 0,
-                                          at most 1024 in size)
-   s1   = s + step,  pending -= step
+   d    = (r + q) >>> 10,  q = (r + q) mod 1024
+   step = pending, within 1024 in size,  when symbol 1 starts or |pending| >= 256
+          1 toward 0,                     otherwise, when pending is not 0
+   s1   = s - d + step,  pending -= step
    w    = 64 - s1                       (lateness beyond the target, 1/16 sample)
    N    = (w + 8) >>> 4                 (at most 127 in size)
    s    = s1 + 16*N
@@ -193,13 +197,20 @@ and for ``N < 0`` its count stays at 0 for ``-N`` more samples.
 Each slip therefore comes with the opposite step of the slope in the same
 symbol, so consecutive symbols keep their carrier phases, and the symbol's slip
 flag is set.
+The whole correction is taken when symbol 1 starts, because no differential
+product spans that step.
+Within a frame a correction below 16 samples moves the slope by 1/16 sample a
+symbol, which turns the outermost carriers by at most 0.15 rad between two
+symbols.
+A larger one, as after acquisition, is taken at once, at the cost of one
+symbol's products.
+The step is skipped between a phase-reference request and its result, because
+the result replaces the pending correction, and the drift goes on.
 The window position (sum of the slips, positive later) is kept for the
 status.
 The shared unit takes the steps of the streams one at a time, lowest stream
 first, in 5 cycles each, so all four are done long before any stream's next
 sample.
-The step is skipped between a phase-reference request and its result, because
-the result replaces the pending correction.
 
 Phase-reference results
 -----------------------
@@ -214,11 +225,18 @@ A result (``pr_result_valid``) is used in states 4 and 5 only.
    * - ``pr_int_offset`` not 0
      - frequency step as above
    * - offset 0, ``pr_result_ok``
-     - pending correction ``-16*p``, failure count cleared; a stream in state 4
-       enters state 5 at once while it is still in symbol 2, and otherwise
-       when the next symbol 1 starts
+     - drift rate update (state 5 only), then pending correction ``-16*p``,
+       failure count cleared; a stream in state 4 enters state 5 at once while
+       it is still in symbol 2, and otherwise when the next symbol 1 starts
    * - offset 0, not ``pr_result_ok``
      - failure count up; the third failure in a row returns the stream to state 1
+
+The drift rate learns from the part of *p* that the pending correction did
+not already hold, ``e = 16*p + pending``.
+When ``|e|`` is below 512 (32 samples), ``r += (e << 7) >>> cfg_loop[7:4]``,
+within 32767.
+At the reset value of the shift (4) this corrects about 60% of a drift in
+one frame.
 
 A stream that enters state 5 takes its partner's frame count when the partner
 is tracking: the partner's count, plus one when the partner is in symbol 0 or
