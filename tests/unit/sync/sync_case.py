@@ -3,17 +3,22 @@
 
 The transmitter is a plain DAB mode I one: random reference phases,
 random DQPSK data, a null symbol and a 504-sample guard.  Each stream gets
-its own delay, frequency offset and noise.  The loop controller and front
-end models run closed loop on the samples, with the same stand-in for the
-transform and phase-reference units as the testbench, and the expected
-transform requests and status words are written beside the samples.
+its own delay, frequency offset, sample-clock drift and noise.  The loop
+controller and front end models run closed loop on the samples, with the
+same stand-ins for the transform, phase-reference and demapper units as
+the testbench, and the expected transform requests and status words are
+written beside the samples.
 """
 
 import argparse
 import os
 import sys
 
-import numpy as np
+# One thread for the numerical library, so the run keeps to its share
+for _name in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(_name, "1")
+
+import numpy as np  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
@@ -30,29 +35,75 @@ TIMING_SHIFT = 4
 THRESHOLD = 64
 
 # Channel of each stream: start in the frame, offset in carriers, timing
-# bias of the stand-in (samples the true window lies earlier), noise
+# bias of the stand-in (samples the true window lies earlier), noise,
+# sample-clock drift
 STREAMS = [
-    (190000, 0.30, 0, 0.02),
-    (189997, 0.27, 0, 0.02),
-    (189000, 2.10, 0, 0.02),
-    (189020, -0.45, 100, 0.02),
+    (190000, 0.30, 0, 0.02, 0.0),
+    (189997, 0.27, 0, 0.02, 0.0),
+    (189000, 2.10, 0, 0.02, 20e-6),
+    (189020, -0.45, 100, 0.02, 20e-6),
 ]
+
+# Stream 1's memory is held by the demapper at first, and stream 0 is
+# switched off for a while
+HOLD_STREAM = 1
+HOLD_SAMPLES = 12000
+OFF_STREAM = 0
+OFF_SAMPLES = (450000, 450100)
+
+
+CARRIERS = np.r_[np.arange(-768, 0), np.arange(1, 769)]
 
 
 def transmitter(rng, frames):
-    """Baseband frames of one tuner, complex, unit power in symbols."""
-    carriers = np.r_[np.arange(-768, 0), np.arange(1, 769)] % 2048
-    out = []
+    """Carrier values of each symbol of one tuner, unit power."""
+    symbols = []
     for _ in range(frames):
-        out.append(np.zeros(NULL_LENGTH, complex))
-        phase = rng.integers(0, 4, carriers.size)
+        phase = rng.integers(0, 4, CARRIERS.size)
         for _ in range(76):
-            spectrum = np.zeros(2048, complex)
-            spectrum[carriers] = np.exp(1j * np.pi / 2 * phase + 1j * np.pi / 4)
-            body = np.fft.ifft(spectrum) * np.sqrt(2048 * 2048 / 1536)
-            out.append(np.r_[body[-504:], body])
-            phase = (phase + rng.integers(0, 4, carriers.size)) % 4
+            symbols.append(np.exp(1j * np.pi / 2 * phase + 1j * np.pi / 4))
+            phase = (phase + rng.integers(0, 4, CARRIERS.size)) % 4
+    return symbols
+
+
+def sampled(symbols):
+    """Transmitted signal at whole samples, by inverse transforms."""
+    out = []
+    for number, values in enumerate(symbols):
+        if number % 76 == 0:
+            out.append(np.zeros(NULL_LENGTH, complex))
+        spectrum = np.zeros(2048, complex)
+        spectrum[CARRIERS % 2048] = values
+        body = np.fft.ifft(spectrum) * np.sqrt(2048 * 2048 / 1536)
+        out.append(np.r_[body[-504:], body])
     return np.concatenate(out)
+
+
+def waveform(symbols, times):
+    """Transmitted signal at times in samples from the first null.
+
+    Within a symbol the fraction of the first sample stands for all, which
+    is off by at most 0.05 samples at the drifts used here.
+    """
+    if np.all(times == np.round(times)):
+        return sampled(symbols)[times.astype(int)]
+    out = np.zeros(times.size, complex)
+    frame = np.floor(times / FRAME).astype(int)
+    inside = times - frame * FRAME - NULL_LENGTH
+    index = np.floor(inside / SYMBOL).astype(int)
+    key = np.where(index >= 0, frame * 76 + index, -1)
+    for number in np.unique(key):
+        if number < 0 or number >= len(symbols):
+            continue
+        pick = np.flatnonzero(key == number)
+        u = inside[pick] - (number % 76) * SYMBOL - 504
+        fraction = u[0] - np.floor(u[0])
+        spectrum = np.zeros(2048, complex)
+        spectrum[CARRIERS % 2048] = (symbols[number]
+                                     * np.exp(2j * np.pi * CARRIERS * fraction / 2048))
+        body = np.fft.ifft(spectrum) * np.sqrt(2048 * 2048 / 1536)
+        out[pick] = body[np.round(u - fraction).astype(int) % 2048]
+    return out
 
 
 def checksum(memory):
@@ -66,7 +117,7 @@ def checksum(memory):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("out", help="folder for the case files")
-    parser.add_argument("--samples", type=int, default=408000)
+    parser.add_argument("--samples", type=int, default=610000)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -76,9 +127,9 @@ def main():
     frames = (args.samples + 200000) // FRAME + 1
     tuners = [transmitter(rng, frames), transmitter(rng, frames)]
     received = []
-    for s, (start, offset, _, noise) in enumerate(STREAMS):
-        base = tuners[s // 2][start:start + args.samples]
+    for s, (start, offset, _, noise, drift) in enumerate(STREAMS):
         n = np.arange(args.samples)
+        base = waveform(tuners[s // 2], start + n * (1 + drift))
         signal = base * np.exp(2j * np.pi * offset * n / 2048)
         signal += noise * (rng.standard_normal(args.samples)
                            + 1j * rng.standard_normal(args.samples))
@@ -86,13 +137,16 @@ def main():
         i = np.clip(np.round(signal.real), -32768, 32767).astype(int)
         q = np.clip(np.round(signal.imag), -32768, 32767).astype(int)
         received.append((i.tolist(), q.tolist()))
-    print(f"streams built: {args.samples} samples each", flush=True)
+        print(f"stream {s} built: {args.samples} samples", flush=True)
 
-    # True last useful sample of the first phase-reference symbol
+    # True last useful sample of each phase-reference symbol
     truth = []
-    for start, offset, bias, _ in STREAMS:
-        first = (FRAME - start) % FRAME + NULL_LENGTH + SYMBOL - 1 - bias
-        truth.append((first, int(round(offset * 8192))))
+    for start, offset, bias, _, drift in STREAMS:
+        ends = []
+        for f in range(frames):
+            end = f * FRAME + NULL_LENGTH + SYMBOL - 1 - bias
+            ends.append(int(round((end - start) / (1 + drift))))
+        truth.append((ends, int(round(offset * 8192))))
 
     with open(os.path.join(args.out, "sync_samples.hex"), "w") as f:
         for n in range(args.samples):
@@ -102,8 +156,11 @@ def main():
                 words.append(f"{q[n] & 0xFFFF:04x}{i[n] & 0xFFFF:04x}")
             f.write("".join(words) + "\n")
     with open(os.path.join(args.out, "sync_truth.hex"), "w") as f:
-        for first, freq in truth:
-            f.write(f"{first & 0xFFFFFFFF:08x} {freq & 0xFFFFFFFF:08x}\n")
+        f.write(f"{len(truth[0][0]):08x}\n")
+        for ends, freq in truth:
+            f.write(f"{freq & 0xFFFFFFFF:08x}\n")
+            for end in ends:
+                f.write(f"{end & 0xFFFFFFFF:08x}\n")
 
     # Run the models closed loop
     ends = [StreamFrontEnd() for _ in range(4)]
@@ -117,25 +174,35 @@ def main():
             print(f"model: sample {n}", flush=True)
         for s in range(4):
             loop = loops[s]
+            if s == OFF_STREAM and OFF_SAMPLES[0] <= n < OFF_SAMPLES[1]:
+                if n == OFF_SAMPLES[0]:
+                    loop.enable(False)
+                    ends[s].disable()
+                    waiting[s] = None
+                if n == OFF_SAMPLES[1] - 1:
+                    loop.enable(True)
+                continue
             action, address, search = loop.action()
             report = ends[s].sample(received[s][0][n], received[s][1][n],
                                     loop.freq, action, address, search,
                                     loop.slip, True, THRESHOLD)
+            hold = s == HOLD_STREAM and n < HOLD_SAMPLES
             request = loop.event(report["block"], report["low"],
-                                 report["peak"], False, loops[s ^ 1],
+                                 report["peak"], hold, loops[s ^ 1],
                                  TIMING_SHIFT)
             if waiting[s] is not None:
                 waiting[s][0] -= 1
                 if waiting[s][0] == 0:
                     _, offset, ok, timing = waiting[s]
-                    loop.result(offset, ok, timing, loops[s ^ 1])
+                    loop.result(offset, ok, timing, loops[s ^ 1],
+                                TIMING_SHIFT)
                     waiting[s] = None
             if request is not None:
                 tag, slope = request
                 requests.append((s, n, tag, slope, checksum(ends[s].memory)))
                 if (tag >> 2) & 127 == 1:
-                    first, freq = truth[s]
-                    end = first + round((n - first) / FRAME) * FRAME
+                    frame_ends, freq = truth[s]
+                    end = min(frame_ends, key=lambda e: abs(n - e))
                     lateness = n - end
                     signed_slope = slope - 4096 if slope >= 2048 else slope
                     timing = (16 * lateness + signed_slope + 8) >> 4

@@ -2,7 +2,11 @@
 module tb_sync;
 
   localparam int RESULT_DELAY = 1000;
-  localparam int FRAME = 196608;
+  localparam int HOLD_STREAM = 1;
+  localparam int HOLD_SAMPLES = 12000;
+  localparam int OFF_STREAM = 0;
+  localparam int OFF_FIRST = 450000;
+  localparam int OFF_LAST = 450099;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -71,6 +75,7 @@ module tb_sync;
   logic [127:0] st_stream;
   logic [127:0] st_freq;
   logic [127:0] st_timing;
+  logic [3:0]   dm_cap_hold;
 
   ofdm_frontend u_frontend (
     .clk             (clk),
@@ -162,7 +167,7 @@ module tb_sync;
     .trk_frame        (trk_frame),
     .trk_symbol       (trk_symbol),
     .cap_deadline     (cap_deadline),
-    .dm_cap_hold      (4'd0),
+    .dm_cap_hold      (dm_cap_hold),
     .st_stream        (st_stream),
     .st_freq          (st_freq),
     .st_timing        (st_timing)
@@ -174,7 +179,8 @@ module tb_sync;
   int    samples_fd;
   int    requests_fd;
   int    total_samples;
-  int    truth_first [4];
+  int    truth_frames;
+  int    truth_end [4][$];
   int    truth_freq [4];
 
   // Samples reported by the front end, per stream
@@ -206,6 +212,10 @@ module tb_sync;
   int       waiting_timing [4];
   int       checked = 0;
 
+  function automatic int distance(input int a, input int b);
+    return (a > b) ? a - b : b - a;
+  endfunction
+
   // Phase-reference stand-in: timing from the true symbol ends
   task automatic accept_request();
     request_t entry;
@@ -221,9 +231,11 @@ module tb_sync;
     queue.push_back(entry);
     stream = entry.stream;
     if (fwd_req_tag[8:2] == 7'd1) begin
-      end_sample = truth_first[stream];
-      while (end_sample + FRAME / 2 < entry.sample) begin
-        end_sample += FRAME;
+      end_sample = truth_end[stream][0];
+      for (int f = 1; f < truth_frames; f++) begin
+        if (distance(entry.sample, truth_end[stream][f]) < distance(entry.sample, end_sample)) begin
+          end_sample = truth_end[stream][f];
+        end
       end
       lateness = entry.sample - end_sample;
       slope = $signed(fwd_req_slope);
@@ -361,14 +373,21 @@ module tb_sync;
     if (samples_fd == 0 || requests_fd == 0 || truth_fd == 0) begin
       $fatal(1, "tb_sync: case files missing in %s", cases);
     end
+    got = $fscanf(truth_fd, "%h\n", truth_frames);
     for (int s = 0; s < 4; s++) begin
-      got = $fscanf(truth_fd, "%h %h\n", truth_first[s], truth_freq[s]);
+      got = $fscanf(truth_fd, "%h\n", truth_freq[s]);
+      for (int f = 0; f < truth_frames; f++) begin
+        int value;
+        got = $fscanf(truth_fd, "%h\n", value);
+        truth_end[s].push_back(value);
+      end
       events[s] = 0;
       waiting[s] = 1'b0;
     end
     smp_valid = '0;
     smp_i = '0;
     smp_q = '0;
+    dm_cap_hold = '0;
     cfg_ctrl = 32'h0000_000F;
     cfg_null = 32'h0000_0040;
     cfg_loop = 32'h0000_0043;
@@ -377,6 +396,9 @@ module tb_sync;
     repeat (8) @(posedge clk);
     total_samples = 0;
     while ($fscanf(samples_fd, "%h\n", line) == 1) begin
+      dm_cap_hold <= '0;
+      dm_cap_hold[HOLD_STREAM] <= total_samples < HOLD_SAMPLES;
+      cfg_ctrl[OFF_STREAM] <= (total_samples < OFF_FIRST) || (total_samples > OFF_LAST);
       for (int s = 0; s < 4; s++) begin
         smp_i[16*s +: 16] <= line[32*s +: 16];
         smp_q[16*s +: 16] <= line[32*s+16 +: 16];
