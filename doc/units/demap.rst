@@ -187,10 +187,10 @@ Capture port
 The demapper presents one request at a time on ``dm_cap_req`` with
 ``dm_cap_stream``, ``dm_cap_we``, ``dm_cap_addr`` and ``dm_cap_wdata`` from
 registers, and holds it until ``dm_cap_gnt`` is high in the same cycle.
-``dm_cap_req`` is the registered request gated by ``dm_cap_hold`` and
-``cap_deadline`` of its memory, so a request to a memory that is abandoned is
-withdrawn in the first cycle of the deadline, and no access ever reaches a
-memory that is not held.
+``dm_cap_req`` is the registered request gated by ``dm_cap_hold`` of its memory
+and by ``cap_deadline`` one cycle late.
+An access can therefore be granted in the first cycle of a deadline but in none
+after it, and never to a memory that is not held.
 Read data returns on ``dm_cap_rvalid`` and ``dm_cap_rdata`` exactly two cycles
 after the grant.
 Parking writes go first, and readout reads fill the cycles in between.

@@ -210,6 +210,7 @@ module tb_demap;
   logic        read_1 = 1'b0;
   logic [1:0]  read_stream_1;
   logic [10:0] read_addr_1;
+  logic [3:0]  deadline_before = '0;
 
   assign dm_cap_gnt = dm_cap_req & grant_enable;
 
@@ -227,8 +228,9 @@ module tb_demap;
     if (dm_cap_req & dm_cap_gnt & dm_cap_we) begin
       capture[dm_cap_stream][dm_cap_addr] <= dm_cap_wdata;
     end
-    if (dm_cap_req & dm_cap_gnt & |(cap_deadline & (4'd1 << dm_cap_stream))) begin
-      fail("capture access to an abandoned memory");
+    deadline_before <= cap_deadline;
+    if (dm_cap_req & dm_cap_gnt & |(cap_deadline & deadline_before & (4'd1 << dm_cap_stream))) begin
+      fail("capture access after the first cycle of a deadline");
     end
     if (!rst && dm_cap_req && dm_cap_gnt && !dm_cap_hold[dm_cap_stream]) begin
       fail($sformatf("capture access to memory %0d, which is not held", dm_cap_stream));
