@@ -318,7 +318,8 @@ and the bit errors of each tuner, and exits with 1 on any bit error.
 With ``--hold-timing`` it keeps the timing that the phase-reference symbol
 gave and follows no drift.
 ``python3 -m pytest tests/model`` checks every case with it, together with the
-tables and the generator, in about 5 seconds.
+tables and the generator, and runs streams 0 and 1 of ``workload`` with frame 1
+expected through the bit-accurate chain, in about 30 seconds.
 The margin is the smallest angle between a decision value and a decision
 boundary in the symbol.
 

@@ -59,7 +59,7 @@ class Chain:
     stream at a time, and its inverse transform waits for the engine.
     """
 
-    def __init__(self, twiddle, deint):
+    def __init__(self, twiddle, deint, enabled=(0, 1, 2, 3)):
         self.table = twiddle
         entries = []
         for word in deint[: dab.CARRIERS // 8]:
@@ -67,6 +67,9 @@ class Chain:
         self.entries = np.array(entries, dtype=np.int64)
         self.phases = (self.entries >> 11) & 3
         self.streams = [Stream(index) for index in range(4)]
+        self.enabled = [self.streams[index] for index in enabled]
+        for stream in self.streams:
+            stream.loop.enable(stream in self.enabled)
         self.events = []
         self.sequence = 0
         self.engine_free = 0
@@ -121,7 +124,8 @@ class Chain:
 
     def line(self, values):
         """One sample of every stream."""
-        for stream, value in zip(self.streams, values):
+        for stream in self.enabled:
+            value = values[stream.index]
             loop = stream.loop
             action, address, search = loop.action()
             report = stream.front.sample(
@@ -174,18 +178,22 @@ class Chain:
 
 
 def check_case(folder, report=print):
-    """Bit errors of the chain against a case, per expected tuner and symbol."""
+    """Bit errors of the chain against a case, per tuner and expected symbol (None where not sent)."""
     case = casefiles.read_case(folder)
-    chain = Chain(case.twiddle, case.deint)
-    chain.run(case.samples, report)
+    return check(case.samples, case.twiddle, case.deint, case.expected, case.first_symbol, report)
+
+
+def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled=(0, 1, 2, 3)):
+    chain = Chain(twiddle, deint, enabled)
+    chain.run(samples, report)
     errors = []
     for tuner in range(2):
         sent = chain.soft_bits(tuner)
         for stream in chain.streams[2 * tuner : 2 * tuner + 2]:
             report(f"stream {stream.index}: phase-reference results {stream.results}")
         counts = []
-        for index, bits in enumerate(case.expected[tuner]):
-            symbol = case.first_symbol + index
+        for index, bits in enumerate(expected[tuner]):
+            symbol = first_symbol + index
             found = [value for key, value in sent.items() if key[1] == symbol]
             if not found:
                 counts.append((symbol, None))
