@@ -101,7 +101,7 @@ class Case:
         self.command(SYMBOL, stream, (frame & 0xFFF) << 8 | (symbol & 0x7F) << 1 | slip, offset)
         self.command(WAIT, 0, gap)
 
-    def reference(self, frame, shifts, delays):
+    def reference(self, frame, shifts, delays, noise_response=()):
         for tuner in range(2):
             self.transmitted[tuner] = np.array([1j ** self.phase_of_carrier[int(k)] for k in self.carrier_of_ordinal])
         for stream in range(4):
@@ -111,9 +111,9 @@ class Case:
             re, im = self.receive(stream, delayed, shifts[stream])
             self.stored[stream] = demap.stored(re, im)
             self.send(stream, frame, 1, re, im, gap=3000)
-            self.expect_reference(stream)
+            self.expect_reference(stream, stream in noise_response)
 
-    def expect_reference(self, stream):
+    def expect_reference(self, stream, noise_response=False):
         v_re, v_im = self.stored[stream]
         offset = phaseref.integer_offset(v_re, v_im, self.phases)
         if offset != 0:
@@ -125,6 +125,8 @@ class Case:
         natural = np.zeros(2048, dtype=complex)
         natural[[demap.bitrev11(p) for p in range(2048)]] = x_re + 1j * x_im
         h = np.fft.fft(natural) / 2048
+        if noise_response:
+            h = 300 * (self.rng.normal(size=2048) + 1j * self.rng.normal(size=2048))
         h_re = np.clip(np.round(h.real), -32768, 32767).astype(np.int64)
         h_im = np.clip(np.round(h.imag), -32768, 32767).astype(np.int64)
         for a, b in zip(h_re, h_im):
@@ -441,7 +443,7 @@ def reset_case(seed):
     case.data_symbol(0)
     case.symbols = [3] * 4
     case.track()
-    case.command(TABLE_READS, 0, 1)
+    case.command(TABLE_READS, 0, 2)
     case.stream_data(0, frame, 3, gap=100)
     case.command(TABLE_READS, 0, 0)
     case.stream_data(1, frame, 3, gap=100)
@@ -492,8 +494,8 @@ def abandon_case(seed):
     case.symbols = [1] * 4
     case.track()
 
-    print("reference symbols, offsets 1, 0, 0 and -1")
-    case.reference(frame, shifts=[1, 0, 0, -1], delays=[0, 100, -1000, 0])
+    print("reference symbols, offsets 1, 0, 0 and -1, with noise for the impulse response of stream 2")
+    case.reference(frame, shifts=[1, 0, 0, -1], delays=[0, 100, -1000, 0], noise_response=(2,))
     case.command(RESULTS, 0, 4)
 
     print("symbol 2, a deadline while stream 0 parks as the first of its pair")

@@ -379,9 +379,13 @@ module tb_demap;
       @(negedge clk);
       if (table_reads > 0) begin
         address = 8'($urandom_range(191));
-        table_access(1'b0, address, '0, read);
-        if (read !== table_words[address]) begin
-          fail($sformatf("table word %0d read back as %032h", address, read));
+        if (table_reads > 1 && $urandom_range(1) == 1) begin
+          table_access(1'b1, address, table_words[address], read);
+        end else begin
+          table_access(1'b0, address, '0, read);
+          if (read !== table_words[address]) begin
+            fail($sformatf("table word %0d read back as %032h", address, read));
+          end
         end
         repeat ($urandom_range(3)) @(negedge clk);
       end
