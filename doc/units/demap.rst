@@ -10,6 +10,77 @@ It owns three memories: ``u_prev0`` and ``u_prev1`` (previous symbol) and
 ``u_deint`` (deinterleaver and reference phase table).
 It uses the four capture memories through the capture unit's demapper port.
 
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst``, ``sram_quiet``
+     - in
+     - 1 each
+     - ``clk_dsp``, its synchronous reset and the memories' quiet input
+   * - ``cfg_ctrl``
+     - in
+     - 32
+     - ``CTRL``; bit 4 allows combining
+   * - ``fo_valid``, ``fo_ready``
+     - in, out
+     - 1 each
+     - forward transform results
+   * - ``fo_tag``, ``fo_index``, ``fo_first``, ``fo_last``, ``fo_re``, ``fo_im``
+     - in
+     - 22, 11, 1, 1, 16, 16
+     - tag, ordinal and carrier of a result
+   * - ``dm_cap_req``, ``dm_cap_stream``, ``dm_cap_we``, ``dm_cap_addr``, ``dm_cap_wdata``
+     - out
+     - 1, 2, 1, 11, 39
+     - capture memory access
+   * - ``dm_cap_gnt``, ``dm_cap_rvalid``, ``dm_cap_rdata``
+     - in
+     - 1, 1, 39
+     - grant and read data
+   * - ``trk_tracking``, ``trk_frame``, ``trk_symbol``, ``cap_deadline``
+     - in
+     - 4, 48, 28, 4
+     - stream state from the loop controller
+   * - ``dm_cap_hold``
+     - out
+     - 4
+     - capture memory held by the demapper
+   * - ``pr_mem_req``, ``pr_mem_sel``, ``pr_mem_addr``
+     - in
+     - 1, 2, 8
+     - phase-reference read request
+   * - ``pr_mem_gnt``, ``pr_mem_rvalid``, ``pr_mem_rdata``
+     - out
+     - 1, 1, 256
+     - grant, read data and handover
+   * - ``dint_req``, ``dint_we``, ``dint_addr``, ``dint_wdata``
+     - in
+     - 1, 1, 8, 128
+     - table access from the register port
+   * - ``dint_ack``, ``dint_rdata``
+     - out
+     - 1, 128
+     - acknowledge and read data
+   * - ``sbf_wvalid``, ``sbf_wdata``, ``sbf_wfirst``
+     - out
+     - 1, 64, 1
+     - soft-bit FIFO write
+   * - ``sbf_wready``, ``sbf_link_reset``
+     - in
+     - 1 each
+     - FIFO ready and link reset
+   * - ``st_link``
+     - out
+     - 32
+     - ``LINK_STATUS``
+
 Carrier input
 -------------
 

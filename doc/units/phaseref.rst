@@ -12,6 +12,49 @@ response for fine timing.
 It has no memory of its own and reads the demapper's memories through the
 ``pr_mem_*`` port described in the demapper's specification.
 
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst``
+     - in
+     - 1 each
+     - ``clk_dsp`` and its synchronous reset
+   * - ``fo_valid``, ``fo_ready``
+     - in, out
+     - 1 each
+     - inverse transform results
+   * - ``fo_index``, ``fo_last``, ``fo_re``, ``fo_im``
+     - in
+     - 11, 1, 16, 16
+     - index *n* and value of a result (``fo_tag`` and ``fo_first`` are not used)
+   * - ``inv_req_valid``, ``inv_req_stream``, ``inv_req_ready``
+     - out, out, in
+     - 1, 2, 1
+     - inverse transform request
+   * - ``pi_valid``, ``pi_re``, ``pi_im``, ``pi_ready``
+     - out, out, out, in
+     - 1, 16, 16, 1
+     - inverse transform input
+   * - ``pr_mem_req``, ``pr_mem_sel``, ``pr_mem_addr``
+     - out
+     - 1, 2, 8
+     - read request to the demapper's memories
+   * - ``pr_mem_gnt``, ``pr_mem_rvalid``, ``pr_mem_rdata``
+     - in
+     - 1, 1, 256
+     - grant, read data and handover
+   * - ``pr_result_valid``, ``pr_result_stream``, ``pr_result_ok``, ``pr_int_offset``, ``pr_fine_timing``
+     - out
+     - 1, 2, 1, 6, 12
+     - result for the loop controller
+
 Carrier access
 --------------
 
