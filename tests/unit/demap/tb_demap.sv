@@ -170,7 +170,7 @@ module tb_demap;
   logic [65:0]  expect1 [MAX_WORDS];
   logic [31:0]  pi_expect [MAX_INVERSE];
   logic [31:0]  inverse [MAX_INVERSE];
-  logic [23:0]  results [16];
+  logic [27:0]  results [16];
   logic [31:0]  counts [3];
   int           errors = 0;
   int           grant_percent = 85;
@@ -339,13 +339,13 @@ module tb_demap;
 
   always @(posedge clk) begin
     if (!rst && pr_result_valid) begin
-      logic [23:0] want;
-      logic [23:0] got;
+      logic [27:0] want;
+      logic [27:0] got;
       want = results[results_seen];
       got = {2'b00, pr_result_stream, 3'b000, pr_result_ok, 2'b00, pr_int_offset, pr_fine_timing};
       $display("tb_demap: cycle %0d phase reference of stream %0d: ok %0d offset %0d timing %0d", cycle, pr_result_stream, pr_result_ok, $signed(pr_int_offset), $signed(pr_fine_timing));
       if (got !== want) begin
-        fail($sformatf("phase reference result %06h, want %06h", got, want));
+        fail($sformatf("phase reference result %07h, want %07h", got, want));
       end
       results_seen++;
     end
