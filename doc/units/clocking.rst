@@ -42,7 +42,7 @@ controller's 50 ps share of the insertion delay.
 The gate's enable comes from a flop in the PLL domain, and the gate's latch
 keeps it glitch-free.
 The controller's flops have no reset and are not in a scan chain.
-Each shift leaves them in a known state.
+Every shift of at least four PLL cycles leaves them in a known state.
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +99,15 @@ The kit has no mux cell, so the wrapper instantiates an AND-OR cell
 It is not glitch-free, and its select may change only while both clocks are low.
 The ``clk_reg`` instance selects ``scan_clk`` by ``test_mode`` alone, so it
 never switches while a clock runs.
+The ``clk_reg`` domain therefore gets no capture pulse, and its logic is tested
+by shift alone.
 
 Clock gate
 ----------
 
 ``ofdm_icg`` instantiates ``ICGx1_ASAP7_75t_SL``.
-``GCLK`` follows ``CLK`` while ``ENA | SE`` was high at the last falling edge of
-``CLK``.
+Its latch is open while ``CLK`` is low, and ``GCLK`` passes a ``CLK`` pulse when
+``ENA | SE`` was high just before the rising edge.
 The controllers tie ``SE`` low, because their gate must stay shut in shift.
 
 Synchronizer

@@ -134,9 +134,9 @@ acknowledge flag has fallen.
 Timing
 ~~~~~~
 
-With both clocks near 1 GHz and short resets, a sequence takes about 16 cycles
-of the slower clock after the later reset ends.
-An access in the first cycle after a reset ends waits for that sequence.
+With both clocks near 1 GHz, both sides run again about six cycles after the
+later of the two resets ends, and a one-cycle reset is over after about twelve.
+A word offered in the first cycle after a reset ends waits for that.
 The pin to ``rst_rd`` path adds three or four ``clk_noc`` cycles, so ``sb_valid``
 falls no later than the fifth ``clk_noc`` edge after ``rst_noc_n`` falls.
 A word taken before that is delivered normally.
