@@ -161,8 +161,8 @@ The overall scale is ``P/128``.
 At the nominal carrier level of 21, a single antenna gives soft values of about
 2.4 and a combined pair about 5, and a carrier 4 dB above nominal saturates the
 soft value of one antenna.
-The block has no gain control, so a tuner whose level differs much from nominal
-gives soft values of another scale.
+The block has no gain control, so if your tuner's level differs much from
+nominal, the soft values take another scale.
 The limit on ``E`` lies 18 times beyond the largest soft value, so it only
 changes a result when both antennas are very strong and disagree.
 The limit on ``L``, 40 dB above nominal, changes a result only when the
@@ -188,10 +188,11 @@ Entry *j* is in word ``j/8`` at bits ``[16*(j%8)+15 : 16*(j%8)]``.
      - zero
 
 Words 192 to 255 are not used.
-The table is loaded by software through the register port and must be a
-permutation.
+You load the table through the register port (``DEINT``) before the first
+symbol, and the positions must form a permutation.
 A table write during a symbol takes effect for the carriers read after it, and
-the outcome of that symbol is undefined.
+the outcome of that symbol is undefined, so you should change the table only
+while no stream tracks.
 
 Pairing and capture memory use
 ------------------------------

@@ -78,6 +78,7 @@ Work order
 
 Handovers from the demapper set a pending bit per stream.
 The unit serves the lowest pending stream and finishes it before the next.
+You see each stream's result on ``pr_result_*`` in that order.
 
 Integer offset
 --------------
