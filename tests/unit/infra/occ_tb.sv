@@ -43,7 +43,7 @@ module occ_tb;
     end else if (scan_clk === 1'b1 && clk_pll !== 1'b1) begin
       scan_edges++;
     end else if (scan_clk === 1'b1 && clk_pll === 1'b1) begin
-      // Both high at once: credit the selected source
+      // Credit the selected source when both are high
       if (scan_en) begin
         scan_edges++;
       end else begin
