@@ -236,12 +236,12 @@ Timing of a sample
 Counted from the issue cycle (cycle 0), the rotated sample leaves the CORDIC in
 cycle 19.
 The sample's accesses are presented on the front-end port in cycles 21 and 22
-(and 25 for the delay line's write), the sums are updated at the end of cycle
-26, and the sample is reported to the loop controller (``fe_event_valid``) in
-cycle 31.
+(and 27 for the delay line's write), the sums are updated at the end of cycle
+27, and the sample is reported to the loop controller (``fe_event_valid``) in
+cycle 32.
 A vectoring request is raised in the same cycle, and its angle is reported 20
 cycles after it is issued.
-The stream's next sample is issued only after the report, or 4 cycles after
+The stream's next sample is issued only after the report, or 6 cycles after
 the angle, when the loop controller has applied it, so the action and the
 frequency word of every sample are current.
 A sample therefore takes at most about 100 cycles from its strobe to its last
