@@ -68,7 +68,8 @@ Transform reads
 The unit counts the transform's reads of each memory.
 ``lp_read_clear[s]`` from the loop controller, raised when it queues a forward
 transform of stream *s*, sets the count to 0, and each granted read of memory
-*s* adds one up to 2048.
+*s* adds one up to 2048, in the cycle after its grant.
+A read granted in the cycle before a clear is therefore not counted.
 ``cap_read_done[s]`` is high while the count is 2048, and it is high after
 reset.
 The front end writes guard copies only while it is high, because the forward

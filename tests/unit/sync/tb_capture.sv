@@ -68,6 +68,7 @@ module tb_capture;
   logic [1:0]  transform_pending;
   logic [1:0]  demapper_pending;
   int          reads [4];
+  logic        granted [4];
   int          errors = 0;
   int          grants [3];
   int          refused [2];
@@ -161,13 +162,15 @@ module tb_capture;
       end else if (dm_cap_req) begin
         refused[1]++;
       end
+      // Reads are counted a cycle after their grant, and a clear wins
       for (int s = 0; s < 4; s++) begin
         if (lp_read_clear[s]) begin
           reads[s] = 0;
           clears++;
-        end else if (cap_rd_gnt && cap_rd_stream == 2'(s) && reads[s] < 2048) begin
+        end else if (granted[s] && reads[s] < 2048) begin
           reads[s]++;
         end
+        granted[s] = cap_rd_gnt && cap_rd_stream == 2'(s);
       end
     end
   end
@@ -178,6 +181,7 @@ module tb_capture;
     demapper_pending = '0;
     for (int s = 0; s < 4; s++) begin
       reads[s] = 2048;
+      granted[s] = 1'b0;
       for (int a = 0; a < 16; a++) begin
         memory[s][a] = 'x;
       end
