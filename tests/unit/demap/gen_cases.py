@@ -15,6 +15,9 @@ import phaseref  # noqa: E402
 
 AMPLITUDE = 21.0
 
+# Last word of counts.hex, by which the bench knows that a case was read
+CASE_MARK = 0xCA5E0001
+
 # Command codes of the testbench
 WAIT = 0x01
 TABLE = 0x02
@@ -203,7 +206,7 @@ class Case:
         }
         for name, lines in files.items():
             (folder / name).write_text("\n".join(lines) + "\n")
-        counts = [len(self.expect[0]), len(self.expect[1]), len(self.results)]
+        counts = [len(self.expect[0]), len(self.expect[1]), len(self.results), CASE_MARK]
         (folder / "counts.hex").write_text("".join(f"{n:08x}\n" for n in counts))
 
 

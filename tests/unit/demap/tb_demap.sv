@@ -171,7 +171,7 @@ module tb_demap;
   logic [31:0]  pi_expect [MAX_INVERSE];
   logic [31:0]  inverse [MAX_INVERSE];
   logic [27:0]  results [16];
-  logic [31:0]  counts [3];
+  logic [31:0]  counts [4];
   int           errors = 0;
   int           grant_percent = 85;
   int           ready_percent = 90;
@@ -194,6 +194,9 @@ module tb_demap;
     $readmemh({folder, "/inverse.hex"}, inverse);
     $readmemh({folder, "/results.hex"}, results);
     $readmemh({folder, "/counts.hex"}, counts);
+    if (counts[3] !== 32'hCA5E0001 || counts[0] + counts[1] == 0) begin
+      $fatal(1, "tb_demap: FAIL, no case in %s", folder);
+    end
   end
 
   task automatic fail(input string message);
