@@ -27,7 +27,7 @@ Ports
    * - ``cfg_ctrl``
      - in
      - 32
-     - ``CTRL``; bit 4 allows combining
+     - ``CTRL``, whose bit 4 allows combining
    * - ``fo_valid``, ``fo_ready``
      - in, out
      - 1 each
