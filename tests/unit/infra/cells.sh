@@ -14,4 +14,11 @@ for group in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$source_file" > "$out/asap7sc7p5t_$(echo $group | sed s/RVT/LVT/).v"
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$source_file" > "$out/asap7sc7p5t_$(echo $group | sed s/RVT/SLVT/).v"
 done
+
+# Verilator needs flops without UDP tables, which the flow's own models give
+mkdir -p "$out/verilator"
+test -f "$models/dff.v"
+cp "$models/dff.v" "$out/verilator/dff_R.v"
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$models/dff.v" > "$out/verilator/dff_L.v"
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$models/dff.v" > "$out/verilator/dff_SL.v"
 echo "cells: models written to $out"
