@@ -25,8 +25,10 @@ it is issued.
 
 The datapath issues at most one operation every 8 cycles, in the first cycle
 of a slot.
-Waiting samples go first, lowest stream first, and then the vectoring requests
-of the correlator, lowest stream first.
+The vectoring requests of the correlator go first, lowest stream first, and
+then the waiting samples, lowest stream first.
+A stream's sample waits while the stream's previous sample is still being
+processed (see the timing below).
 With four streams at the fastest rate (one sample every 128 cycles) a sample
 waits at most 8 slots, so the holding register is free again well before the
 stream's next sample.
@@ -130,7 +132,7 @@ It puts the standard deviation of ``r`` between about 4.5 and 9.
 Products are exact: a product's parts lie within -1922 to 1922 (12 bits),
 ``gamma`` within 21 bits and ``E`` within 20 bits.
 ``|gamma|`` is taken as ``max + (min >> 2) + (min >> 3)`` of the absolute parts
-(within -4% and +7%).
+(within -3% and +7%).
 ``E/2`` is ``E >> 1``.
 
 Delay line in acquisition
@@ -175,7 +177,8 @@ angle is reported to the loop controller.
 Guard correlation in tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While a stream tracks, the memory holds the useful part for the transform.
+While a stream tracks or waits for the phase reference, the memory holds the
+useful part for the transform.
 Guard sample *j* (from 128 to 503) is the copy of useful sample ``1544 + j``,
 and its reduced value is written into bits ``[11:0]`` of that address once the
 transform has read the memory.

@@ -56,7 +56,7 @@ The sample after it starts the delay line, and the stream counts its samples
 in state 2.
 A block without the null condition ends the null.
 When the null lasted 1536 samples or more, that sample becomes the reference
-(index 0) of state 3; otherwise, and when the null lasts 4096 samples, the
+(index 0) of state 3; otherwise, and when the null lasts 4095 samples, the
 stream returns to state 1.
 
 In state 3 the samples with index 1400 to 3447 form the search window.
@@ -124,7 +124,7 @@ Transform requests
 
 After the last useful sample of a symbol the stream queues a forward transform
 when it is in state 5 (symbols 1 to 76) or in state 4 (symbol 1 only).
-The request carries the tag of the package's layout (stream, symbol, frame
+The request carries the tag in the layout of ``ofdm_pkg`` (stream, symbol, frame
 and the symbol's slip flag) and the current phase slope on ``fwd_req_slope``.
 Queuing raises ``lp_read_clear[s]`` for one cycle.
 Pending requests are offered on ``fwd_req_valid`` one at a time, lowest stream
