@@ -69,13 +69,14 @@ the next ``clk_reg`` edge.
 For any other address the ``clk_reg`` side raises a request level, which
 ``clk_dsp`` sees through a two-flop synchronizer.
 The ``clk_dsp`` side then samples ``reg_addr``, ``reg_we`` and ``reg_wdata``,
-which the requester holds until ``reg_ack``, performs the access, writes the
-read data into a holding register and one cycle later raises a done level.
-When the ``clk_reg`` side sees done, it copies the holding register into
-``reg_rdata`` and raises ``reg_ack``.
+which the requester holds until ``reg_ack``, performs the access, and raises a
+done level as it writes the read data into a holding register.
+When the ``clk_reg`` side sees done through its synchronizer, it copies the
+holding register into ``reg_rdata`` and raises ``reg_ack``.
 The holding register does not change while done is high.
-At the nominal clocks, ``reg_ack`` for a register rises about five ``clk_reg``
-cycles after ``reg_req``.
+At the nominal clocks, ``reg_ack`` for a register rises five ``clk_reg`` cycles
+after ``reg_req``, or six when the request follows right after the previous
+one.
 
 When ``reg_req`` falls, ``reg_ack`` falls on the next ``clk_reg`` edge and the
 request level drops.
@@ -83,6 +84,7 @@ The ``clk_dsp`` side drops done once it sees the request low.
 A new request is taken only after the ``clk_reg`` side has seen both done and
 the ``clk_dsp`` side's copy of the request low, so a request is never mistaken
 for the one before it.
+An access whose request falls before it completes ends without done.
 Requests are served one at a time, in order.
 
 ``reg_rdata`` is defined only for reads.

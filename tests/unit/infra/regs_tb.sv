@@ -90,6 +90,7 @@ module regs_tb;
   always #(dsp_period / 2) clk_dsp = ~clk_dsp;
 
   // Table models that answer after a random wait
+  bit table_hold = 1'b0;
   logic [31:0] twiddle [256];
   logic [127:0] deint [256];
   int twiddle_writes = 0;
@@ -104,7 +105,7 @@ module regs_tb;
 
   always @(posedge clk_dsp) begin
     twd_ack <= 1'b0;
-    if (twd_req && !twd_ack && !rst_dsp) begin
+    if (twd_req && !twd_ack && !rst_dsp && !table_hold) begin
       if ($urandom_range(table_delay_max) == 0) begin
         twd_ack <= 1'b1;
         twd_rdata <= twiddle[twd_addr];
@@ -118,7 +119,7 @@ module regs_tb;
 
   always @(posedge clk_dsp) begin
     dint_ack <= 1'b0;
-    if (dint_req && !dint_ack && !rst_dsp) begin
+    if (dint_req && !dint_ack && !rst_dsp && !table_hold) begin
       if ($urandom_range(table_delay_max) == 0) begin
         dint_ack <= 1'b1;
         dint_rdata <= deint[dint_addr];
@@ -427,16 +428,17 @@ module regs_tb;
     null_model = 8'h99;
     check_config("request during rst_dsp");
 
-    // rst_dsp during a slow table write, which is then done once
-    table_delay_max = 400;
+    // rst_dsp during a held table write, which is then done once
+    table_hold = 1'b1;
     fork
       write(16'h1010, 32'hCAFE_F00D);
       begin
         wait (twd_req === 1'b1);
+        repeat (5) @(posedge clk_dsp);
         reset_dsp(10);
+        table_hold = 1'b0;
       end
     join
-    table_delay_max = 20;
     reset_models_dsp();
     expect_read("table write across rst_dsp", 16'h1010, 32'hCAFE_F00D);
 
@@ -461,26 +463,29 @@ module regs_tb;
     loop_model = 8'h55;
     check_config("first access after rst_dsp");
 
-    // rst_reg alone, cutting a request in flight, then the first cycle after it
+    // rst_reg alone, cutting a table read in flight, then the first cycle after it
+    // The table answers only after the next request is up, so the withdrawn
+    // read must not answer it.
     $display("rst_reg alone");
-    table_delay_max = 2000;
+    table_hold = 1'b1;
+    @(negedge clk_reg);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = 16'h1020;
+    wait (twd_req === 1'b1);
+    @(negedge clk_reg);
+    rst_reg = 1'b1;
+    reg_req = 1'b0;
+    @(negedge clk_reg);
+    rst_reg = 1'b0;
     fork
+      expect_read("first access after rst_reg", 16'h0003, 32'h0000_0055);
       begin
-        @(negedge clk_reg);
-        reg_req = 1'b1;
-        reg_we = 1'b0;
-        reg_addr = 16'h1020;
-        wait (twd_req === 1'b1);
-        @(negedge clk_reg);
-        rst_reg = 1'b1;
-        reg_req = 1'b0;
-        @(negedge clk_reg);
-        rst_reg = 1'b0;
+        repeat (40) @(posedge clk_reg);
+        table_hold = 1'b0;
       end
     join
-    table_delay_max = 20;
     test_model = 2'b00;
-    expect_read("first access after rst_reg", 16'h0003, 32'h0000_0055);
     check_config("after rst_reg");
 
     // rst_reg with the request held through it
