@@ -51,6 +51,11 @@ HOLD_SAMPLES = 12000
 OFF_STREAM = 0
 OFF_SAMPLES = (450000, 450100)
 
+# The stand-in reports a false integer offset of +1 on stream 2's third
+# phase reference, while it tracks
+FALSE_OFFSET_STREAM = 2
+FALSE_OFFSET_RESULT = 3
+
 
 CARRIERS = np.r_[np.arange(-768, 0), np.arange(1, 769)]
 
@@ -168,6 +173,7 @@ def main():
     for loop in loops:
         loop.enable(True)
     waiting = [None] * 4
+    results = [0] * 4
     requests = []
     for n in range(args.samples):
         if n % 50000 == 0:
@@ -207,6 +213,10 @@ def main():
                     signed_slope = slope - 4096 if slope >= 2048 else slope
                     timing = (16 * lateness + signed_slope + 8) >> 4
                     offset = (freq - loop.freq + 4096) >> 13
+                    results[s] += 1
+                    if (s == FALSE_OFFSET_STREAM
+                            and results[s] == FALSE_OFFSET_RESULT):
+                        offset += 1
                     ok = int(offset == 0 and -1024 <= timing < 1024)
                     if offset != 0:
                         timing = 0

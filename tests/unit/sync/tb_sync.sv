@@ -7,6 +7,8 @@ module tb_sync;
   localparam int OFF_STREAM = 0;
   localparam int OFF_FIRST = 450000;
   localparam int OFF_LAST = 450099;
+  localparam int FALSE_OFFSET_STREAM = 2;
+  localparam int FALSE_OFFSET_RESULT = 3;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -173,8 +175,10 @@ module tb_sync;
     .st_timing        (st_timing)
   );
 
-  // Case files
+  // Case files and sample timing
   string cases;
+  int    spacing;
+  int    stagger;
   int    errors = 0;
   int    samples_fd;
   int    requests_fd;
@@ -206,6 +210,7 @@ module tb_sync;
 
   request_t queue [$];
   int       waiting_count [4];
+  int       results [4] = '{0, 0, 0, 0};
   logic     waiting [4];
   logic     waiting_ok [4];
   int       waiting_offset [4];
@@ -241,6 +246,10 @@ module tb_sync;
       slope = $signed(fwd_req_slope);
       freq = $signed(st_freq[32*stream +: 32]);
       waiting_offset[stream] = (truth_freq[stream] - freq + 4096) >>> 13;
+      results[stream]++;
+      if (stream == FALSE_OFFSET_STREAM && results[stream] == FALSE_OFFSET_RESULT) begin
+        waiting_offset[stream] += 1;
+      end
       waiting_timing[stream] = (16 * lateness + slope + 8) >>> 4;
       waiting_ok[stream] = (waiting_offset[stream] == 0) && (waiting_timing[stream] >= -1024) && (waiting_timing[stream] < 1024);
       if (waiting_offset[stream] != 0) begin
@@ -367,6 +376,16 @@ module tb_sync;
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "build/sync/cases";
     end
+    if (!$value$plusargs("spacing=%d", spacing)) begin
+      spacing = 128;
+    end
+    if (!$value$plusargs("stagger=%d", stagger)) begin
+      stagger = 0;
+    end
+    if (spacing < 128 || 4 * stagger > spacing) begin
+      $fatal(1, "tb_sync: spacing %0d and stagger %0d do not fit", spacing, stagger);
+    end
+    $display("tb_sync: a line every %0d cycles, streams %0d cycles apart", spacing, stagger);
     samples_fd = $fopen({cases, "/sync_samples.hex"}, "r");
     requests_fd = $fopen({cases, "/sync_requests.hex"}, "r");
     truth_fd = $fopen({cases, "/sync_truth.hex"}, "r");
@@ -403,10 +422,20 @@ module tb_sync;
         smp_i[16*s +: 16] <= line[32*s +: 16];
         smp_q[16*s +: 16] <= line[32*s+16 +: 16];
       end
-      smp_valid <= 4'hF;
-      @(posedge clk);
-      smp_valid <= '0;
-      repeat (127) @(posedge clk);
+      if (stagger == 0) begin
+        smp_valid <= 4'hF;
+        @(posedge clk);
+        smp_valid <= '0;
+        repeat (spacing - 1) @(posedge clk);
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          smp_valid <= 4'(1 << s);
+          @(posedge clk);
+          smp_valid <= '0;
+          repeat (stagger - 1) @(posedge clk);
+        end
+        repeat (spacing - 4 * stagger) @(posedge clk);
+      end
       total_samples++;
       if (total_samples % 20000 == 0) begin
         $display("tb_sync: %0d samples, states %h, frequency words %h", total_samples,
