@@ -43,6 +43,8 @@ The front end is never refused.
    dm_cap_gnt = dm_cap_req & !(fe_valid & fe_stream == dm_cap_stream)
                            & !(cap_rd_req & cap_rd_stream == dm_cap_stream)
 
+Both grants are also low while ``rst`` is high, so no access is accepted in
+reset.
 The grants depend only on the requests of the same cycle, through two gate
 levels after a 2-bit compare, because the requesters decide on them in the
 same cycle.

@@ -101,7 +101,18 @@ module tb_capture;
   always @(negedge clk) begin
     logic fe_hit;
     logic transform_hit;
-    if (!rst) begin
+    if (rst) begin
+      if (cap_rd_gnt || dm_cap_gnt) begin
+        fail("grant in reset");
+      end
+      fe_pending = '0;
+      transform_pending = '0;
+      demapper_pending = '0;
+      for (int s = 0; s < 4; s++) begin
+        reads[s] = 2048;
+        granted[s] = 1'b0;
+      end
+    end else begin
       fe_hit = fe_valid && fe_stream == cap_rd_stream;
       if (cap_rd_gnt != (cap_rd_req && !fe_hit)) begin
         fail("transform grant against priority");
@@ -194,6 +205,14 @@ module tb_capture;
       @(posedge clk);
       if (c % 50000 == 0) begin
         $display("tb_capture: cycle %0d, %0d errors", c, errors);
+      end
+
+      // Reset in mid-traffic; the memories keep their contents
+      if (c == CYCLES / 2) begin
+        $display("tb_capture: reset at cycle %0d", c);
+        rst <= 1'b1;
+        repeat (4) @(posedge clk);
+        rst <= 1'b0;
       end
     end
     $display("tb_capture: %0d transform and %0d demapper grants, %0d and %0d refused",
