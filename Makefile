@@ -128,3 +128,4 @@ ci:
 
 clean:
 	rm -rf $(FLOW)
+include tests/checks.mk
