@@ -231,3 +231,155 @@ Limits
   ``table_collision`` and 45,000 in ``reset_reg``, where the bench delays
   tuner 1 itself.
   The last two check the soft bits but not the timing registers.
+
+Project checks
+--------------
+
+Four checks of the block are not made by the sign-off command, so the project
+makes them with its own benches and scripts.
+``make checks`` runs all of them (add ``-k`` to see every verdict), and
+``make checks-bad`` runs each one on a broken copy of its input, where it must
+fail.
+Every target prints its progress and ends with one line that says ``PASS`` or
+``FAIL``, and it fails when an input is missing or a tool stops with an error.
+The targets build the netlists that they need through the flow, write under
+``build/checks/`` and use two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Passes when
+   * - ``xprop-rtl``
+     - the RTL
+     - no control output is unknown after the resets have acted
+   * - ``xprop-netlist``
+     - the synthesized netlist, ``build/flow/1_synth.v``
+     - the same
+   * - ``scan-shift``
+     - the netlist of the placed database, ``build/flow/7_place.odb``
+     - every chain shifts a pattern with its own length and polarity
+   * - ``occ-netlist``
+     - both clock controllers, taken from the synthesized netlist
+     - the controller testbench passes on each
+   * - ``slvt-share``
+     - the placed netlist, ``build/flow/7_place.v``
+     - at most 32% of the cells are SLVT
+
+The simulations run in four states with the kit's cell models, which
+``tests/unit/infra/cells.sh`` writes for all three threshold flavors, and with
+the SRAM models of ``tb/models/``.
+Cell timing is off, so every output changes exactly at its clock edge.
+
+Reset check
+~~~~~~~~~~~
+
+``tests/xprop/xprop_tb.sv`` runs every clock at its own period and from its own
+phase, and holds every input at 0 but ``sb_ready``, which is high.
+It applies all three resets for 20 ``clk_reg`` cycles and starts checking
+10 ``clk_reg`` cycles after they are released.
+From then on it samples the outputs at the falling edge of every clock:
+
+* ``sb_valid``, ``sb_first``, ``reg_ack`` and every bit of ``scan_out`` must be 0 or 1,
+* ``sb_data`` must be known while ``sb_valid`` is high,
+* ``reg_rdata`` must be known while ``reg_ack`` is high on a read.
+
+Read data is not checked on a write, because a write to a table entry returns
+the entry's old content, which no reset defines.
+The bench reads ``ID``, every configuration and status register, an unused
+address and ``TEST_CTRL``, writes the two configuration registers, and writes
+and reads back one ``TWIDDLE`` entry and one ``DEINT`` entry.
+It then applies each reset alone for 4 ``clk_reg`` cycles and repeats the
+traffic after each.
+An access that is not acknowledged within 1,000 ``clk_reg`` cycles fails the
+run, and the rest of the traffic is then skipped.
+The run ends with ``XPROP PASS`` or ``XPROP FAIL`` and the number of unknown
+samples of each output.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/write_scan_netlist.tcl`` writes the netlist of the placed database
+with ``scan_out`` on the ports, which the netlist for the equivalence check
+leaves out.
+``scripts/scan_chains.tcl`` then traces every chain from ``scan_in[i]`` through
+the scan flops, buffers and inverters to ``scan_out[i]``.
+It counts the flops and the inversions, and it finds each flop's domain by
+following the clock pin back through the tree, the clock gate and the functional
+input of the test clock mux to a clock port.
+It fails when a chain breaks or branches, when a chain mixes domains, when a
+scan flop lies on no chain, or when a length or a domain differs from the
+chain list that the scan stitch printed in ``build/flow/logs/6_stitch.log``.
+It writes one line a chain, with its number, length, polarity and domain, into
+``build/checks/scan/chains.txt``.
+
+``tests/scan/scan_tb.sv`` holds ``test_mode`` and ``scan_en`` high and the resets
+released, and keeps ``clk_dsp``, ``clk_noc`` and ``clk_reg`` running, so that both
+controllers and the test clock mux must keep them off the trees.
+After 100 ns it shifts a pseudo-random bit into every chain on each of
+``L + 200`` ``scan_clk`` edges, ``L`` being the longest chain.
+The bit that enters before edge *k* must appear at ``scan_out`` before edge
+*k* + ``length``, and it is inverted when the chain holds an odd number of
+flops, because the kit's scan flop has only the ``QN`` output.
+Every bit after the first ``length`` edges is compared, and the run prints each
+chain's length, domain, polarity and error count.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+``scripts/extract_occ.tcl`` takes each controller out of the flat netlist.
+Starting from its clock mux, it collects the whole fan-in back to the ports and
+to the ``TEST_CTRL`` flop that gives the capture enable, and it writes these
+cells as a module ``ofdm_occ`` with the ports of the RTL module.
+The walk fails if the controller reads any port other than its PLL clock,
+``scan_clk``, ``test_mode`` and ``scan_en``, or a flop other than one capture enable.
+``tests/unit/infra/occ_tb.sv`` then runs on each controller, checking the
+functional clock before and after test mode, the shift pulses, and exactly two
+PLL pulses a capture when enabled and none when disabled.
+A run passes on ``BENCH PASS`` with no ``FAIL`` line.
+``make occ-netlist OCC_NETLIST=build/checks/scan/scan.v`` runs the same check
+on the placed netlist.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/slvt_share.tcl`` counts the kit's cells by their suffix (``_R``, ``_L``
+and ``_SL``) and fails when the SLVT share is above the specification's 32%.
+Macros are not counted, and neither are taps, fillers and decaps, which carry no
+logic, so that a layout full of filler cannot hide its SLVT logic.
+
+Runs on broken inputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Each check was seen to fail on the broken copy that its ``-bad`` target makes
+in ``build/checks/bad/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Broken input
+     - Result
+   * - ``xprop-bad``
+     - ``ofdm_regs.sv`` without the reset of ``reg_ack``
+     - ``reg_ack`` unknown from the release of the resets to the first access
+   * - ``scan-shift-bad``
+     - the scan netlist with the second scan input of chain 5 tied low
+     - chain 5 fails with about half of its bits wrong, and the other 15 pass
+   * - ``occ-bad``
+     - the ``clk_dsp`` controller with its gate enable tied high
+     - 55 PLL pulses in a capture instead of 2, and pulses with the enable low
+   * - ``slvt-share-bad``
+     - the placed netlist with every RVT cell turned into SLVT
+     - 85.0% SLVT cells
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+* The reset check runs with idle samples, so the datapath's own control signals
+  are seen only as far as they reach the ports while every stream is disabled.
+* The scan shift checks the chains' wiring and polarity, not the capture of
+  functional data, which is left to test pattern generation.
+* The controllers are checked from the synthesized netlist, without the clock
+  tree, whose buffers come after the mux.
