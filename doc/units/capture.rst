@@ -77,6 +77,16 @@ reset.
 The front end writes guard copies only while it is high, because the forward
 transform reads each address of the memory exactly once.
 
+Verification
+------------
+
+The unit test ``tests/unit/sync/tb_capture.sv`` drives all three ports with
+random requests on a few addresses, so that reads often follow writes, and
+checks each grant against the priority, each read's data and its return two
+cycles after the grant, the read count, and that no grant is given in a reset
+in mid-traffic.
+The capture unit also runs in the closed-loop test of the loop controller.
+
 Ports
 -----
 

@@ -246,6 +246,33 @@ Both antennas of a tuner then report the same frame.
 A result is held until its stream is idle, that is, in no cycle of a sample
 report, an angle or a timing step of the stream.
 
+Verification
+------------
+
+The unit test ``tests/unit/sync/tb_sync.sv`` runs the front end, the capture
+unit and the loop controller together in the simulator, with stand-ins for the
+transform, the phase-reference unit and the demapper.
+``tests/unit/sync/sync_case.py`` builds its case from a DAB mode I transmitter
+of its own and runs the models of ``model/frontend.py`` and ``model/loops.py``
+closed loop on the same samples.
+The test passes when every transform request (sample, tag, slope and a
+checksum of the memory that the transform reads) and the final status words
+equal the models' own, and no control output is unknown after reset.
+
+The case has 610,000 samples a stream (just over three frames).
+Each stream has its own delay, fractional offset and noise, stream 2 also has
+an integer offset of 2 carriers, tuner 1 drifts by 20 ppm, and the
+phase-reference stand-in takes stream 3's true window 100 samples early, the
+known failing case of the timing loop.
+Stream 1 starts with its memory held by the demapper, stream 0 is disabled
+for 100 samples and acquires again, and the stand-in reports a false integer
+offset on stream 2 while it tracks.
+A second case resets the datapath in mid-traffic.
+The samples can be given at any spacing from 128 cycles and with the streams'
+strobes apart.
+Three failed phase-reference results in a row, the null timeout and a result
+that meets a sample in the same cycle are covered by the models only.
+
 Status
 ------
 

@@ -124,6 +124,8 @@ def main():
     parser.add_argument("out", help="folder for the case files")
     parser.add_argument("--samples", type=int, default=610000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reset", type=int, default=-1,
+                        help="sample line before which the datapath is reset")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     rng = np.random.default_rng(args.seed)
@@ -178,6 +180,15 @@ def main():
     for n in range(args.samples):
         if n % 50000 == 0:
             print(f"model: sample {n}", flush=True)
+        if n == args.reset:
+            print(f"model: reset before sample {n}", flush=True)
+            for s in range(4):
+                memory = ends[s].memory
+                ends[s] = StreamFrontEnd()
+                ends[s].memory = memory
+                loops[s] = StreamLoop(s)
+                loops[s].enable(True)
+                waiting[s] = None
         for s in range(4):
             loop = loops[s]
             if s == OFF_STREAM and OFF_SAMPLES[0] <= n < OFF_SAMPLES[1]:

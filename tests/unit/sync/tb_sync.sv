@@ -179,6 +179,7 @@ module tb_sync;
   string cases;
   int    spacing;
   int    stagger;
+  int    reset_sample;
   int    errors = 0;
   int    samples_fd;
   int    requests_fd;
@@ -209,6 +210,7 @@ module tb_sync;
   } request_t;
 
   request_t queue [$];
+  logic     reading = 1'b0;
   int       waiting_count [4];
   int       results [4] = '{0, 0, 0, 0};
   logic     waiting [4];
@@ -302,6 +304,7 @@ module tb_sync;
       @(posedge clk);
       if (queue.size() != 0) begin
         entry = queue.pop_front();
+        reading = 1'b1;
         sum = '0;
         sent = 0;
         received = 0;
@@ -319,6 +322,7 @@ module tb_sync;
           end
         end
         cap_rd_req <= 1'b0;
+        reading = 1'b0;
         line = $fscanf(requests_fd, "%h %h %h %h %h\n", stream, sample, tag, slope, total);
         if (line != 5) begin
           $error("tb_sync: request %0d not expected (stream %0d sample %0d)", checked, entry.stream, entry.sample);
@@ -366,6 +370,16 @@ module tb_sync;
     end
   end
 
+  // No control output is unknown once reset has acted
+  always @(posedge clk) begin
+    if (!rst && $isunknown({fe_valid, fe_event_valid, fe_angle_valid, cap_rd_gnt, dm_cap_gnt,
+                            cap_rd_valid, dm_cap_rvalid, fwd_req_valid, trk_tracking,
+                            cap_deadline, lp_read_clear, cap_read_done, lp_action})) begin
+      $error("tb_sync: unknown control output at %0t", $time);
+      errors++;
+    end
+  end
+
   // Drive the samples, all four streams together every 128 cycles
   initial begin
     logic [127:0] line;
@@ -381,6 +395,9 @@ module tb_sync;
     end
     if (!$value$plusargs("stagger=%d", stagger)) begin
       stagger = 0;
+    end
+    if (!$value$plusargs("reset=%d", reset_sample)) begin
+      reset_sample = -1;
     end
     if (spacing < 128 || 4 * stagger > spacing) begin
       $fatal(1, "tb_sync: spacing %0d and stagger %0d do not fit", spacing, stagger);
@@ -415,6 +432,17 @@ module tb_sync;
     repeat (8) @(posedge clk);
     total_samples = 0;
     while ($fscanf(samples_fd, "%h\n", line) == 1) begin
+      if (total_samples == reset_sample) begin
+        wait (queue.size() == 0 && !reading);
+        $display("tb_sync: reset before sample %0d", total_samples);
+        rst <= 1'b1;
+        repeat (8) @(posedge clk);
+        rst <= 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          waiting[s] = 1'b0;
+        end
+        repeat (8) @(posedge clk);
+      end
       dm_cap_hold <= '0;
       dm_cap_hold[HOLD_STREAM] <= total_samples < HOLD_SAMPLES;
       cfg_ctrl[OFF_STREAM] <= (total_samples < OFF_FIRST) || (total_samples > OFF_LAST);
