@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Make a four-stream acquisition case and its expected results.
-
-The transmitter is a plain DAB mode I one: random reference phases,
-random DQPSK data, a null symbol and a 504-sample guard.  Each stream gets
-its own delay, frequency offset, sample-clock drift and noise.  The loop
-controller and front end models run closed loop on the samples, with the
-same stand-ins for the transform, phase-reference and demapper units as
-the testbench, and the expected transform requests and status words are
-written beside the samples.
-"""
+"""Make a four-stream acquisition case and its expected results."""
 
 import argparse
 import os
@@ -58,6 +49,10 @@ FALSE_OFFSET_RESULT = 3
 
 
 CARRIERS = np.r_[np.arange(-768, 0), np.arange(1, 769)]
+
+
+# The transmitter is a plain DAB mode I one: random reference phases, random
+# DQPSK data, a null symbol and a 504-sample guard
 
 
 def transmitter(rng, frames):
@@ -169,7 +164,8 @@ def main():
             for end in ends:
                 f.write(f"{end & 0xFFFFFFFF:08x}\n")
 
-    # Run the models closed loop
+    # Run the models closed loop, with the testbench's stand-ins for the
+    # transform, phase-reference and demapper units
     ends = [StreamFrontEnd() for _ in range(4)]
     loops = [StreamLoop(s) for s in range(4)]
     for loop in loops:
