@@ -14,6 +14,11 @@ SLVT_LIMIT = 32
 checks: xprop-rtl xprop-netlist scan-shift occ-netlist slvt-share
 checks-bad: xprop-bad scan-shift-bad occ-bad slvt-share-bad
 
+# Rerun a check on a broken copy, taking the flow's outputs as they stand
+# The outer target has already brought them up to date, and the inner call
+# must not start the flow again.
+CHECK_AGAIN = $(MAKE) --no-print-directory -o $(FLOW)/1_synth.v -o $(FLOW)/7_place.odb -o $(FLOW)/7_place.v
+
 # Kit cell models under every threshold flavour
 $(CHECK_CELLS)/done: tests/unit/infra/cells.sh
 	@sh $< $(@D) > /dev/null
@@ -52,7 +57,7 @@ $(XPROP_BAD_REGS): rtl/ofdm_regs.sv
 	@test "$$(grep -c "^      reg_ack <= 1'b0;$$" $<)" -eq 1
 	@sed "/^      reg_ack <= 1'b0;$$/d" $< > $@
 xprop-bad: $(XPROP_BAD_REGS)
-	@if $(MAKE) --no-print-directory xprop-rtl XPROP_RTL="$(patsubst rtl/ofdm_regs.sv,$(XPROP_BAD_REGS),$(RTL_FILES))" \
+	@if $(CHECK_AGAIN) xprop-rtl XPROP_RTL="$(patsubst rtl/ofdm_regs.sv,$(XPROP_BAD_REGS),$(RTL_FILES))" \
 	    XPROP_RTL_LOG=$(CHECKS)/bad/xprop.log; then \
 	  echo "xprop-bad: FAIL, the check passed an acknowledge flop without reset"; exit 1; fi
 	@grep -q '^FAIL reg_ack unknown' $(CHECKS)/bad/xprop.log
@@ -89,7 +94,7 @@ $(SCAN_BAD_NETLIST): $(SCAN_CHAINS_FILE)
 	sed "s/\.SI($$net)/.SI(1'b0)/" $(SCAN_NETLIST) > $@; \
 	! cmp -s $(SCAN_NETLIST) $@
 scan-shift-bad: $(SCAN_BAD_NETLIST)
-	@if $(MAKE) --no-print-directory scan-shift SCAN_SIM_NETLIST=$(SCAN_BAD_NETLIST) SCAN_LOG=$(CHECKS)/bad/scan.log; then \
+	@if $(CHECK_AGAIN) scan-shift SCAN_SIM_NETLIST=$(SCAN_BAD_NETLIST) SCAN_LOG=$(CHECKS)/bad/scan.log; then \
 	  echo "scan-shift-bad: FAIL, the shift passed a cut chain"; exit 1; fi
 	@grep -q '^FAIL chain 5' $(CHECKS)/bad/scan.log
 	@echo "scan-shift-bad: PASS, the shift found chain 5 broken"
@@ -116,7 +121,7 @@ $(OCC_BAD): $(CHECKS)/occ/occ_dsp.v
 	@sed '/u_gate\.u_cell/s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $< > $@
 	@! cmp -s $< $@
 occ-bad: $(OCC_BAD)
-	@if $(MAKE) --no-print-directory occ-netlist OCC_EXTRACTED="$(OCC_BAD) $(OCC_BAD)" OCC_LOGS=$(CHECKS)/bad/occ; then \
+	@if $(CHECK_AGAIN) occ-netlist OCC_EXTRACTED="$(OCC_BAD) $(OCC_BAD)" OCC_LOGS=$(CHECKS)/bad/occ; then \
 	  echo "occ-bad: FAIL, the bench passed a controller whose gate never shuts"; exit 1; fi
 	@grep -q '^FAIL' $(CHECKS)/bad/occ/dsp.log
 	@echo "occ-bad: PASS, the bench failed on a controller whose gate never shuts"
@@ -134,6 +139,6 @@ $(SLVT_BAD): $(SLVT_PLACED)
 	@mkdir -p $(@D)
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $@
 slvt-share-bad: $(SLVT_BAD)
-	@if $(MAKE) --no-print-directory slvt-share SLVT_NETLIST=$(SLVT_BAD); then \
+	@if $(CHECK_AGAIN) slvt-share SLVT_NETLIST=$(SLVT_BAD); then \
 	  echo "slvt-share-bad: FAIL, the count passed a netlist of SLVT cells"; exit 1; fi
 	@echo "slvt-share-bad: PASS, the count failed on a netlist of SLVT cells"
