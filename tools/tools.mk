@@ -21,20 +21,26 @@ EQ_DIR = $(realpath build)/eqcheck
 EQ_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 define equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(EQ_REF) --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out -G FFT_BUTTERFLIES=$(FFT_BUTTERFLIES) \
+	@$(EQ_REF) --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out -G FFT_BUTTERFLIES=$(FFT_BUTTERFLIES) \
 	  -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(LOGS)/eqcheck_ref.log 2>&1
 	cp $(1) $(EQ_DIR)/in/net.v
 	cp -r $(FLOW)/synth_stages $(EQ_DIR)/in/stages
-	{ echo "input_paths: [[in/ref.v, in/ref.v.boxes], [in/net.v, in/ref.v.boxes]]"; \
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(TOP)"; \
 	  echo "verilog_design2_top: $(TOP)"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]"; \
 	  echo "clock: [clk_dsp, clk_noc, clk_reg, scan_clk]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: [in/stages]"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1500"; } > $(EQ_DIR)/job.yaml
+	@echo "equivalence: $(1) against the RTL"
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	@tail -3 $(EQ_DIR)/eqcheck.log
 endef
