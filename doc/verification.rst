@@ -55,6 +55,8 @@ nanoseconds from ``+period_ns`` (0.953674 by default).
 while a run shifts.
 The bench must be started from the project's root, because it reads the cases
 from ``tests/cases/`` by relative path.
+``+cases=DIR`` reads them from another folder instead, such as one that the case
+generator wrote with ``--out``.
 
 .. code-block:: sh
 
@@ -157,7 +159,7 @@ is the fastest rate that the block accepts.
    * - ``reset_dsp``
      - ``workload``
      - a 600 ns ``rst_dsp_n`` pulse halfway through tuner 0's first packet, with ``TEST_CTRL`` accessed and a ``LOOP_CFG`` write raised during it, then a pulse of 1.5 ``clk_dsp`` cycles with a write in the first cycle after it
-     - ``TEST_CTRL`` served during the reset, the held write not acknowledged until after it and then in effect, the register file and ``LINK_STATUS`` at their reset values, every stream off, the link silent and resynchronized with ``cut`` on both tuners, the short pulse applied in full, both tables intact
+     - ``TEST_CTRL`` served during the reset, the held write not acknowledged until after it and then in effect, the register file and ``LINK_STATUS`` at their reset values, every stream off, the link silent and resynchronized with ``cut`` on both tuners, the short pulse applied in full (seen by a later read, because the write in the first cycle may land before the reset), both tables intact
      - L1, L5, L7, S3, S4
    * - ``reset_noc``
      - ``workload``
@@ -167,7 +169,7 @@ is the fastest rate that the block accepts.
    * - ``reset_reg``
      - ``workload``
      - tuner 1 45,000 ``clk_dsp`` cycles behind tuner 0, a 200 ns ``rst_reg_n`` pulse with a read raised during it, then a pulse of 1.5 ``clk_reg`` cycles with a read in the first cycle after it
-     - ``reg_ack`` low during the reset and the read served once after it, ``TEST_CTRL`` cleared by both pulses, the other registers kept, no packet cut, every symbol whole and correct
+     - ``reg_ack`` low during the reset and the read served once after it, ``TEST_CTRL`` cleared by both pulses (the read in the first cycle after the short one may return either value), the other registers kept, no packet cut, every symbol whole and correct
      -
    * - ``backpressure``
      - ``workload``
