@@ -1,5 +1,4 @@
 # Clock controller taken out of a flat netlist
-# Usage: tclsh scripts/extract_occ.tcl NETLIST CELL_MODELS INSTANCE CLOCK_PORT OUTPUT
 source [file join [file dirname [info script]] netlist.tcl]
 
 lassign $argv netlist_file model_folder prefix clock_port output_file

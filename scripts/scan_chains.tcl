@@ -1,5 +1,4 @@
 # Scan chains traced through a netlist
-# Usage: tclsh scripts/scan_chains.tcl NETLIST CELL_MODELS CHAIN_COUNT STITCH_LOG OUTPUT
 source [file join [file dirname [info script]] netlist.tcl]
 
 lassign $argv netlist_file model_folder chain_count stitch_log output_file

@@ -1,5 +1,4 @@
 # SLVT share of the cells in a netlist
-# Usage: tclsh scripts/slvt_share.tcl NETLIST LIMIT_PERCENT
 source [file join [file dirname [info script]] netlist.tcl]
 
 lassign $argv netlist_file limit
