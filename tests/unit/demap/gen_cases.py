@@ -35,7 +35,13 @@ RESET = 0x0D
 PART = 0x0E
 REST = 0x0F
 LINK_LEVEL = 0x10
+CHECK_WAIT = 0x11
+ENGINE = 0x12
+MARK = 0x13
 END = 0x00
+
+# Forward transform, start to last result, at one butterfly a cycle
+FORWARD_CYCLES = 12912
 
 
 def record(op, a=0, b=0, c=0, d=0):
@@ -104,7 +110,7 @@ class Case:
         self.command(SYMBOL, stream, (frame & 0xFFF) << 8 | (symbol & 0x7F) << 1 | slip, offset)
         self.command(WAIT, 0, gap)
 
-    def reference(self, frame, shifts, delays, noise_response=()):
+    def reference(self, frame, shifts, delays, noise_response=(), gap=3000):
         for tuner in range(2):
             self.transmitted[tuner] = np.array([1j ** self.phase_of_carrier[int(k)] for k in self.carrier_of_ordinal])
         for stream in range(4):
@@ -113,7 +119,7 @@ class Case:
             delayed = reference * np.exp(-2j * np.pi * k * delays[stream] / 2048)
             re, im = self.receive(stream, delayed, shifts[stream])
             self.stored[stream] = demap.stored(re, im)
-            self.send(stream, frame, 1, re, im, gap=3000)
+            self.send(stream, frame, 1, re, im, gap=gap)
             self.expect_reference(stream, stream in noise_response)
 
     def expect_reference(self, stream, noise_response=False):
@@ -568,7 +574,78 @@ def abandon_case(seed):
     return case
 
 
-CASES = {"pairing": pairing_case, "rate": rate_case, "reset": reset_case, "abandon": abandon_case}
+def interlock_case(seed):
+    """Data symbols that arrive while the phase-reference unit still reads their stream."""
+    case = Case(seed, snr_db=20)
+    frame = 9
+    case.command(TABLE)
+    case.command(CTRL, 0, 0x1F)
+    case.frames = [frame] * 4
+    case.symbols = [1] * 4
+    case.track()
+
+    print("reference symbols, offsets 2, -1, -3 and 4, so that only searches read the carriers")
+    case.reference(frame, shifts=[2, -1, -3, 4], delays=[0, 0, 0, 0])
+
+    print("symbol 2 of each stream at once, each held until the search of its stream ends")
+    case.data_symbol(0)
+    case.data_symbol(1)
+    case.symbols = [2] * 4
+    case.track()
+    for stream in range(4):
+        case.stream_data(stream, frame, 2, gap=0)
+        case.command(CHECK_WAIT, 0, 4000 if stream == 0 else 10000, 30000)
+    case.command(RESULTS, 0, 4)
+    case.packet(0, frame, 2, 0, 1)
+    case.packet(1, frame, 2, 2, 3)
+    case.command(DRAIN, 0, case.words)
+
+    print("symbol 3 of each stream, with nothing reserved and no wait")
+    case.data_symbol(0)
+    case.data_symbol(1)
+    case.symbols = [3] * 4
+    case.track()
+    for stream in range(4):
+        case.stream_data(stream, frame, 3, gap=3000)
+        case.command(CHECK_WAIT, 0, 0, 20)
+    case.packet(0, frame, 3, 0, 1)
+    case.packet(1, frame, 3, 2, 3)
+    case.command(DRAIN, 0, case.words)
+    case.command(CHECK_HOLD, 0, 0)
+    return case
+
+
+def schedule_case(seed):
+    """Four phase-reference symbols a forward transform apart, each with an inverse transform."""
+    case = Case(seed, snr_db=20)
+    frame = 40
+    case.command(TABLE)
+    case.command(CTRL, 0, 0x1F)
+    case.frames = [frame] * 4
+    case.symbols = [1] * 4
+    case.track()
+
+    print("reference symbols with no offset, the engine busy with their forward transforms")
+    case.command(ENGINE, 0, 4 * FORWARD_CYCLES)
+    case.command(WAIT, 0, FORWARD_CYCLES - 1700)
+    case.reference(frame, shifts=[0, 0, 0, 0], delays=[3, -40, 200, 0], gap=FORWARD_CYCLES - 1700)
+    case.commands.pop()
+    case.command(MARK)
+    case.command(RESULTS, 0, 4)
+
+    print("symbol 2 of tuner 0")
+    case.data_symbol(0)
+    case.symbols = [2] * 4
+    case.track()
+    case.stream_data(0, frame, 2, gap=100)
+    case.stream_data(1, frame, 2, gap=100)
+    case.packet(0, frame, 2, 0, 1)
+    case.command(DRAIN, 0, case.words)
+    return case
+
+
+CASES = {"pairing": pairing_case, "rate": rate_case, "reset": reset_case, "abandon": abandon_case,
+         "interlock": interlock_case, "schedule": schedule_case}
 
 
 def main():

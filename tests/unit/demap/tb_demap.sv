@@ -292,16 +292,23 @@ module tb_demap;
     end
   end
 
-  // Inverse transform: take the request and its input, then return the results
-  int pi_position = 0;
-  int inverse_position = 0;
-  int inverse_pending = 0;
+  // Inverse transform as the engine runs it: queued requests, then the input
+  // in stage 1 once the engine is free, and the results when the transform
+  // ends, 13,419 cycles after its start
+  localparam int INVERSE_MIDDLE = 13419 - 2048 - 2048;
+
+  int     pi_position = 0;
+  int     inverse_position = 0;
+  int     inverse_queued = 0;
+  logic   stage_one = 1'b0;
+  longint engine_free = 0;
 
   always @(negedge clk) begin
     inv_req_ready = inv_req_valid & ($urandom_range(3) == 0);
-    pi_ready = $urandom_range(99) < ready_percent;
+    pi_ready = stage_one & ($urandom_range(99) < ready_percent);
     if (inv_req_valid && inv_req_ready) begin
       $display("tb_demap: cycle %0d inverse request for stream %0d", cycle, inv_req_stream);
+      inverse_queued++;
     end
   end
 
@@ -311,17 +318,21 @@ module tb_demap;
         fail($sformatf("inverse input %0d: got %08h, want %08h", pi_position % 2048, {pi_im, pi_re}, pi_expect[pi_position]));
       end
       pi_position++;
-      if (pi_position % 2048 == 0) begin
-        inverse_pending++;
-      end
     end
   end
 
   initial begin
+    longint started;
     forever begin
       @(negedge clk);
-      if (inverse_pending > 0) begin
-        repeat (100) @(negedge clk);
+      if (inverse_queued > 0 && cycle >= engine_free) begin
+        started = cycle;
+        stage_one = 1'b1;
+        wait (pi_position >= inverse_position + 2048);
+        @(negedge clk);
+        stage_one = 1'b0;
+        $display("tb_demap: cycle %0d inverse input complete after %0d cycles", cycle, cycle - started);
+        repeat (INVERSE_MIDDLE) @(negedge clk);
         for (int n = 0; n < 2048; n++) begin
           inv_valid = 1'b1;
           inv_index = 11'(n);
@@ -332,13 +343,14 @@ module tb_demap;
         end
         inv_valid = 1'b0;
         inv_last = 1'b0;
-        inverse_pending--;
+        inverse_queued--;
       end
     end
   end
 
   // Phase-reference results
-  int results_seen = 0;
+  int     results_seen = 0;
+  longint mark_cycle = 0;
 
   always @(posedge clk) begin
     if (!rst && pr_result_valid) begin
@@ -346,7 +358,7 @@ module tb_demap;
       logic [27:0] got;
       want = results[results_seen];
       got = {2'b00, pr_result_stream, 3'b000, pr_result_ok, 2'b00, pr_int_offset, pr_fine_timing};
-      $display("tb_demap: cycle %0d phase reference of stream %0d: ok %0d offset %0d timing %0d", cycle, pr_result_stream, pr_result_ok, $signed(pr_int_offset), $signed(pr_fine_timing));
+      $display("tb_demap: cycle %0d phase reference of stream %0d: ok %0d offset %0d timing %0d, %0d cycles after the mark", cycle, pr_result_stream, pr_result_ok, $signed(pr_int_offset), $signed(pr_fine_timing), cycle - mark_cycle);
       if (got !== want) begin
         fail($sformatf("phase reference result %07h, want %07h", got, want));
       end
@@ -396,10 +408,13 @@ module tb_demap;
   end
 
   // Forward transform results
+  int first_wait = 0;
+
   task automatic send_symbol(input logic [1:0] stream, input logic [31:0] tag_bits, input int offset, input int start, input int count);
     int j;
     logic accepted;
     j = start;
+    first_wait = 0;
     while (j < count) begin
       fo_valid = $urandom_range(99) < valid_percent;
       fo_tag = '0;
@@ -415,6 +430,8 @@ module tb_demap;
       @(negedge clk);
       if (accepted) begin
         j++;
+      end else if (j == start) begin
+        first_wait++;
       end
     end
     fo_valid = 1'b0;
@@ -541,6 +558,20 @@ module tb_demap;
         8'h10: begin
           $display("tb_demap: cycle %0d link reset %0s", cycle, b[0] ? "raised" : "dropped");
           sbf_link_reset = b[0];
+        end
+        8'h11: begin
+          $display("tb_demap: cycle %0d the first carrier waited %0d cycles", cycle, first_wait);
+          if (first_wait < int'(b) || first_wait > int'(c)) begin
+            fail($sformatf("the first carrier waited %0d cycles, want %0d to %0d", first_wait, b, c));
+          end
+        end
+        8'h12: begin
+          $display("tb_demap: cycle %0d engine busy for %0d cycles", cycle, b);
+          engine_free = cycle + longint'(b);
+        end
+        8'h13: begin
+          $display("tb_demap: cycle %0d mark", cycle);
+          mark_cycle = cycle;
         end
         default: begin
           break;
