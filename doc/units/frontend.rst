@@ -102,6 +102,10 @@ The block flag and ``low`` go to the loop controller with the sample that
 completed the block.
 At the reset value of ``cfg_null`` (64) the null condition starts about 192
 samples into a null and ends 64 to 96 samples into the phase-reference symbol.
+Noise in the null must stay below the threshold, so at 64 the null is found
+only above about 12 dB SNR.
+In runs of the models a threshold of 128 acquired down to 7 dB and 160 down to
+5 dB, with the null condition then ending a few samples earlier.
 
 Cyclic-prefix correlator
 ------------------------
