@@ -105,7 +105,8 @@ samples into a null and ends 64 to 96 samples into the phase-reference symbol.
 Noise in the null must stay below the threshold, so at 64 the null is found
 only above about 12 dB SNR.
 In runs of the models a threshold of 128 acquired down to 7 dB and 160 down to
-5 dB, with the null condition then ending a few samples earlier.
+5 dB, with the null condition then ending up to about 100 samples later,
+which the search window allows for.
 
 Cyclic-prefix correlator
 ------------------------
