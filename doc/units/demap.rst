@@ -109,6 +109,8 @@ grants.
 After the last carrier of a symbol it stays low until every product of that
 symbol has been written, about eight cycles, so that the next symbol's role is
 chosen on the finished state of its tuner.
+It also stays low while the first carrier of a symbol waits whose stream is
+reserved by the phase-reference unit (section Reserved carriers).
 
 Previous-symbol memory
 ----------------------
@@ -336,9 +338,10 @@ the ``pr_mem_*`` port.
      - Meaning
    * - ``pr_mem_req``, ``pr_mem_sel``, ``pr_mem_addr``
      - read request for word ``pr_mem_addr`` of ``u_prev0`` (``sel`` = 0),
-       ``u_prev1`` (1) or ``u_deint`` (2)
+       ``u_prev1`` (1) or ``u_deint`` (2), or the release of stream
+       ``pr_mem_addr[1:0]`` (3)
    * - ``pr_mem_gnt``
-     - the read takes place in this cycle
+     - the read or the release takes place in this cycle
    * - ``pr_mem_rvalid``, ``pr_mem_rdata``
      - read data in the cycle after the grant (``u_deint`` in bits
        ``[127:0]``, the rest 0), or a handover
@@ -354,6 +357,46 @@ the phase-reference carriers of stream ``pr_mem_rdata[1:0]`` are now complete in
 ``u_prev``.
 The demapper sends it after the last word of that symbol is written and holds
 back a grant in the cycle before it.
+
+Reserved carriers
+-----------------
+
+A handover reserves the stream's carriers in ``u_prev``, and a release from the
+phase-reference unit frees them.
+A release is granted in the cycle in which it is requested, whatever the
+pipeline does, and returns no data.
+While a stream is reserved, the demapper accepts no carrier of any symbol of
+that stream, so ``u_prev`` never changes under the unit's reads.
+The first carrier waits on ``fo_valid`` with ``fo_ready`` low, and every result
+behind it waits in the engine.
+``fo_ready`` rises in the second cycle after the release.
+While any stream is reserved, ``fo_ready`` rises at a symbol boundary only once
+the first carrier of the next symbol is offered and shows a stream that is
+free, which costs at most one cycle a symbol.
+
+A stream is reserved from its handover until the unit reads its carriers for the
+last time: after the search when the offset is not 0, and after the last
+inverse transform input otherwise.
+The unit serves one stream at a time, so the longest reservation is that of the
+last of four streams handed over close together.
+In the unit test's schedule case, with four handovers a forward transform apart
+and an inverse transform for every stream, it ends about 107,100 cycles after the
+last handover (see the phase-reference unit's specification, section Schedule).
+Every forward transform that the engine runs ahead of an inverse request adds
+12,912 cycles.
+A stream's next symbol reaches the demapper one symbol after its handover less
+one forward transform, at least 313,000 cycles at the fastest sample rate, so
+no symbol is held in normal operation.
+A hold is seen only when the memories stay busy for a long time or the samples
+come faster than the interface allows.
+
+Note that the engine cannot run an inverse transform while a held symbol blocks
+its results.
+If the held symbol's forward transform is queued ahead of one of the unit's
+inverse requests, the demapper and the engine wait for each other until the
+datapath is reset.
+That needs a stream's next symbol within about 107,000 cycles of its handover,
+a third of the shortest symbol.
 
 Latency
 -------

@@ -45,7 +45,7 @@ Ports
    * - ``pr_mem_req``, ``pr_mem_sel``, ``pr_mem_addr``
      - out
      - 1, 2, 8
-     - read request to the demapper's memories
+     - read request to the demapper's memories, or a release
    * - ``pr_mem_gnt``, ``pr_mem_rvalid``, ``pr_mem_rdata``
      - in
      - 1, 1, 256
@@ -71,7 +71,9 @@ which subtracts the unused positions below *p* (``p%8 = 1`` holds bins 1024 to
 The carrier is then read from slot ``j%12`` of word ``128*(s%2) + j/12`` of
 ``u_prev``, and its reference phase *v* from bits ``[12:11]`` of entry ``j%8`` of
 word ``j/8`` of ``u_deint``.
-Every read returns one carrier or one phase.
+The search uses one carrier or one phase from each read, while the inverse
+transform input, which walks the ordinals in order, keeps the eight phases of a
+table word.
 
 Work order
 ----------
@@ -95,9 +97,22 @@ A term counts only when all four carriers are used ones, so bins outside -768 to
 768 and bin 0 contribute nothing.
 The products are exact (21 bits), the phase factor is a rotation by a multiple
 of 90 degrees, and the sums are kept in 32 bits, which cannot overflow.
-Each *m* takes two reads, so a value of *d* takes about 3,080 cycles and the
-search over *d* from -16 to +16 about 102,000 cycles when the demapper leaves
-the memories free.
+Because every sum is exact, the order in which the terms are added does not
+change a result, and the reference model adds them in the order of *m* for one
+*d* at a time.
+
+The search runs in passes of five offsets, *d0* to *d0* + 4 with
+*d0* = -16, -11, ..., 14.
+For each *m* from -773 to 767 a pass reads the carrier ``Y[m+1]`` and the phase
+``v[m+1-d0]`` and keeps the last six phases, which hold ``v[m+1-d]`` and
+``v[m-d]`` for all five offsets.
+The five sums then take their terms from the same two reads.
+The first five values of *m* give no term in any sum, and the unit uses them to
+shift the sums of the last pass out to the size comparison.
+The sums for *d* = 17 and 18 in the seventh pass are dropped, and a short eighth
+pass shifts out the seventh.
+Each *m* takes two reads, so a pass takes 3,082 cycles and the search about
+21,600 cycles when the demapper leaves the memories free.
 
 The size of ``C(d)`` is taken as ``max(|re|, |im|) + min(|re|, |im|)/2``.
 The first *d* with the largest size wins, and ``pr_int_offset`` reports it.
@@ -137,11 +152,13 @@ At the nominal carrier level the peak of the impulse response comes out near
 1000.
 Reading the values in this order walks ``u_prev`` and ``u_deint`` forward, so the
 transform gets its input without any working memory held between transforms.
-Each used value takes a carrier read and a phase read, and at most four values
-are in flight, so the 2048 values take about 4,600 cycles when the memories and
-the transform are free.
-The transform's first stage waits for them, which only matters when another
-stream's forward transform is queued behind the inverse one.
+Each used value takes one carrier read.
+The unit fetches the next table word of eight phases in the cycle of an unused
+position, which every run of eight carriers contains, and keeps it until the
+carriers reach it.
+It starts reading when the request is accepted, keeps at most four values in
+flight, and offers one value a cycle, so the 2048 values take 2,048 cycles and
+a few more when the memories are free and the engine takes one value a cycle.
 
 Fine timing
 -----------
@@ -185,6 +202,66 @@ phase ``exp(-j*2*pi*k*n/2048)`` and its impulse response a peak at *n*.
 ``pr_result_valid`` is high for one cycle with ``pr_result_stream``.
 For *d* not 0 no inverse transform is requested, and the result follows the
 search at once.
-A stream's results must be complete before its symbol 2 overwrites ``u_prev``,
-about 1.3 million cycles later.
-Four streams take about 4 x 106,000 cycles plus the wait for the transforms.
+
+Release of the carriers
+-----------------------
+
+When the unit no longer needs a stream's carriers it releases them, so that
+the demapper may overwrite them with the stream's next symbol (see the
+demapper's specification, section Phase-reference port).
+The release is a request on ``pr_mem_req`` with ``pr_mem_sel`` = 3 and the
+stream in ``pr_mem_addr[1:0]``.
+It is granted in the cycle in which it is made, returns no data, and takes
+priority over any read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release
+   * - *d* not 0
+     - in the cycle after the search result is known
+   * - *d* = 0
+     - in the cycle after the read of the last inverse input value is granted
+
+Schedule
+--------
+
+A stream takes about 21,600 cycles for the search and, with *d* = 0, one
+inverse transform of 13,419 cycles, whose first stage takes the input as it is
+read.
+The engine runs the inverse transforms in its queue behind the forward
+transforms that were requested before them.
+The demapper's unit test (schedule case, run with ``+ready=100``) hands over
+four phase-reference symbols a forward transform apart, keeps the engine busy
+with their forward transforms until the last one has left, and gives every
+stream an inverse transform.
+The inverse input is then complete, and the results arrive, at these cycles
+after the last reference result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Inverse input complete
+     - Result
+   * - 0
+     - 2,022
+     - 13,399
+   * - 1
+     - 37,045
+     - 48,422
+   * - 2
+     - 72,067
+     - 83,444
+   * - 3
+     - 107,090
+     - 118,467
+
+The work of all four streams therefore ends within 120,000 cycles of the last
+reference result, and their carriers are released by 107,100 cycles.
+Each stream after the first adds about 35,000 cycles, and every forward
+transform that the engine runs ahead of an inverse request adds its 12,912.
+At the fastest sample rate of the interface (one sample every 128 cycles) a
+symbol lasts 326,656 cycles, so each stream's carriers are released long before
+its next symbol reaches the demapper.
