@@ -101,10 +101,11 @@ scan-shift-bad: $(SCAN_BAD_NETLIST)
 
 # Clock controllers taken from the synthesized netlist, each through the controller bench
 OCC_NETLIST = $(FLOW)/1_synth.v
-OCC_EXTRACTED = $(CHECKS)/occ/occ_dsp.v $(CHECKS)/occ/occ_noc.v
-OCC_LOGS = $(CHECKS)/occ
+OCC_DIR = $(CHECKS)/occ/$(notdir $(basename $(OCC_NETLIST)))
+OCC_EXTRACTED = $(OCC_DIR)/occ_dsp.v $(OCC_DIR)/occ_noc.v
+OCC_LOGS = $(OCC_DIR)
 
-$(CHECKS)/occ/occ_%.v: $(OCC_NETLIST) $(CHECK_CELLS)/done scripts/extract_occ.tcl scripts/netlist.tcl
+$(OCC_DIR)/occ_%.v: $(OCC_NETLIST) $(CHECK_CELLS)/done scripts/extract_occ.tcl scripts/netlist.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/extract_occ.tcl $< $(CHECK_CELLS) u_occ_$* clk_$* $@.tmp
 	@mv $@.tmp $@
@@ -116,7 +117,7 @@ occ-netlist: $(OCC_EXTRACTED)
 
 # The controller bench on a copy of the clk_dsp controller whose gate is always open
 OCC_BAD = $(CHECKS)/bad/occ_open.v
-$(OCC_BAD): $(CHECKS)/occ/occ_dsp.v
+$(OCC_BAD): $(OCC_DIR)/occ_dsp.v
 	@mkdir -p $(@D)
 	@sed '/u_gate\.u_cell/s/\.ENA([^)]*)/.ENA(1'"'"'b1)/' $< > $@
 	@! cmp -s $< $@
