@@ -23,7 +23,7 @@ Ordinary operation
    * - O1
      - With ``u_prev`` in natural carrier order every carrier needs its own read and write, and parking, summing and reading out on one capture macro cost three accesses a carrier. Four streams then take 4 x (11,264 + 3,072 + 712) + 1,536 = 61,728 cycles, over the 60,000 limit.
      - high
-     - ``u_prev`` follows the transform's output order and is accessed a word of twelve carriers at a time. The second stream reads the parked products from its partner's capture memory and writes the soft bits to its own. About 4 x 13,500 + 1,536 = 55,600 cycles.
+     - ``u_prev`` follows the transform's output order and is accessed a word of twelve carriers at a time. Both streams of a pair park their products in their own capture memories, and the readout adds the two memories while it sends the packet, because the capture port does one access a cycle. About 4 x 13,500 + 3,100 = 57,100 cycles (estimate).
      - ``+test=workload``, its ``symbol_cycles`` figure against the goal at ``FFT_BUTTERFLIES`` = 1
    * - O2
      - The phase-reference product was parked in a working store, which the other tuner's next forward transform overwrites within two stages when the two tuners' frames are about 60,000 cycles apart.
@@ -162,7 +162,7 @@ Second review
    * - S1
      - Both antennas of a tuner lose lock while the first stream's products are parked and the second stream's transform never comes, so the parked capture memory is never released.
      - high
-     - If the second stream leaves tracking before its products are added, the demapper quantizes the parked products alone, sends them with the one-antenna flag and releases the memory.
+     - If the second stream leaves tracking while the first waits with its products parked, the demapper reads the parked products out alone, sends them with the one-antenna flag and releases the memory.
      - ``+test=antenna`` (an antenna dropped mid-frame)
    * - S2
      - The phase slope applied before storing makes the phase-reference peak keep showing the old offset, so the timing loop cannot see its own slips and the window runs away by one correction every frame.

@@ -299,9 +299,9 @@ The schedule below counts from the end of a stream's useful part.
    Its results leave in the transform's bit-reversed carrier order at one used carrier a cycle (1536 cycles) and never return to a working store.
 3. On a data symbol the demapper forms each carrier's DQPSK product with the previous symbol.
    ``u_prev0`` and ``u_prev1`` hold the previous symbol in the transform's output order, so that they are read and written a whole word of twelve carriers at a time, because the macros have no write mask.
-4. The first stream of a pair to finish parks its products in its own capture memory at each carrier's deinterleaved position (addresses 0 to 1535), since the transform has read that memory by then.
-   The second stream reads the parked product, adds its own, quantizes the sum to two 4-bit soft bits and writes them to its own capture memory, one access a carrier on each macro.
-   The header and 192 data words are then read out in order to the FIFO while the next stream is transformed.
+4. Each stream of a pair parks its products in its own capture memory at each carrier's deinterleaved position (addresses 0 to 1535), since the transform has read that memory by then.
+   The readout then reads both memories for each output position, adds the two products, quantizes the sum to two 4-bit soft bits and sends the header and 192 data words to the FIFO while the next stream is transformed.
+   The second stream parks its own products instead of reading its partner's and writing soft bits, because the capture port does one access a cycle and that would take two cycles a carrier.
 5. On the phase-reference symbol the demapper only stores the carriers in ``u_prev``.
    The phase-reference unit correlates them against the reference phases for the integer offset and then queues one inverse request.
    The inverse transform's first stage reads the carriers from ``u_prev`` and the phases from ``u_deint`` and forms their product as it goes, so that no working store holds data between transforms.
@@ -310,7 +310,8 @@ The schedule below counts from the end of a stream's useful part.
    A link stall that would break this deadline cuts the rest of the symbol's soft bits, and the next header of that tuner says so.
 
 A forward transform at ``FFT_BUTTERFLIES`` = 1 takes 2048 + 9 x 1024 + 1536 = 12,800 cycles and a pipeline fill of a few hundred more, about 13,000 to 13,500 cycles (estimate).
-With the four streams aligned, the last soft-bit word of both tuners is written about 4 x 13,500 + 1,536 = 55,600 cycles after the end of the useful part, under the specification's 60,000.
+The readout of the last pair ends about 3,100 cycles after its last carrier, because it reads two memories for each of the 1536 output positions.
+With the four streams aligned, the last soft-bit word of both tuners is therefore written about 4 x 13,500 + 3,100 = 57,100 cycles after the end of the useful part (estimate), under the specification's 60,000.
 The workload run measures this figure as ``symbol_cycles``.
 
 A forward request finds at most three transforms ahead of it in the queue, one for each other stream.
@@ -410,7 +411,7 @@ A stream that reaches tracking while its partner tracks takes the partner's coun
 A pair is combined only when both streams are tracking with the same frame count and symbol index at the moment the first one finishes its transform, and ``CTRL[4]`` is set.
 Otherwise exactly one stream sends the symbol, the first to finish, with the one-antenna flag in the header.
 The other stream's symbol of the same index is not sent.
-If the second stream leaves tracking after the first has parked its products and before adding its own, the demapper quantizes the parked products alone, sends them with the one-antenna flag and releases the capture memory.
+If the second stream leaves tracking while the first waits with its products parked, the demapper reads the parked products out alone, sends them with the one-antenna flag and releases the capture memory.
 A stream that leaves tracking keeps its capture memory out of delay-line use until its parked products have been consumed.
 
 The quantizer's scale is given by the Model document, which is bit-accurate.
@@ -444,7 +445,7 @@ Memories
      - fakeram7_2048x39
      - 20.33 x 166.6
      - 4 x 3,387.0
-     - useful part as 19-bit I and Q after the rotator and a slip flag, the correlator's delay line in acquisition, the pair's parked products and soft bits
+     - useful part as 19-bit I and Q after the rotator and a slip flag, the correlator's delay line in acquisition, the stream's parked products
    * - ``u_fft_ws0``, ``u_fft_ws1``
      - fakeram7_256x256
      - 33.25 x 84.0
