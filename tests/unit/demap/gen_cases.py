@@ -584,8 +584,8 @@ def interlock_case(seed):
     case.symbols = [1] * 4
     case.track()
 
-    print("reference symbols, offsets 2, -1, -3 and 4, so that only searches read the carriers")
-    case.reference(frame, shifts=[2, -1, -3, 4], delays=[0, 0, 0, 0])
+    print("reference symbols back to back, offsets 2, -1, -3 and 4, so that only searches read the carriers")
+    case.reference(frame, shifts=[2, -1, -3, 4], delays=[0, 0, 0, 0], gap=0)
 
     print("symbol 2 of each stream at once, each held until the search of its stream ends")
     case.data_symbol(0)
