@@ -114,6 +114,13 @@ side's previous step and none can be missed, whatever the two clock rates.
 A side's pointer is cleared at least one cycle before the flag that the other
 side waits on, so the cleared pointer is seen no later than the flag.
 
+The handshake state has no plain reset, because a reset of one side must not
+cut a sequence that the other side is in.
+From any start state the first reset of both sides brings it to a known state.
+A four-state simulation of the RTL resolves it too, but a four-state
+simulation of the netlist from unknown flops keeps it unknown, so netlist runs
+of the FIFO start from random or all-one flop values.
+
 Cases
 ~~~~~
 

@@ -78,22 +78,20 @@ module sbfifo_tb;
     rd_ready <= ($urandom_range(99) < read_percent);
   end
 
-  // Note where each reset sequence empties the read side
-  // The write side is stopped then, so every word written so far must be
-  // dropped, and the next one delivered is exactly the next written.
-  int unsigned first_allowed = 0;
-  bit cut = 1'b0;
-  logic rd_ack_before = 1'b0;
+  // Note where each reset sequence may restart the words
+  // The write side is stopped from the rise of link_reset, so a delivered word
+  // is either the next one due or, after a cut, the first one written after
+  // it. When the read side is probed, the cut is taken where it clears, after
+  // which no older word may appear.
+  int unsigned restart_points [$];
+  bit strict_cut = 1'b0;
+  int unsigned strict_restart = 0;
+  logic link_reset_before = 1'b0;
 
-  always @(posedge clk_rd) begin
-    rd_ack_before <= dut.rd_ack;
-    if (dut.rd_ack && !rd_ack_before) begin
-      if (!link_reset) begin
-        $display("FAIL %0t: read side cleared while the write side runs", $time);
-        errors++;
-      end
-      first_allowed = next_seq;
-      cut = 1'b1;
+  always @(posedge clk_wr) begin
+    link_reset_before <= link_reset;
+    if (link_reset && !link_reset_before) begin
+      restart_points.push_back(next_seq);
     end
   end
 
@@ -104,43 +102,36 @@ module sbfifo_tb;
   always @(posedge clk_rd) begin
     if (rd_valid && rd_ready) begin
       automatic int unsigned seq = rd_data[63:32];
-      if (cut) begin
-        expected_seq = first_allowed;
-        cut = 1'b0;
+      automatic bit restart = strict_cut && seq == strict_restart;
+      foreach (restart_points[i]) begin
+        if (seq == restart_points[i]) begin
+          restart = 1'b1;
+        end
       end
       if (rd_data != word_of(seq) || rd_first != (seq % 8 == 0)) begin
         $display("FAIL %0t: corrupt word %h first %b", $time, rd_data, rd_first);
         errors++;
-      end else if (seq != expected_seq) begin
+      end else if (strict_cut && seq != strict_restart) begin
+        $display("FAIL %0t: word %0d delivered after the read side cleared, where %0d was due", $time, seq,
+                 strict_restart);
+        errors++;
+      end else if (seq != expected_seq && !restart) begin
         $display("FAIL %0t: word %0d delivered where %0d was due", $time, seq, expected_seq);
         errors++;
       end
+      restart_points = restart_points.find(point) with (point > seq);
+      strict_cut = 1'b0;
       expected_seq = seq + 1;
       received++;
     end
   end
 
   // Check the port rules in every cycle
-  // A pointer may step by more than one Gray bit only while the other side
-  // is stopped, which is when it is cleared.
   logic rst_rd_before = 1'b0;
-  logic [4:0] wr_gray_before = '0;
-  logic [4:0] rd_gray_before = '0;
-  logic read_side_stopped;
-
-  assign read_side_stopped = dut.rd_ack | dut.rd_request | dut.wr_stop_seen;
 
   always @(posedge clk_wr) begin
     if (wr_ready && (link_reset || rst_wr)) begin
       $display("FAIL %0t: wr_ready high during a reset", $time);
-      errors++;
-    end
-    wr_gray_before <= dut.wr_gray;
-  end
-
-  always @(dut.wr_gray) begin
-    if (!read_side_stopped && $countones(dut.wr_gray ^ wr_gray_before) > 1) begin
-      $display("FAIL %0t: write pointer jumped while the read side runs", $time);
       errors++;
     end
   end
@@ -151,8 +142,16 @@ module sbfifo_tb;
       errors++;
     end
     rst_rd_before <= rst_rd;
-    rd_gray_before <= dut.rd_gray;
   end
+
+  // Tell whether the read side runs, from inside the RTL or from its port
+  // The probe bound into the RTL sets these, and a netlist run, which has no
+  // probe, judges the read side by rd_valid alone.
+  bit has_probe = 1'b0;
+  logic probe_stopped = 1'b0;
+  logic read_side_stopped;
+
+  assign read_side_stopped = has_probe ? probe_stopped : ~rd_valid;
 
   // A side in a long reset keeps the other side stopped
   // The bound leaves room for one more sequence after a reset of the other
@@ -184,13 +183,6 @@ module sbfifo_tb;
       errors++;
     end
     rst_wr_held <= rst_wr;
-  end
-
-  always @(dut.rd_gray) begin
-    if (!link_reset && $countones(dut.rd_gray ^ rd_gray_before) > 1) begin
-      $display("FAIL %0t: read pointer jumped while the write side runs", $time);
-      errors++;
-    end
   end
 
   // Control outputs are known once the first reset has acted

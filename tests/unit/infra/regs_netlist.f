@@ -1,0 +1,1 @@
+tests/unit/infra/regs_tb.sv

@@ -1,0 +1,1 @@
+tests/unit/infra/sbfifo_tb.sv
