@@ -16,6 +16,9 @@ The other mux input is ``scan_clk``, and the mux selects it while
 ``test_mode & scan_en`` is high.
 The clock path therefore holds one gate and one mux, both SLVT, within the
 controller's 50 ps share of the insertion delay.
+At SS with a 20 ps input slew, a rising edge takes 35 ps through both into
+2 fF (one tree buffer) and 54 ps into 10 fF, so the first buffer of the tree
+must sit next to the mux.
 
 .. list-table::
    :header-rows: 1
