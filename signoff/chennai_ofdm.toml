@@ -71,13 +71,30 @@ modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds the resets steady around every shift and capture pulse"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["capture"]
-reason = "scan_en falls a bounded time before the controllers' sixteen-cycle wait ends, and its synchronizer in each controller starts that wait"
+scheme = "synchroniser"
+from = ["u_sbfifo.wr_gray", "u_sbfifo.rd_gray", "u_sbfifo.wr_state[0]", "u_sbfifo.rd_request", "u_sbfifo.rd_ack", "u_regs.request", "u_regs.u_request_sync.stage[1]", "u_regs.dsp_state[2]"]
+reason = "the soft-bit FIFO's Gray pointers and reset handshake, and the register port's request, echo and done levels, each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sbfifo.mem"]
+to = ["u_sbfifo.rd_data", "u_sbfifo.rd_first"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_rdata"]
+to = ["u_regs.reg_rdata"]
+reason = "read data is held in clk_dsp while done is high and taken in clk_reg after done passes its synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["scan_in*"]
-modes = ["func", "capture"]
-reason = "the chains' inputs are read only in shift"
+from = ["reg_we", "reg_addr", "reg_wdata"]
+to = ["u_regs.cmd_we", "u_regs.cmd_addr", "u_regs.cmd_wdata"]
+reason = "the requester holds the write flag, address and data from reg_req until reg_ack, and clk_dsp samples them after the request passes its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_regs.test_ctrl"]
+to = ["u_occ_dsp.pulse_gate", "u_occ_noc.pulse_gate"]
+reason = "the capture-enable bits are shifted in before a pattern's capture and held through it, and neither controller pulses in functional mode"
