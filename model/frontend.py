@@ -199,6 +199,8 @@ class StreamFrontEnd:
                 peak = True
             if action == ACT_DELAY_LAST:
                 angle = vector(self.best_re, self.best_im)
+            if action == ACT_DELAY_LAST or not search:
+                self.best = 0
         elif action == ACT_GUARD_CLEAR:
             self.gamma_re = 0
             self.gamma_im = 0

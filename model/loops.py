@@ -15,6 +15,11 @@ NULL_MIN = 1536
 NULL_MAX = 4095
 WINDOW_FIRST = 1400
 WINDOW_LAST = 3447
+SYMBOL = 2552
+WARM = 2552
+EPOCH = 4096
+SYMBOL_ONE = 2657
+GRID_LATEST = 400
 ADVANCE = 4
 SLOPE_TARGET = 16 * ADVANCE
 STEP_MAX = 1024
@@ -48,6 +53,13 @@ class StreamLoop:
         self.timer = 0
         self.since = 0
         self.peak_seen = False
+        self.running = False
+        self.age = 0
+        self.epoch = 0
+        self.grid = 0
+        self.grid_valid = False
+        self.grid_ok = False
+        self.grid_angle = 0
         self.count = 0
         self.hold = 0
         self.symbol = 0
@@ -71,8 +83,12 @@ class StreamLoop:
 
     def action(self):
         """Action, address and search flag of the next sample."""
-        if self.state == NULL:
-            return (ACT_DELAY_FIRST if self.timer == 0 else ACT_DELAY), 0, False
+        if self.state in (SEARCH, NULL) and self.running:
+            if self.age == 0:
+                return ACT_DELAY_FIRST, 0, False
+            search = self.state == SEARCH and self.age >= WARM
+            last = search and self.epoch == EPOCH - 1
+            return (ACT_DELAY_LAST if last else ACT_DELAY), 0, search
         if self.state == COARSE:
             search = WINDOW_FIRST <= self.timer <= WINDOW_LAST
             code = ACT_DELAY_LAST if self.timer == WINDOW_LAST else ACT_DELAY
@@ -91,6 +107,44 @@ class StreamLoop:
         """Level that warns the demapper of the next useful part."""
         return (self.state in (WAIT, TRACK) and self.symbol != 0
                 and 496 <= self.count <= 504)
+
+    def search_event(self, peak, hold):
+        """Run the delay line while searching, keeping the symbol grid.
+
+        The best metric of each epoch of 4096 samples gives the grid of
+        symbol ends, kept as the distance from its peak to the next sample,
+        modulo a symbol.
+        """
+        if not self.running:
+            if not hold:
+                self.running = True
+                self.age = 0
+            return
+        if self.age >= WARM:
+            self.since = 1 if peak else (self.since + 1) % SYMBOL
+            self.peak_seen = self.peak_seen or peak
+            if self.epoch == EPOCH - 1:
+                self.grid = self.since
+                self.grid_valid = self.peak_seen
+                self.peak_seen = False
+                self.epoch = 0
+            else:
+                self.grid = (self.grid + 1) % SYMBOL
+                self.epoch += 1
+        self.age = min(self.age + 1, 4095)
+
+    def start_tracking(self, symbol, count):
+        """Enter the symbol timing with the window 4 samples early."""
+        self.state = WAIT
+        self.count = count
+        self.symbol = symbol
+        self.slope = SLOPE_TARGET
+        self.pending = 0
+        self.rate = 0
+        self.rate_fraction = 0
+        self.window = 0
+        self.slip = False
+        self.fails = 0
 
     def lock(self, partner):
         """Enter tracking, taking the partner's frame count."""
@@ -135,19 +189,28 @@ class StreamLoop:
         self.timing_shift = timing_shift
         request = None
         if self.state == SEARCH:
+            self.search_event(peak, hold)
             if block and low and not hold:
                 self.state = NULL
                 self.timer = 0
+                self.grid_ok = self.grid_valid
+                self.count = (self.grid - 1) % SYMBOL + 1
         elif self.state == NULL:
+            self.age = min(self.age + 1, 4095)
+            self.count = min(self.count + 1, 4095)
             self.timer = min(self.timer + 1, NULL_MAX)
             if block and not low:
-                if self.timer >= NULL_MIN:
+                first = self.count - SYMBOL_ONE + ADVANCE
+                if self.timer < NULL_MIN:
+                    self.enter_search()
+                elif self.grid_ok and 0 <= first <= GRID_LATEST:
+                    self.start_tracking(1, first)
+                    self.freq = wrap(self.freq - (self.grid_angle >> 7), 24)
+                else:
                     self.state = COARSE
                     self.timer = 1
                     self.since = 0
                     self.peak_seen = False
-                else:
-                    self.enter_search()
             elif self.timer >= NULL_MAX:
                 self.enter_search()
         elif self.state == COARSE:
@@ -155,16 +218,7 @@ class StreamLoop:
             self.peak_seen = self.peak_seen or peak
             if self.timer == WINDOW_LAST:
                 if self.peak_seen:
-                    self.state = WAIT
-                    self.count = self.since + ADVANCE - 1
-                    self.symbol = 2
-                    self.slope = SLOPE_TARGET
-                    self.pending = 0
-                    self.rate = 0
-                    self.rate_fraction = 0
-                    self.window = 0
-                    self.slip = False
-                    self.fails = 0
+                    self.start_tracking(2, self.since + ADVANCE - 1)
                     self.coarse_angle = True
                 else:
                     self.enter_search()
@@ -202,6 +256,8 @@ class StreamLoop:
         if self.coarse_angle:
             self.coarse_angle = False
             self.freq = wrap(self.freq + correction, 24)
+        elif self.state in (SEARCH, NULL):
+            self.grid_angle = value
         elif self.state in (WAIT, TRACK):
             self.freq = wrap(self.freq + (correction >> frequency_shift), 24)
 

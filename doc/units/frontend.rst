@@ -172,12 +172,12 @@ The product of a sample whose partner was not written since the start is
 written as 0 and not added (the first 2048 samples), and the subtraction is
 masked for the first 504 samples, because the memory holds older data.
 
-While the loop controller marks a sample as inside the search window, a metric
-``M(n)`` that is larger than the best so far (which starts at 0, so only a
-positive metric counts) becomes the best, ``gamma(n)`` is kept, and the sample
-is reported as a peak.
-After the last sample of the window the kept ``gamma`` is vectored, and its
-angle is reported to the loop controller.
+While the loop controller marks a sample as inside a search window, a metric
+``M(n)`` that is larger than the best so far becomes the best, ``gamma(n)`` is
+kept, and the sample is reported as a peak.
+The best is 0 at the start of every window, so only a positive metric counts.
+After the last sample of a window the kept ``gamma`` is vectored, its angle is
+reported to the loop controller, and the best starts again from 0.
 
 Guard correlation in tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,7 +220,7 @@ address and a search flag.
      - first delay-line sample
      - as 1, after clearing
    * - 3
-     - last sample of the search window
+     - last sample of a search window
      - as 1, then vector the best ``gamma``
    * - 4
      - guard sample before the copies

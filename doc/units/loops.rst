@@ -26,7 +26,7 @@ Stream states
      - enable
    * - 1
      - search for the null
-     - none
+     - delay line, once ``dm_cap_hold[s]`` is low
      - a block with the null condition while ``dm_cap_hold[s]`` is low
    * - 2
      - in the null
@@ -51,13 +51,32 @@ controller.
 Acquisition
 -----------
 
-In state 1 the stream waits for a block with the null condition.
-The sample after it starts the delay line, and the stream counts its samples
-in state 2.
+In state 1 the stream starts the delay line as soon as ``dm_cap_hold[s]`` is
+low and keeps it running until it leaves state 3.
+From its 2553rd sample, when the sums are complete, the samples are searched in
+epochs of 4096.
+The best metric of an epoch marks the end of a symbol, and at the end of each
+epoch the stream keeps its distance to the next sample, modulo 2552, as the
+grid of symbol ends, together with the angle of its correlator sum, which the
+front end vectors then.
+An epoch of 4096 samples always holds one whole peak, because the peaks are
+2552 samples apart.
+
+A block with the null condition starts state 2.
+The grid of the last complete epoch is kept, and the count from the last
+symbol end before the null runs on.
 A block without the null condition ends the null.
-When the null lasted 1536 samples or more, that sample becomes the reference
-(index 0) of state 3; otherwise, and when the null lasts 4095 samples, the
-stream returns to state 1.
+When the null lasted fewer than 1536 samples, or when it lasts 4095 samples,
+the stream returns to state 1 and starts the delay line again.
+Otherwise, when a grid was kept and it places the next sample 0 to 400
+samples into symbol 1 (window advance included), the stream enters state 4
+in symbol 1 at once and corrects the frequency word by the kept angle in full.
+It then captures this frame's phase-reference symbol, so it can track from
+symbol 2 of the first frame whose null it sees.
+Without such a grid, because the delay line ran for less than about 6,500 samples
+before the null, the sample that ended the null becomes the reference (index
+0) of state 3, and the stream waits for the next frame's phase-reference
+symbol.
 
 In state 3 the samples with index 1400 to 3447 form the search window.
 At the reference value of ``cfg_null`` the null ends 64 to 96 samples into the
@@ -108,9 +127,10 @@ one when symbol 1 begins.
      - none (0)
      -
 
-In states 2 and 3 the action is the delay line (1), the first sample of
-state 2 has code 2 and the last sample of the window code 3, and the search
-flag marks the window.
+In states 1 to 3 the action is the delay line (1) once it runs.
+Its first sample has code 2, the last sample of each epoch in state 1 and of
+the window in state 3 has code 3, and the search flag marks the epochs and
+the window.
 
 ``cap_deadline[s]`` is high in states 4 and 5 while the next sample of a symbol
 other than 0 has a count from 496 to 504, that is from 8 samples before the
@@ -264,9 +284,12 @@ Each stream has its own delay, fractional offset and noise, stream 2 also has
 an integer offset of 2 carriers, tuner 1 drifts by 20 ppm, and the
 phase-reference stand-in takes stream 3's true window 100 samples early, the
 known failing case of the timing loop.
-Stream 1 starts with its memory held by the demapper, stream 0 is disabled
-for 100 samples and acquires again, and the stand-in reports a false integer
-offset on stream 2 while it tracks.
+Streams 0, 2 and 3 acquire from the symbol grid in the first frame.
+Stream 1's memory is held by the demapper until too shortly before its next
+null for a grid, so it acquires by the search after the null, and it takes
+stream 0's frame count when it locks.
+Stream 0 is disabled for 100 samples and acquires again, and the stand-in
+reports a false integer offset on stream 2 while it tracks.
 A second case resets the datapath in mid-traffic.
 The samples can be given at any spacing from 128 cycles and with the streams'
 strobes apart.
