@@ -35,10 +35,11 @@ STREAMS = [
     (189020, -0.45, 100, 0.02, 20e-6),
 ]
 
-# Stream 1's memory is held by the demapper at first, and stream 0 is
-# switched off for a while
+# Stream 1's memory is held by the demapper until 3,200 samples before its
+# second null, too late for a symbol grid, and stream 0 is switched off for
+# a while
 HOLD_STREAM = 1
-HOLD_SAMPLES = 12000
+HOLD_SAMPLES = 200000
 OFF_STREAM = 0
 OFF_SAMPLES = (450000, 450100)
 

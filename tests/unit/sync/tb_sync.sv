@@ -3,7 +3,7 @@ module tb_sync;
 
   localparam int RESULT_DELAY = 1000;
   localparam int HOLD_STREAM = 1;
-  localparam int HOLD_SAMPLES = 12000;
+  localparam int HOLD_SAMPLES = 200000;
   localparam int OFF_STREAM = 0;
   localparam int OFF_FIRST = 450000;
   localparam int OFF_LAST = 450099;
@@ -191,9 +191,22 @@ module tb_sync;
   // Samples reported by the front end, per stream
   int events [4];
 
+  // Line of each stream's latest report: strobed lines wait in order
+  int lines [4][$];
+  int last_line [4];
+
   always @(posedge clk) begin
     if (!rst && fe_event_valid) begin
       events[fe_event_stream] <= events[fe_event_stream] + 1;
+      last_line[fe_event_stream] <= lines[fe_event_stream].pop_front();
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (smp_valid[s] && cfg_ctrl[s]) begin
+        lines[s].push_back(total_samples);
+      end
     end
   end
 
@@ -232,7 +245,7 @@ module tb_sync;
     int slope;
     int freq;
     entry.stream = fwd_req_tag[1:0];
-    entry.sample = events[fwd_req_tag[1:0]] - 1;
+    entry.sample = last_line[fwd_req_tag[1:0]];
     entry.tag = fwd_req_tag;
     entry.slope = fwd_req_slope;
     queue.push_back(entry);
@@ -440,6 +453,7 @@ module tb_sync;
         rst <= 1'b0;
         for (int s = 0; s < 4; s++) begin
           waiting[s] = 1'b0;
+          lines[s].delete();
         end
         repeat (8) @(posedge clk);
       end
