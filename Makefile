@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place def timing picture check-floorplan check-floorplan-bad eqcheck early bench ci clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts def timing timing-cts picture check-floorplan check-floorplan-bad eqcheck early bench ci clean FORCE
 
 all: place
 
@@ -64,6 +64,8 @@ $(eval $(call layout_stage,5_gplace,$(FLOW)/4_scan.odb,flow/global_place.tcl,$(P
 $(eval $(call layout_stage,6_stitch,$(FLOW)/5_gplace.odb,flow/scan_stitch.tcl,$(SCAN_CHAINS)))
 $(eval $(call layout_stage,7_place,$(FLOW)/6_stitch.odb,flow/detail_place.tcl,))
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb
+$(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/clock_tree.tcl,))
+$(FLOW)/8_cts.def: $(FLOW)/8_cts.odb
 
 floorplan: $(FLOW)/2_floorplan.odb
 grid: $(FLOW)/3_grid.odb
@@ -71,16 +73,22 @@ scan: $(FLOW)/4_scan.odb
 gplace: $(FLOW)/5_gplace.odb
 stitch: $(FLOW)/6_stitch.odb
 place: $(FLOW)/7_place.odb
+cts: $(FLOW)/8_cts.odb
 
 def: $(FLOW)/7_place.def
 
 # Constraint, macro and supply checks of each mode, with its timing at the slow corner
-$(REPORTS)/7_place_%.rpt: $(FLOW)/7_place.odb constraints/%.sdc flow/check.tcl
-	@echo "timing: $* mode"
-	STAGE_IN=$< MODE=$* REPORT=$@.tmp $(PNR) flow/check.tcl > $(LOGS)/check_$*.log 2>&1 || { tail -20 $(LOGS)/check_$*.log; exit 1; }
-	mv $@.tmp $@
-	@head -3 $@
+define mode_checks
+$(REPORTS)/$(1)_%.rpt: $(FLOW)/$(1).odb constraints/%.sdc flow/check.tcl
+	@echo "timing: $(1), $$* mode"
+	STAGE_IN=$$< MODE=$$* CLOCKS_BUILT=$(2) REPORT=$$@.tmp $(PNR) flow/check.tcl > $(LOGS)/check_$(1)_$$*.log 2>&1 || { tail -20 $(LOGS)/check_$(1)_$$*.log; exit 1; }
+	mv $$@.tmp $$@
+	@head -3 $$@
+endef
+$(eval $(call mode_checks,7_place,0))
+$(eval $(call mode_checks,8_cts,1))
 timing: $(foreach mode,$(MODES),$(REPORTS)/7_place_$(mode).rpt)
+timing-cts: $(foreach mode,$(MODES),$(REPORTS)/8_cts_$(mode).rpt)
 
 # Floorplan and scan targets on the placed design, and once on a design that breaks them
 check-floorplan: $(FLOW)/7_place.odb
