@@ -71,6 +71,8 @@ the stream returns to state 1 and starts the delay line again.
 Otherwise, when a grid was kept and it places the next sample 0 to 400
 samples into symbol 1 (window advance included), the stream enters state 4
 in symbol 1 at once and corrects the frequency word by the kept angle in full.
+Its slope, pending correction and window position start as after the search
+below.
 It then captures this frame's phase-reference symbol, so it can track from
 symbol 2 of the first frame whose null it sees.
 Without such a grid, because the delay line ran for less than about 6,500 samples
