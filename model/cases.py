@@ -24,8 +24,26 @@ TUNER_DELAY_CYCLES = 60000
 TUNER_DELAY_LINES = round(TUNER_DELAY_CYCLES / BENCH_CYCLES_PER_LINE)
 
 
-def start_for(line, drift_ppm=0.0):
-    """Transmitter time of line 0 that puts the phase-reference symbol's useful part at a line."""
+# Lines ahead of the earlier tuner's null
+# A stream acquires in the first frame only from a symbol grid. Its delay line
+# gives the first grid after a warm-up of one symbol and an epoch of 4096
+# samples, and the null starts there. The null detector reports the null
+# about 200 lines later, which is the margin, since a grid forms from a lead
+# of 6,440 lines.
+DELAY_LINE_WARM_UP = dab.SYMBOL_SAMPLES
+GRID_EPOCH = 4096
+LEAD_LINES = DELAY_LINE_WARM_UP + GRID_EPOCH
+
+# Line of the phase-reference symbol's first useful sample at a lead of LEAD_LINES
+REFERENCE_LINE = LEAD_LINES + dab.useful_start(dab.PHASE_REFERENCE_SYMBOL)
+
+
+def start_for(timing, drift_ppm=0.0):
+    """Transmitter time of line 0 that puts the phase-reference symbol's useful part at a timing.
+
+    The timing counts lines from REFERENCE_LINE and may be fractional.
+    """
+    line = REFERENCE_LINE + timing
     return dab.useful_start(dab.PHASE_REFERENCE_SYMBOL) - line * (1 + drift_ppm * 1e-6)
 
 
@@ -47,13 +65,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=101,
-                    start=start_for(3672.3),
+                    start=start_for(0.3),
                     frequency_offset=0.031,
                     antennas=[Antenna(1.0, 0.4), Antenna(0.85, -1.9)],
                 ),
                 Tuner(
                     seed=102,
-                    start=start_for(3672.3),
+                    start=start_for(0.3),
                     frequency_offset=-0.024,
                     antennas=[Antenna(0.9, 2.2), Antenna(1.0, 0.9)],
                 ),
@@ -66,13 +84,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=201,
-                    start=start_for(3671.6),
+                    start=start_for(-0.4),
                     frequency_offset=0.018,
                     antennas=[Antenna(0.95, -0.7), Antenna(1.0, 1.3)],
                 ),
                 Tuner(
                     seed=202,
-                    start=start_for(3673.4),
+                    start=start_for(1.4),
                     frequency_offset=3.27,
                     antennas=[Antenna(1.0, 0.2), Antenna(0.8, -2.6)],
                 ),
@@ -87,13 +105,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=301,
-                    start=start_for(3672.7),
+                    start=start_for(0.7),
                     frequency_offset=-0.015,
                     antennas=[Antenna(1.0, 1.1), Antenna(1.0, 0.0, present=False)],
                 ),
                 Tuner(
                     seed=302,
-                    start=start_for(3672.7),
+                    start=start_for(0.7),
                     frequency_offset=0.022,
                     antennas=[Antenna(0.9, -0.4), Antenna(1.0, 2.8)],
                 ),
@@ -107,13 +125,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=401,
-                    start=start_for(3460.4),
+                    start=start_for(0.4),
                     frequency_offset=0.027,
                     antennas=[Antenna(1.0, -1.2), Antenna(0.9, 0.6)],
                 ),
                 Tuner(
                     seed=402,
-                    start=start_for(3460.4 + TUNER_DELAY_LINES),
+                    start=start_for(0.4 + TUNER_DELAY_LINES),
                     frequency_offset=-0.033,
                     antennas=[Antenna(0.85, 1.7), Antenna(1.0, -0.3)],
                 ),
@@ -126,14 +144,14 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=501,
-                    start=start_for(3671.66, 60.0),
+                    start=start_for(-0.34, 60.0),
                     frequency_offset=0.012,
                     drift_ppm=60.0,
                     antennas=[Antenna(1.0, 0.8), Antenna(0.9, -2.0)],
                 ),
                 Tuner(
                     seed=502,
-                    start=start_for(3672.34, -60.0),
+                    start=start_for(0.34, -60.0),
                     frequency_offset=-0.009,
                     drift_ppm=-60.0,
                     antennas=[Antenna(0.95, 2.5), Antenna(1.0, -0.1)],
