@@ -383,10 +383,15 @@ In the unit test's schedule case, with four handovers a forward transform apart
 and an inverse transform for every stream, it ends about 107,100 cycles after the
 last handover (see the phase-reference unit's specification, section Schedule).
 Every forward transform that the engine runs ahead of an inverse request adds
-12,912 cycles.
-A stream's next symbol reaches the demapper one symbol after its handover less
-one forward transform, at least 313,000 cycles at the fastest sample rate, so
-no symbol is held in normal operation.
+12,912 cycles, so with the four that one symbol of the four streams brings, the
+last release comes about 159,000 cycles after the last handover.
+A stream's next symbol reaches the demapper one symbol after its
+phase-reference symbol, and the handover is late by at most the time that the
+reference symbol's transform waited and ran (four transforms, about 52,000
+cycles).
+At the fastest sample rate a symbol lasts 326,656 cycles, so the next symbol
+comes at least about 274,000 cycles after the handover, and no symbol is held
+in normal operation.
 A hold is seen only when the memories stay busy for a long time or the samples
 come faster than the interface allows.
 
@@ -396,7 +401,7 @@ If the held symbol's forward transform is queued ahead of one of the unit's
 inverse requests, the demapper and the engine wait for each other until the
 datapath is reset.
 That needs a stream's next symbol within about 107,000 cycles of its handover,
-a third of the shortest symbol.
+well under the 274,000 above.
 
 Latency
 -------
