@@ -184,3 +184,33 @@ Second review
      - medium
      - One frame count for each tuner, which a newly locking stream takes from its tracking partner. When a pair cannot be combined, exactly one stream sends (the first to finish) and the other's symbol is not sent.
      - ``+test=antenna``
+
+Later changes
+-------------
+
+These findings come from work on the implementation after the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - A stream enabled shortly before a null searched for the cyclic-prefix grid only after the null and waited for the next frame's phase-reference symbol, so it sent nothing for a whole frame and every short test case was silent.
+     - high
+     - The delay line runs while the stream searches for the null, so the symbol grid and the frequency angle are known from the symbols before the null, and the stream captures that frame's phase-reference symbol. Without about 6,500 samples before the null it falls back to the next frame.
+     - the loops unit test, ``+test=workload`` and the chain tests of the model
+   * - D2
+     - At the fastest sample rate (a sample every 128 cycles) the offset search of four streams took about 450,000 cycles, more than a symbol of 326,656 cycles, so the next data symbol overwrote ``u_prev`` while the search still read it.
+     - high
+     - Five offsets are correlated in each pass (about 21,600 cycles a stream), and the demapper holds a stream's next symbol until the phase-reference unit releases that stream's carriers.
+     - the demapper unit test (interlock and schedule cases), ``+test=tuner_offset``
+   * - D3
+     - The hold of D2 waits for the transform engine's inverse result while a held forward transform can stand ahead of the inverse request in the engine's queue, so both would wait until a datapath reset.
+     - low
+     - No fix. It needs a stream's next symbol within about 107,000 cycles of its phase-reference handover, while the frame gives at least 274,000 at the fastest sample rate.
+     - the demapper unit test (schedule case); not reachable from the ports
