@@ -22,11 +22,11 @@ NULL_THRESHOLD = 0x40
 FREQUENCY_SHIFT = 3
 TIMING_SHIFT = 4
 
-# Schedule, in clk_dsp cycles
+# Schedule, in clk_dsp cycles, with one butterfly
 CYCLES_PER_LINE = 128
-FORWARD_CYCLES = 13500
-INVERSE_CYCLES = 13500
-SEARCH_CYCLES = 102000
+FORWARD_CYCLES = 12912
+INVERSE_CYCLES = 13419
+SEARCH_CYCLES = 21600
 
 # Lines run after the last sample, for the last transforms
 DRAIN_LINES = 2000
@@ -162,61 +162,109 @@ class Chain:
             heapq.heappop(self.events)[2]()
 
     def soft_bits(self, tuner):
-        """Soft values by output position for each (frame, symbol) that the tuner sent."""
+        """Soft values, combining and slip for each (frame, symbol) that the tuner sent."""
         first, second = self.streams[2 * tuner], self.streams[2 * tuner + 1]
         symbols = {}
         for key in sorted(set(first.parked) | set(second.parked)):
-            parts = [stream.parked[key][0] for stream in (first, second) if key in stream.parked]
+            parts = [stream.parked[key] for stream in (first, second) if key in stream.parked]
             total_real = 0
             total_imag = 0
-            for words in parts:
+            for words, _ in parts:
                 real, imag = demap.unpark(words)
                 total_real = total_real + real
                 total_imag = total_imag + imag
-            symbols[key] = (demap.soft(total_real), demap.soft(total_imag), len(parts) == 2)
+            slip = any(slip for _, slip in parts)
+            symbols[key] = (demap.soft(total_real), demap.soft(total_imag), len(parts) == 2, slip)
         return symbols
 
 
+@dataclass
+class TunerResult:
+    """What a tuner sent for the expected symbols of a case."""
+
+    errors: list
+    combined: dict
+    slips: dict
+    references: list
+    packets: list
+
+
 def check_case(folder, report=print):
-    """Bit errors of the chain against a case, per tuner and expected symbol (None where not sent)."""
+    """Chain results of a case and the ways in which they differ from its params."""
     case = casefiles.read_case(folder)
-    return check(case.samples, case.twiddle, case.deint, case.expected, case.first_symbol, report)
+    results = check(case.samples, case.twiddle, case.deint, case.expected, case.first_symbol, report)
+    return results, verdict(results, case.params)
 
 
-def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled=(0, 1, 2, 3)):
+def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled=(0, 1, 2, 3), frame=None):
+    """Bit errors per tuner and expected symbol (None where not sent), with combining and slips.
+
+    A symbol is taken from the given frame count, or from the first frame that has it.
+    """
     chain = Chain(twiddle, deint, enabled)
     chain.run(samples, report)
-    errors = []
+    results = []
     for tuner in range(2):
         sent = chain.soft_bits(tuner)
-        for stream in chain.streams[2 * tuner : 2 * tuner + 2]:
+        streams = chain.streams[2 * tuner : 2 * tuner + 2]
+        for stream in streams:
             report(f"stream {stream.index}: phase-reference results {stream.results}")
-        counts = []
+        result = TunerResult([], {}, {}, [stream.results for stream in streams], sorted(sent))
         for index, bits in enumerate(expected[tuner]):
             symbol = first_symbol + index
-            found = [value for key, value in sent.items() if key[1] == symbol]
+            found = [value for key, value in sent.items() if key[1] == symbol and frame in (None, key[0])]
             if not found:
-                counts.append((symbol, None))
+                result.errors.append((symbol, None))
                 continue
-            soft_real, soft_imag, combined = found[0]
+            soft_real, soft_imag, combined, slip = found[0]
             level = np.mean(np.abs(np.concatenate([soft_real, soft_imag])))
-            report(f"tuner {tuner} symbol {symbol}: combined {combined}, mean soft magnitude {level:.2f}")
+            report(
+                f"tuner {tuner} symbol {symbol}: combined {combined}, slip {slip}, "
+                f"mean soft magnitude {level:.2f}"
+            )
             wrong_real = np.where(bits[: dab.CARRIERS] == 0, soft_real <= 0, soft_real >= 0)
             wrong_imag = np.where(bits[dab.CARRIERS :] == 0, soft_imag <= 0, soft_imag >= 0)
-            counts.append((symbol, int(np.sum(wrong_real) + np.sum(wrong_imag))))
-        report(f"tuner {tuner}: sent {sorted(sent)}, errors {counts}")
-        errors.append(counts)
-    return errors
+            result.errors.append((symbol, int(np.sum(wrong_real) + np.sum(wrong_imag))))
+            result.combined[symbol] = combined
+            result.slips[symbol] = slip
+        report(f"tuner {tuner}: sent {sorted(sent)}, errors {result.errors}")
+        results.append(result)
+    return results
+
+
+def verdict(results, params):
+    """Differences between the chain's results and params lines 5, 6 and 8."""
+    faults = []
+    for tuner, result in enumerate(results):
+        if not params[casefiles.PARAM_TUNER_MASK] >> tuner & 1:
+            if result.packets:
+                faults.append(f"tuner {tuner} sent {result.packets}, the case expects nothing")
+            continue
+        combined = bool(params[casefiles.PARAM_COMBINED] >> tuner & 1)
+        for symbol, count in result.errors:
+            if count is None:
+                faults.append(f"tuner {tuner} did not send symbol {symbol}")
+            elif count > params[casefiles.PARAM_MAX_ERRORS]:
+                faults.append(f"tuner {tuner} symbol {symbol} has {count} bit errors")
+            elif result.combined[symbol] != combined:
+                faults.append(f"tuner {tuner} symbol {symbol} has combined {result.combined[symbol]}")
+    return faults
 
 
 def main():
     parser = argparse.ArgumentParser(description="Run test cases through the bit-accurate chain.")
     parser.add_argument("folders", nargs="+", help="case folders")
     arguments = parser.parse_args()
+    failed = False
     for folder in arguments.folders:
         print(f"{folder}:")
-        check_case(folder)
+        _, faults = check_case(folder)
+        for fault in faults:
+            print(f"{folder}: FAIL: {fault}")
+        print(f"{folder}: {'FAIL' if faults else 'PASS'}")
+        failed = failed or bool(faults)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
