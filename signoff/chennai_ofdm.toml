@@ -30,12 +30,6 @@ modes = ["shift"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
 
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.sv"]
