@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts def timing timing-cts picture check-floorplan check-floorplan-bad eqcheck early bench ci clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold def timing timing-cts picture check-floorplan check-floorplan-bad eqcheck early bench ci clean FORCE
 
 all: place
 
@@ -49,8 +49,8 @@ LAYOUT_COMMON = flow/setup.tcl constraints/func.sdc
 define layout_stage
 $$(eval $$(call stamp,$(1),$(2),$(3) $(LAYOUT_COMMON),$(4)))
 $(FLOW)/$(1).odb: $(STAMPS)/$(1)
-	@echo "$(1): $(3)"
-	STAGE_IN=$(2) STAGE_OUT=$$@.tmp $(PNR) $(3) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@echo "$(1): $(firstword $(3))"
+	$(5) STAGE_IN=$(2) STAGE_OUT=$$@.tmp $(PNR) $(firstword $(3)) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
 	mv $$@.tmp $$@
 endef
 
@@ -66,6 +66,9 @@ $(eval $(call layout_stage,7_place,$(FLOW)/6_stitch.odb,flow/detail_place.tcl,))
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb
 $(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/clock_tree.tcl,))
 $(FLOW)/8_cts.def: $(FLOW)/8_cts.odb
+$(eval $(call layout_stage,9_shift_hold,$(FLOW)/8_cts.odb,flow/test_hold.tcl constraints/shift.sdc,,MODE=shift CLOCKS_BUILT=1))
+$(eval $(call layout_stage,10_capture_hold,$(FLOW)/9_shift_hold.odb,flow/test_hold.tcl constraints/capture.sdc,,MODE=capture CLOCKS_BUILT=1))
+$(FLOW)/10_capture_hold.def: $(FLOW)/10_capture_hold.odb
 
 floorplan: $(FLOW)/2_floorplan.odb
 grid: $(FLOW)/3_grid.odb
@@ -74,6 +77,7 @@ gplace: $(FLOW)/5_gplace.odb
 stitch: $(FLOW)/6_stitch.odb
 place: $(FLOW)/7_place.odb
 cts: $(FLOW)/8_cts.odb
+hold: $(FLOW)/10_capture_hold.odb
 
 def: $(FLOW)/7_place.def
 
@@ -87,8 +91,9 @@ $(REPORTS)/$(1)_%.rpt: $(FLOW)/$(1).odb constraints/%.sdc flow/check.tcl
 endef
 $(eval $(call mode_checks,7_place,0))
 $(eval $(call mode_checks,8_cts,1))
+$(eval $(call mode_checks,10_capture_hold,1))
 timing: $(foreach mode,$(MODES),$(REPORTS)/7_place_$(mode).rpt)
-timing-cts: $(foreach mode,$(MODES),$(REPORTS)/8_cts_$(mode).rpt)
+timing-cts: $(foreach mode,$(MODES),$(REPORTS)/10_capture_hold_$(mode).rpt)
 
 # Floorplan and scan targets on the placed design, and once on a design that breaks them
 check-floorplan: $(FLOW)/7_place.odb
