@@ -1,7 +1,8 @@
 Runs
 ====
 
-Timing is at SS (0.63 V, 100 C) with 5% OCV, in functional mode on clk_dsp, before the clock tree with ideal clocks.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, in functional mode on clk_dsp, with placement parasitics; runs before the clock tree use ideal clocks.
+Hold is the worst of the three modes.
 Area is that of the standard cells, without the SRAMs.
 
 .. list-table::
@@ -67,3 +68,13 @@ Area is that of the standard cells, without the SRAMs.
      - not routed
      - 8,020
      - first_placement.rst
+   * - Clock tree, test-mode hold repair
+     - clock tree
+     - 54,976
+     - +16.3
+     - 0
+     - +9.0 (capture)
+     - 0.10
+     - not routed
+     - 8,122
+     - clock_tree.rst

@@ -1,0 +1,57 @@
+Clock tree and hold in the test modes
+=====================================
+
+The clock tree stage builds both fast trees from SLVT buffers and reads the constraints again with the tree built, so that port budgets count from the mean clock arrival.
+It then repairs setup and hold in functional mode.
+Timing here uses placement parasitics at SS, since the design is not routed yet.
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 266.7 - 273.7 ps, skew 7.0 ps, largest slew at a register 37.5 ps, wire 13373 um
+   [INFO CTS-0901]  Latency 171.3 - 173.7 ps, skew 2.3 ps, largest slew at a register 35.9 ps, wire 989 um
+
+Measured from the clock pins, controllers included and with the 5% derates, clk_dsp reaches its registers in 239 to 287 ps (48 ps of skew) and clk_noc in 151 to 182 ps (32 ps), within the 350 ps and 80 ps of the specification.
+The trees are the same in functional and capture mode.
+
+Hold in shift
+-------------
+
+In shift, scan_clk reaches every register through the three trees, whose insertion delays differ by about 170 ps.
+The first shift constraints timed the functional ports on scan_clk against the mean arrival of all its registers, and the layout then missed hold at 850 endpoints:
+
+.. code-block:: text
+
+   u_regs.u_request_sync.stage[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  507.9  203.2 -304.7 (VIOLATED)
+   reg_ack (output)                      499.4  222.4 -277.0 (VIOLATED)
+
+Of these, 700 were output ports (600 of them the pass-through outputs) and most of the rest were input paths into the front end.
+In shift every flop takes its scan input, so the functional ports neither launch nor capture a value.
+The shift constraints now bound these ports by set_max_delay with their hold unchecked, as the resets already were.
+A hold repair in each test mode, each reading its own constraints, then pads what remains, mostly the crossings between the trees and the chain outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shift hold endpoints missed
+     - Hold buffers added in shift
+     - func WNS (ps)
+     - func hold (ps)
+     - shift hold (ps)
+     - capture hold (ps)
+   * - Ports timed on scan_clk
+     - 897
+     - 4,457
+     - +16.3
+     - +10.6
+     - +11.9
+     - +10.0
+   * - Ports bounded
+     - 21
+     - 104
+     - +16.3
+     - +9.8
+     - +9.6
+     - +9.0
+
+Not checked yet: the fast corner, routed and extracted parasitics, and the SRAM clock pins, which still share the register tree's balance.
