@@ -64,6 +64,10 @@ generator wrote with ``--out``.
        CELL_MODELS tb/models/*.sv RTL_FILES tb/ofdm_tb_*.sv tb/chennai_ofdm_tb.sv -o tb
    build/tb/sim/tb +test=workload +period_ns=0.953674
 
+``regmap`` and ``controllers`` finish in about a second.
+Every other run plays a whole second-frame case and takes about five minutes
+with Verilator on this machine, and about seven in the four-state simulator.
+
 A run passes when its last line is ``BENCH PASS``.
 Every failed check prints a line that starts with ``BENCH FAIL`` and names the
 check, and the run then goes on to collect more evidence.
@@ -216,6 +220,65 @@ its value in a netlist with scan chains as well.
 After the pass with ``scan_clk`` pulses it applies the power-on reset again,
 because shift replaces the state of every scanned flop.
 
+Checks seen failing
+-------------------
+
+Each group of checks was made to fail once against a small behavioural
+stand-in for the block, with one fault at a time.
+The stand-in is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - three capture pulses instead of two
+     - ``controllers``
+     - pass-through changed 3 times in capture
+   * - two pulses one cycle apart
+     - ``controllers``
+     - the last capture pulse did not follow a pulse one ``clk_noc`` cycle before
+   * - pulses from the ``clk_dsp`` enable alone
+     - ``controllers``
+     - pass-through moved in capture without the ``clk_noc`` enable
+   * - three pass-through stages in one direction
+     - ``regmap``
+     - ``pt_we_out`` is not ``pt_we_in`` of two ``clk_noc`` cycles before
+   * - ``CTRL`` also decoded at ``0x8001``
+     - ``regmap``
+     - ``CTRL`` after unmapped writes
+   * - ``DEINT`` parts written straight to the table
+     - ``regmap``
+     - ``DEINT`` with parts staged
+   * - ``reg_ack`` dropped while ``reg_req`` is held
+     - ``regmap``
+     - ``reg_ack`` fell while ``reg_req`` was still high
+   * - ``cut`` clear in the first headers
+     - ``workload``
+     - header after a cut symbol lacks the cut flag
+   * - one soft bit of the wrong sign
+     - ``workload``
+     - 1 bit errors, the case allows 0
+   * - a soft value of -8
+     - ``workload``
+     - data word holds the soft value -8
+   * - a packet ending after 150 data words
+     - ``workload``
+     - header after a cut symbol lacks the cut flag
+   * - a symbol sent twice
+     - ``workload``
+     - sent expected symbol 0 twice
+   * - ``sb_data`` changing while stalled
+     - ``backpressure``
+     - ``sb_data`` or ``sb_first`` changed before the word was taken
+   * - the link ignoring ``rst_noc_n``
+     - ``reset_noc``
+     - ``sb_valid`` high while ``rst_noc_n`` is low
+   * - no case folder
+     - ``workload``
+     - ``params.hex`` lacks line 0, and the case cannot be read
+
 Limits
 ------
 
@@ -229,6 +292,9 @@ Limits
 * The first symbol after a datapath reset needs a new acquisition, which the
   ``workload`` case is too short to reach, so ``reset_dsp`` holds later packets
   to framing only.
+* ``drift`` needs a window slip within the expected symbols.
+  A loop that learns the drift only from successive phase-reference symbols
+  cannot slip before the third frame, and no committed case reaches that far.
 * The offsets between the tuners are 60,032 cycles in ``tuner_offset``, 20,000 in
   ``table_collision`` and 45,000 in ``reset_reg``, where the bench delays
   tuner 1 itself.
