@@ -34,16 +34,13 @@ DELAY_LINE_WARM_UP = dab.SYMBOL_SAMPLES
 GRID_EPOCH = 4096
 LEAD_LINES = DELAY_LINE_WARM_UP + GRID_EPOCH
 
-# Line of the phase-reference symbol's first useful sample at a lead of LEAD_LINES
-REFERENCE_LINE = LEAD_LINES + dab.useful_start(dab.PHASE_REFERENCE_SYMBOL)
-
-
-def start_for(timing, drift_ppm=0.0):
+def start_for(timing, lead, drift_ppm=0.0):
     """Transmitter time of line 0 that puts the phase-reference symbol's useful part at a timing.
 
-    The timing counts lines from REFERENCE_LINE and may be fractional.
+    The timing counts lines from the first useful sample of a phase-reference
+    symbol whose null starts at the lead, and may be fractional.
     """
-    line = REFERENCE_LINE + timing
+    line = lead + dab.useful_start(dab.PHASE_REFERENCE_SYMBOL) + timing
     return dab.useful_start(dab.PHASE_REFERENCE_SYMBOL) - line * (1 + drift_ppm * 1e-6)
 
 
@@ -58,20 +55,20 @@ class CaseSpec:
     max_errors: int = 0
 
 
-def case_specs():
+def case_specs(lead=LEAD_LINES):
     return [
         CaseSpec(
             name="workload",
             tuners=[
                 Tuner(
                     seed=101,
-                    start=start_for(0.3),
+                    start=start_for(0.3, lead),
                     frequency_offset=0.031,
                     antennas=[Antenna(1.0, 0.4), Antenna(0.85, -1.9)],
                 ),
                 Tuner(
                     seed=102,
-                    start=start_for(0.3),
+                    start=start_for(0.3, lead),
                     frequency_offset=-0.024,
                     antennas=[Antenna(0.9, 2.2), Antenna(1.0, 0.9)],
                 ),
@@ -84,13 +81,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=201,
-                    start=start_for(-0.4),
+                    start=start_for(-0.4, lead),
                     frequency_offset=0.018,
                     antennas=[Antenna(0.95, -0.7), Antenna(1.0, 1.3)],
                 ),
                 Tuner(
                     seed=202,
-                    start=start_for(1.4),
+                    start=start_for(1.4, lead),
                     frequency_offset=3.27,
                     antennas=[Antenna(1.0, 0.2), Antenna(0.8, -2.6)],
                 ),
@@ -105,13 +102,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=301,
-                    start=start_for(0.7),
+                    start=start_for(0.7, lead),
                     frequency_offset=-0.015,
                     antennas=[Antenna(1.0, 1.1), Antenna(1.0, 0.0, present=False)],
                 ),
                 Tuner(
                     seed=302,
-                    start=start_for(0.7),
+                    start=start_for(0.7, lead),
                     frequency_offset=0.022,
                     antennas=[Antenna(0.9, -0.4), Antenna(1.0, 2.8)],
                 ),
@@ -125,13 +122,13 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=401,
-                    start=start_for(0.4),
+                    start=start_for(0.4, lead),
                     frequency_offset=0.027,
                     antennas=[Antenna(1.0, -1.2), Antenna(0.9, 0.6)],
                 ),
                 Tuner(
                     seed=402,
-                    start=start_for(0.4 + TUNER_DELAY_LINES),
+                    start=start_for(0.4 + TUNER_DELAY_LINES, lead),
                     frequency_offset=-0.033,
                     antennas=[Antenna(0.85, 1.7), Antenna(1.0, -0.3)],
                 ),
@@ -144,14 +141,14 @@ def case_specs():
             tuners=[
                 Tuner(
                     seed=501,
-                    start=start_for(-0.34, 60.0),
+                    start=start_for(-0.34, lead, 60.0),
                     frequency_offset=0.012,
                     drift_ppm=60.0,
                     antennas=[Antenna(1.0, 0.8), Antenna(0.9, -2.0)],
                 ),
                 Tuner(
                     seed=502,
-                    start=start_for(0.34, -60.0),
+                    start=start_for(0.34, lead, -60.0),
                     frequency_offset=-0.009,
                     drift_ppm=-60.0,
                     antennas=[Antenna(0.95, 2.5), Antenna(1.0, -0.1)],
@@ -202,9 +199,15 @@ def main():
     parser.add_argument(
         "--frame", type=int, default=0, help="frame whose symbols 2 and 3 are expected (default 0)"
     )
+    parser.add_argument(
+        "--lead",
+        type=int,
+        default=LEAD_LINES,
+        help=f"lines ahead of the earlier tuner's null (default {LEAD_LINES})",
+    )
     arguments = parser.parse_args()
 
-    specs = case_specs()
+    specs = case_specs(arguments.lead)
     known = {spec.name for spec in specs}
     unknown = set(arguments.names) - known
     if unknown:
