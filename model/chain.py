@@ -199,7 +199,8 @@ def check_case(folder, report=print):
 def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled=(0, 1, 2, 3), frame=None):
     """Bit errors per tuner and expected symbol (None where not sent), with combining and slips.
 
-    A symbol is taken from the given frame count, or from the first frame that has it.
+    A symbol is taken from the given frame count, or else from the last frame
+    that has it, which is the frame that a case expects.
     """
     chain = Chain(twiddle, deint, enabled)
     chain.run(samples, report)
@@ -216,7 +217,7 @@ def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled
             if not found:
                 result.errors.append((symbol, None))
                 continue
-            soft_real, soft_imag, combined, slip = found[0]
+            soft_real, soft_imag, combined, slip = found[-1]
             level = np.mean(np.abs(np.concatenate([soft_real, soft_imag])))
             report(
                 f"tuner {tuner} symbol {symbol}: combined {combined}, slip {slip}, "
