@@ -157,21 +157,28 @@ Bit-accurate chain
 the unit models of the front end, the loop controller, the transform engine,
 the phase-reference unit and the demapper, with the registers at their reset
 values and the tables from the case.
-It prints the phase-reference results of each stream and the bit errors of the
-soft bits that each tuner would send, where a soft value of 0 counts as an
+It prints the phase-reference results of each stream and, for each expected
+symbol that a tuner sends, whether it was combined, whether its window slipped
+and the bit errors of its soft bits, where a soft value of 0 counts as an
 error.
-A run takes about 2 seconds on a committed case and about 40 on a case of two
+It then compares this outcome with lines 5, 6 and 8 of ``params.hex``, prints
+PASS or FAIL for the case, and exits with 1 on any difference.
+A run takes 5 to 10 seconds on a committed case and about 40 on a case of two
 frames.
 
 A transform is computed when the loop controller requests it, and its result
 takes effect when a simple schedule says that it ends.
-The engine serves one transform at a time in request order, a forward
-transform taking 13,500 clk_dsp cycles and an inverse one 13,500.
-The phase-reference unit serves one stream at a time and takes 102,000 cycles
-for the offset search.
+The engine has one butterfly and serves one transform at a time in request
+order, a forward transform taking 12,912 clk_dsp cycles and an inverse one
+13,419.
+The phase-reference unit serves one stream at a time and takes 21,600 cycles
+for the offset search, after which the stream's inverse transform waits for
+the engine.
 Lines are 128 cycles apart, as in the testbench.
 The chain has no link, so it neither stalls nor cuts a symbol, and it pairs
 the two streams of a tuner whenever both parked the same frame and symbol.
+When a tuner sends a symbol in more than one frame, the last frame counts,
+because that is the frame that a case expects.
 
 Case files
 ----------
@@ -179,14 +186,13 @@ Case files
 ``python3 -m model.cases`` writes every case, and
 ``python3 -m model.cases NAME`` writes one.
 The files are generated, and you should never edit them by hand.
-With ``--frame 1`` (and ``--out`` to another folder) the generator runs the case
-on into the next frame and expects symbols 2 and 3 of that frame instead.
-The block needs this, because a stream that has found the null reaches
-tracking only on the next frame's phase-reference symbol (Specification,
-Loops and acquisition).
-Such a case holds about 207,500 lines (6.8 MB) and takes 26.6 million clk_dsp
-cycles at the testbench's rate, which is why the committed cases expect frame
-0.
+``--lead`` sets the number of lines ahead of the null (default 6,648), and
+``--frame 1`` runs the case on into the next frame and expects symbols 2 and 3
+of that frame instead.
+Use ``--out`` with either, to write to a folder under ``build/``.
+A case of two frames holds 213,601 lines (7.0 MB) and takes 27.3 million
+clk_dsp cycles at the testbench's rate, so it is not committed.
+
 Each case is a folder ``tests/cases/NAME/`` with these files.
 
 .. list-table::
@@ -246,51 +252,68 @@ expected to send.
 Cases
 -----
 
-Every case starts in the last data symbol of the previous frame, about 512
-lines before the null symbol (300 for tuner 0 of ``tuner_offset``), and ends
-32 lines after the useful part of symbol 3 of the later tuner.
-Symbols 2 and 3 of both tuners are expected, all four streams are enabled,
-the SNR is 30 dB and no bit error is allowed.
+A stream acquires in the first frame only when its delay line has run for
+about 6,500 samples before the null (Specification, Loop controller,
+Acquisition).
+Every case therefore starts 6,648 lines before the null of the earlier tuner,
+which is the delay line's warm-up of 2552 samples and one epoch of 4096.
+The null detector reports the null about 200 lines after it starts, and that
+is the margin.
+With ``--lead 6440`` the chain still passes on every case, and with
+``--lead 6430`` stream 0 of ``acquisition`` waits for the next frame, so
+tuner 0 sends stream 1 alone.
+A case ends 32 lines after the useful part of symbol 3 of the later tuner.
+Symbols 2 and 3 of the first frame are expected from both tuners, all four
+streams are enabled, the SNR is 30 dB and no bit error is allowed.
 The timing in the table is the fractional line at which the phase-reference
 symbol's useful part starts.
+Lines and sizes are those of the files that ``python3 -m model.cases`` writes,
+and the five cases take 2.9 MB.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Lines
+     - Size
      - Tuner 0
      - Tuner 1
      - What it checks
    * - ``workload``
-     - 10,857
-     - +0.031 carriers, timing 3672.3
-     - -0.024 carriers, timing 3672.3
+     - 16,993
+     - 585 kB
+     - +0.031 carriers, timing 9808.3
+     - -0.024 carriers, timing 9808.3
      - Generated. Both tuners aligned and combined, small fractional offsets. The testbench measures ``symbol_cycles`` on it.
    * - ``acquisition``
-     - 10,858
-     - +0.018 carriers, timing 3671.6
-     - +3.27 carriers, timing 3673.4
+     - 16,994
+     - 585 kB
+     - +0.018 carriers, timing 9807.6
+     - +3.27 carriers, timing 9809.4
      - Generated. Tuner 1 has an integer offset of 3 carriers and a fraction, and must send nothing in this frame, while tuner 0 decodes.
    * - ``antenna_absent``
-     - 10,857
-     - -0.015 carriers, timing 3672.7, stream 1 noise only
-     - +0.022 carriers, timing 3672.7
+     - 16,993
+     - 585 kB
+     - -0.015 carriers, timing 9808.7, stream 1 noise only
+     - +0.022 carriers, timing 9808.7
      - Generated. Tuner 0 sends stream 0 alone (not combined), tuner 1 combines.
    * - ``tuner_offset``
-     - 11,114
-     - +0.027 carriers, timing 3460.4
-     - -0.033 carriers, timing 3929.4
+     - 17,462
+     - 600 kB
+     - +0.027 carriers, timing 9808.4
+     - -0.033 carriers, timing 10277.4
      - Generated. Tuner 1 is 469 lines later than tuner 0.
    * - ``drift``
-     - 10,857
-     - +60 ppm, +0.012 carriers, timing 3671.66
-     - -60 ppm, -0.009 carriers, timing 3672.34
-     - Generated. Sample-clock drift that makes the window of each tuner slip once, in opposite directions.
+     - 16,993
+     - 585 kB
+     - +60 ppm, +0.012 carriers, timing 9807.66
+     - -60 ppm, -0.009 carriers, timing 9808.34
+     - Generated. Sample-clock drift of opposite signs on the two tuners, decoded in the first frame with the drift uncorrected.
 
-The testbench presents one line every 128 clk_dsp cycles.
-The 469 lines of ``tuner_offset`` are therefore 60,032 clk_dsp cycles, which
-is the 60,000-cycle gap between the two tuners' transforms on frame-aligned
+The testbench presents one line every 128 clk_dsp cycles, so a case of 16,993
+lines takes 2.18 million cycles.
+The 469 lines of ``tuner_offset`` are 60,032 clk_dsp cycles, which is the
+60,000-cycle gap between the two tuners' transforms on frame-aligned
 ensembles.
 At the DAB rate of 512 cycles a sample the same gap would be 117 samples.
 
@@ -304,8 +327,10 @@ within 0.2 samples.
 A loop that corrects the timing only on phase-reference symbols does not slip
 in this case, and it must decode symbols 2 and 3 with the drift uncorrected,
 which turns the edge carriers by 21 degrees from one symbol to the next.
-No case of this length can force a slip on such a loop, because it has only
-one phase-reference symbol.
+The block is such a loop in its first frame, because its sample-clock loop
+measures the rate from the second phase-reference result.
+No case of this length can force a slip on it, because the case has only one
+phase-reference symbol.
 Nor can drift alone force a slip from every starting timing, because that
 takes a whole sample of drift in two symbols (196 ppm), which turns the edge
 carriers by 69 degrees from one symbol to the next.
@@ -317,11 +342,9 @@ Results
 and the bit errors of each tuner, and exits with 1 on any bit error.
 With ``--hold-timing`` it keeps the timing that the phase-reference symbol
 gave and follows no drift.
-``python3 -m pytest tests/model`` checks every case with it, together with the
-tables and the generator, and runs streams 0 and 1 of ``workload`` with frame 1
-expected through the bit-accurate chain, in about 30 seconds.
 The margin is the smallest angle between a decision value and a decision
 boundary in the symbol.
+The floating-point receiver gives these results on the committed cases.
 
 .. list-table::
    :header-rows: 1
@@ -332,30 +355,77 @@ boundary in the symbol.
      - Notes
    * - ``workload``
      - 0 and 0, 40.9 and 40.7 degrees
-     - 0 and 0, 41.0 and 41.4 degrees
+     - 0 and 0, 40.7 and 41.3 degrees
      -
    * - ``acquisition``
-     - 0 and 0, 40.6 and 41.1 degrees
-     - 0 and 0, 40.7 and 40.9 degrees
+     - 0 and 0, 41.3 and 40.5 degrees
+     - 0 and 0, 41.5 and 41.0 degrees
      - integer offset 3 found on streams 2 and 3
    * - ``antenna_absent``
-     - 0 and 0, 39.6 and 39.5 degrees
-     - 0 and 0, 41.2 and 41.2 degrees
+     - 0 and 0, 40.2 and 39.9 degrees
+     - 0 and 0, 40.9 and 41.4 degrees
      - stream 1 not acquired
    * - ``tuner_offset``
-     - 0 and 0, 41.0 and 41.5 degrees
-     - 0 and 0, 41.7 and 41.4 degrees
+     - 0 and 0, 41.3 and 41.2 degrees
+     - 0 and 0, 40.4 and 40.7 degrees
      - windows 469 lines apart
    * - ``drift``
-     - 0 and 0, 32.0 and 32.5 degrees
-     - 0 and 0, 30.1 and 32.4 degrees
+     - 0 and 0, 31.3 and 32.9 degrees
+     - 0 and 0, 30.6 and 31.9 degrees
      - one slip on each stream, before symbol 3
    * - ``drift``, timing held
-     - 0 and 0, 12.4 and 13.7 degrees
-     - 0 and 0, 10.1 and 15.3 degrees
+     - 0 and 0, 12.6 and 14.1 degrees
+     - 0 and 0, 10.6 and 14.0 degrees
      - no slip
 
 The floating-point receiver decodes tuner 1 of ``acquisition`` as well, which
 shows that the case itself is decodable.
 The model has no multipath, no fading and no fixed-point effects, and the
 margins above are those of floating-point arithmetic.
+
+``python3 -m model.chain tests/cases/NAME`` passes on every committed case
+with these results for symbols 2 and 3 of the first frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Tuner 0
+     - Tuner 1
+   * - ``workload``
+     - combined, 0 and 0 errors
+     - combined, 0 and 0 errors
+   * - ``acquisition``
+     - combined, 0 and 0 errors
+     - nothing sent, offset 3 reported on streams 2 and 3
+   * - ``antenna_absent``
+     - stream 0 alone, 0 and 0 errors, no phase-reference result on stream 1
+     - combined, 0 and 0 errors
+   * - ``tuner_offset``
+     - combined, 0 and 0 errors
+     - combined, 0 and 0 errors
+   * - ``drift``
+     - combined, 0 and 0 errors, no slip
+     - combined, 0 and 0 errors, no slip
+
+On cases of two frames the chain passes ``workload`` but fails ``drift``
+(``python3 -m model.cases drift --frame 1 --out build/frame1``, then
+``python3 -m model.chain build/frame1/drift``).
+After a frame with the drift uncorrected the second phase-reference result
+gives a timing of -14 and -16 samples on tuner 0 and +12 on tuner 1.
+Symbol 2 of the second frame is then decoded without error, but symbol 3 is
+sent with a slip and has 583 bit errors on tuner 0 and 15 on tuner 1.
+
+Tests
+-----
+
+``python3 -m pytest tests/model`` checks the tables and the generator, checks
+every committed case with the floating-point receiver, and runs every case
+through the chain, asserting the outcome of each tuner in the table above.
+Two more chain runs drop the first 300 lines of ``workload``, which leaves
+tuner 0 silent in the first frame and decodes symbols 2 and 3 of the second,
+and one run inverts an expected bit, which the chain must count.
+The whole set takes about a minute on one thread, and the test set-up pins the
+numerical libraries to one thread.
+No test is marked slow, so CI should run the set as one step with this
+command.
