@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts hold def timing timing-cts picture check-floorplan check-floorplan-bad eqcheck early bench ci clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench ci clean FORCE
 
 all: place
 
@@ -115,7 +115,7 @@ picture: doc/layout.png
 # Equivalence of the placed netlist with the RTL
 $(FLOW)/7_place.v: $(FLOW)/7_place.odb flow/write_netlist.tcl
 	STAGE_IN=$< NETLIST_OUT=$@ $(PNR) flow/write_netlist.tcl > $(LOGS)/write_netlist.log 2>&1
-eqcheck: $(FLOW)/7_place.v
+equivalence: $(FLOW)/7_place.v
 	$(call equivalence,$<)
 
 # Early sign-off of the constraints and taps on the placed DEF
@@ -127,7 +127,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench
 
 # Continuous integration, each step counted
-CI_STEPS = bench place timing eqcheck early check-floorplan check-floorplan-bad
+CI_STEPS = bench place timing equivalence early check-floorplan check-floorplan-bad
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -4,11 +4,23 @@ Clock tree and hold in the test modes
 The clock tree stage builds both fast trees from SLVT buffers and reads the constraints again with the tree built, so that port budgets count from the mean clock arrival.
 It then repairs setup and hold in functional mode.
 Timing here uses placement parasitics at SS, since the design is not routed yet.
+The tree builder's own figures stand with the log excerpts in ``tools/``.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   [INFO CTS-0901]  Latency 266.7 - 273.7 ps, skew 7.0 ps, largest slew at a register 37.5 ps, wire 13373 um
-   [INFO CTS-0901]  Latency 171.3 - 173.7 ps, skew 2.3 ps, largest slew at a register 35.9 ps, wire 989 um
+   * - Clock
+     - Insertion from the pin (ps)
+     - Skew (ps)
+     - Limit
+   * - clk_dsp
+     - 239 to 287
+     - 48
+     - 350 ps, 80 ps
+   * - clk_noc
+     - 151 to 182
+     - 32
+     - 350 ps, 80 ps
 
 Measured from the clock pins, controllers included and with the 5% derates, clk_dsp reaches its registers in 239 to 287 ps (48 ps of skew) and clk_noc in 151 to 182 ps (32 ps), within the 350 ps and 80 ps of the specification.
 The trees are the same in functional and capture mode.

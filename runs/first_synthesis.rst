@@ -1,12 +1,9 @@
 First synthesis of the whole RTL
 ================================
 
-The first synthesis of all units at the slow corner (SS, 0.63 V, 100 C) gave 53,257 cells with ``FFT_BUTTERFLIES`` = 1, and synthesis reported the clock out of reach by 953 ps:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 53257 cells, 12233 of them registers, area 33904.7; the clock of 954 ps is missed by 953 ps, at clk_dsp
-   Note: [FLOW-046] the latest path runs from reg_addr[0] to u_regs.cmd_addr[0]$_DFFE_PP_/D
+The first synthesis of all units at the slow corner (SS, 0.63 V, 100 C) gave 53,257 cells with ``FFT_BUTTERFLIES`` = 1, and synthesis reported the clock out of reach by 953 ps.
+Its latest path ran from ``reg_addr[0]`` to ``u_regs.cmd_addr[0]``.
+The log lines stand with the other excerpts in ``tools/``.
 
 The register file samples ``reg_addr``, ``reg_we`` and ``reg_wdata`` in clk_dsp while the four-phase handshake holds them.
 The clock-wide bound of 950 ps from clk_reg to clk_dsp also covered these pins, so the 2 ns port budget was counted against one clk_dsp period and the path missed by 1.1 ns.
