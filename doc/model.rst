@@ -413,8 +413,14 @@ On cases of two frames the chain passes ``workload`` but fails ``drift``
 ``python3 -m model.chain build/frame1/drift``).
 After a frame with the drift uncorrected the second phase-reference result
 gives a timing of -14 and -16 samples on tuner 0 and +12 on tuner 1.
-Symbol 2 of the second frame is then decoded without error, but symbol 3 is
-sent with a slip and has 583 bit errors on tuner 0 and 15 on tuner 1.
+Symbol 2 of the second frame is then decoded without error, but symbol 3 has
+583 bit errors on tuner 0 and 15 on tuner 1.
+On tuner 0, stream 1 asks for a correction of 16 samples, which reaches the
+loop's fast step, so its window moves by 16 samples at once before symbol 3
+and the differential product across the move fails.
+Stream 0 asks for 14 samples and moves a sixteenth of a sample a symbol.
+Tuner 1 sends symbol 3 without a slip, and the cause of its 15 errors has not
+been traced.
 
 Tests
 -----
