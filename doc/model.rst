@@ -253,8 +253,7 @@ Cases
 -----
 
 A stream acquires in the first frame only when its delay line has run for
-about 6,500 samples before the null (Specification, Loop controller,
-Acquisition).
+about 6,500 samples before the null (Loop controller, section Acquisition).
 Every case therefore starts 6,648 lines before the null of the earlier tuner,
 which is the delay line's warm-up of 2552 samples and one epoch of 4096.
 The null detector reports the null about 200 lines after it starts, and that
