@@ -87,14 +87,31 @@
   "bench": {
     "top": "chennai_ofdm_tb",
     "files": [
+      "tb/ofdm_tb_clocks.sv",
+      "tb/ofdm_tb_regport.sv",
+      "tb/ofdm_tb_samples.sv",
+      "tb/ofdm_tb_link.sv",
+      "tb/ofdm_tb_scoreboard.sv",
+      "tb/ofdm_tb_passthru.sv",
       "tb/chennai_ofdm_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 300,
     "plusargs": [
+      "+test=workload",
+      "+test=acquisition",
+      "+test=reset_dsp",
+      "+test=reset_noc",
+      "+test=reset_reg",
+      "+test=backpressure",
+      "+test=table_collision",
+      "+test=antenna",
+      "+test=tuner_offset",
+      "+test=drift",
+      "+test=controllers",
       "+test=regmap"
     ]
   },
