@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts hold def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench ci clean FORCE
 
 all: place
 
@@ -69,6 +69,7 @@ $(FLOW)/8_cts.def: $(FLOW)/8_cts.odb
 $(eval $(call layout_stage,9_shift_hold,$(FLOW)/8_cts.odb,flow/test_hold.tcl constraints/shift.sdc,,MODE=shift CLOCKS_BUILT=1))
 $(eval $(call layout_stage,10_capture_hold,$(FLOW)/9_shift_hold.odb,flow/test_hold.tcl constraints/capture.sdc,,MODE=capture CLOCKS_BUILT=1))
 $(FLOW)/10_capture_hold.def: $(FLOW)/10_capture_hold.odb
+$(eval $(call layout_stage,11_groute,$(FLOW)/10_capture_hold.odb,flow/global_route.tcl,,CLOCKS_BUILT=1))
 
 floorplan: $(FLOW)/2_floorplan.odb
 grid: $(FLOW)/3_grid.odb
@@ -78,6 +79,7 @@ stitch: $(FLOW)/6_stitch.odb
 place: $(FLOW)/7_place.odb
 cts: $(FLOW)/8_cts.odb
 hold: $(FLOW)/10_capture_hold.odb
+groute: $(FLOW)/11_groute.odb
 
 def: $(FLOW)/7_place.def
 

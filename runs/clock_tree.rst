@@ -67,3 +67,26 @@ A hold repair in each test mode, each reading its own constraints, then pads wha
      - +9.0
 
 Not checked yet: the fast corner, routed and extracted parasitics, and the SRAM clock pins, which still share the register tree's balance.
+
+First global route
+------------------
+
+A global route of the same layout, with a quarter of each layer's tracks kept for the detailed router, leaves 287 grid edges over that adjusted capacity, all of them horizontal and none beyond the tracks that exist.
+They gather around the two pass-through columns in the band, where 1,200 link wires meet about 1,200 flops in a column 7 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (20 um squares, x and y of the lower-left corner in um)
+     - Edges over the adjusted capacity
+   * - 180, 0 and 180, 20 (east column)
+     - 112
+   * - 80, 0 and 80, 20 (west column)
+     - 72
+   * - 100, 0 to 120, 20
+     - 22
+   * - elsewhere
+     - 81
+
+On the global routes, functional setup is +10.3 ps and hold +3.1 ps at SS.
+Detailed routing has not been run, so whether the columns route clean is open.

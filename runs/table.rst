@@ -78,3 +78,13 @@ Area is that of the standard cells, without the SRAMs.
      - not routed
      - 8,122
      - clock_tree.rst
+   * - First global route
+     - global route
+     - 54,976
+     - +10.3
+     -
+     - +3.1 (func)
+     - 287 edges over the 25% reserve, none over the tracks
+     - not routed in detail
+     - 8,122
+     - clock_tree.rst
