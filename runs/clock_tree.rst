@@ -72,21 +72,21 @@ First global route
 ------------------
 
 A global route of the same layout, with a quarter of each layer's tracks kept for the detailed router, leaves 287 grid edges over that adjusted capacity, all of them horizontal and none beyond the tracks that exist.
-They gather around the two pass-through columns in the band, where 1,200 link wires meet about 1,200 flops in a column 7 um wide:
+The congestion report lists 214 crowded grid cells, and they gather around the two pass-through columns in the band, where 1,200 link wires meet 600 flops in a column 7 um wide:
 
 .. list-table::
    :header-rows: 1
 
    * - Region (20 um squares, x and y of the lower-left corner in um)
-     - Edges over the adjusted capacity
+     - Crowded grid cells
    * - 180, 0 and 180, 20 (east column)
      - 112
    * - 80, 0 and 80, 20 (west column)
      - 72
    * - 100, 0 to 120, 20
-     - 22
-   * - elsewhere
-     - 81
+     - 24
+   * - 60, 20 and 160, 20
+     - 6
 
 On the global routes, functional setup is +10.3 ps and hold +3.1 ps at SS.
 Detailed routing has not been run, so whether the columns route clean is open.
