@@ -37,6 +37,22 @@ expect "starting utilization" [expr {abs($utilization - $::env(CORE_UTILIZATION)
   [format "%.1f%% of %.1f x %.1f um, target %s%% unless the macro stack of %.1f um sets the height" \
     $utilization $core_width $core_height $::env(CORE_UTILIZATION) $stack_height]
 
+# Threshold mix: SLVT at most 32% of the cells
+set counted 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  incr counted
+  if {[string match *_ASAP7_75t_SL $name]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $counted}]
+expect "SLVT share" [expr {$share <= 32.0}] [format "%d of %d cells, %.1f%%, limit 32%%" $slvt $counted $share]
+
 # Macros: orientation, north edge, band and halos
 set band_top [expr {[$core yMin] + round($::env(BAND_HEIGHT) * $dbu)}]
 set macros {}
