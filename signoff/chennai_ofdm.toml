@@ -46,6 +46,11 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The specification feeds each supply at the block's pins on its M9 stripes, which is where sign-off feeds a block without sources.
+[power]
+mode = "func"
+workload = "test=workload"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
