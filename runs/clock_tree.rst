@@ -88,5 +88,8 @@ The congestion report lists 214 crowded grid cells, and they gather around the t
    * - 60, 20 and 160, 20
      - 6
 
+A try with a gap of one flop width between the flops of each column, which doubles the column's width, made it worse: 375 edges over the adjusted capacity, setup +6.8 ps and hold +1.4 ps.
+The columns stay five flops wide.
+
 On the global routes, functional setup is +10.3 ps and hold +3.1 ps at SS.
 Detailed routing has not been run, so whether the columns route clean is open.
