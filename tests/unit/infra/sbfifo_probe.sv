@@ -4,6 +4,8 @@ module sbfifo_probe (
   input logic       clk_wr,
   input logic       clk_rd,
   input logic       link_reset,
+  input logic       rst_rd,
+  input logic       rd_reset_long,
   input logic       rd_ack,
   input logic       rd_request,
   input logic       wr_stop_seen,
@@ -28,16 +30,27 @@ module sbfifo_probe (
   end
 
   // Allow a jump of more than one Gray bit only while the other side is stopped
+  // A start from random flop values is judged once the first reset has acted.
   always @(wr_gray) begin
-    if (!(rd_ack | rd_request | wr_stop_seen) && $countones(wr_gray ^ wr_gray_before) > 1) begin
+    if (sbfifo_tb.settled && !(rd_ack | rd_request | wr_stop_seen) && $countones(wr_gray ^ wr_gray_before) > 1) begin
       $display("FAIL %0t: write pointer jumped while the read side runs", $time);
       sbfifo_tb.errors++;
     end
   end
 
   always @(rd_gray) begin
-    if (!link_reset && $countones(rd_gray ^ rd_gray_before) > 1) begin
+    if (sbfifo_tb.settled && !link_reset && $countones(rd_gray ^ rd_gray_before) > 1) begin
       $display("FAIL %0t: read pointer jumped while the write side runs", $time);
+      sbfifo_tb.errors++;
+    end
+  end
+
+  // Check that a long read-side reset finds the handshake settled
+  // Outside the clock ratios that the reset length allows for, setting the
+  // flags outright would take back an acknowledge.
+  always @(posedge clk_rd) begin
+    if (sbfifo_tb.settled && rst_rd && rd_reset_long && (rd_ack || !rd_request)) begin
+      $display("FAIL %0t: long read-side reset found the handshake unsettled", $time);
       sbfifo_tb.errors++;
     end
   end
@@ -46,7 +59,7 @@ module sbfifo_probe (
   always @(posedge clk_rd) begin
     rd_ack_before <= rd_ack;
     if (rd_ack && !rd_ack_before) begin
-      if (!link_reset) begin
+      if (sbfifo_tb.settled && !link_reset) begin
         $display("FAIL %0t: read side cleared while the write side runs", $time);
         sbfifo_tb.errors++;
       end
@@ -58,12 +71,14 @@ module sbfifo_probe (
 endmodule
 
 bind ofdm_sbfifo sbfifo_probe u_probe (
-  .clk_wr       (clk_wr),
-  .clk_rd       (clk_rd),
-  .link_reset   (link_reset),
-  .rd_ack       (rd_ack),
-  .rd_request   (rd_request),
-  .wr_stop_seen (wr_stop_seen),
-  .wr_gray      (wr_gray),
-  .rd_gray      (rd_gray)
+  .clk_wr        (clk_wr),
+  .clk_rd        (clk_rd),
+  .link_reset    (link_reset),
+  .rst_rd        (rst_rd),
+  .rd_reset_long (rd_reset_long),
+  .rd_ack        (rd_ack),
+  .rd_request    (rd_request),
+  .wr_stop_seen  (wr_stop_seen),
+  .wr_gray       (wr_gray),
+  .rd_gray       (rd_gray)
 );

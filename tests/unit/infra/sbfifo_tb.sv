@@ -3,6 +3,7 @@
 module sbfifo_tb;
 
   localparam int WIDTH = 64;
+  localparam int KNOWN_LIMIT = 8;
 
   // Clock periods and traffic rates from plusargs
   int wr_period = 954;
@@ -10,11 +11,13 @@ module sbfifo_tb;
   int seed = 1;
   int write_percent = 70;
   int read_percent = 70;
+  string first_reset = "both";
+  int first_cycles = 40;
 
   logic clk_wr = 1'b0;
   logic clk_rd = 1'b0;
-  logic rst_wr = 1'b1;
-  logic rst_rd = 1'b1;
+  logic rst_wr;
+  logic rst_rd;
   logic wr_valid = 1'b0;
   logic wr_ready;
   logic [WIDTH-1:0] wr_data = '0;
@@ -44,11 +47,24 @@ module sbfifo_tb;
     .rd_ready   (rd_ready)
   );
 
+  // Draw every random choice from one seeded sequence
+  // Each simulator seeds its own per-process generators differently, so the
+  // bench keeps a single state that the seed plusarg sets.
+  int random_state = 1;
+
+  function automatic int draw(int low, int high);
+    return $dist_uniform(random_state, low, high);
+  endfunction
+
   initial begin
     void'($value$plusargs("wr_period_ps=%d", wr_period));
     void'($value$plusargs("rd_period_ps=%d", rd_period));
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    void'($value$plusargs("first_reset=%s", first_reset));
+    void'($value$plusargs("first_cycles=%d", first_cycles));
+    rst_wr = (first_reset != "rd");
+    rst_rd = (first_reset != "wr");
+    random_state = seed;
     settle = 8.0 * (wr_period + rd_period);
   end
 
@@ -69,13 +85,13 @@ module sbfifo_tb;
   end
 
   always @(negedge clk_wr) begin
-    wr_valid <= ($urandom_range(99) < write_percent);
+    wr_valid <= (draw(0, 99) < write_percent);
     wr_data <= word_of(next_seq);
     wr_first <= (next_seq % 8 == 0);
   end
 
   always @(negedge clk_rd) begin
-    rd_ready <= ($urandom_range(99) < read_percent);
+    rd_ready <= (draw(0, 99) < read_percent);
   end
 
   // Note where each reset sequence may restart the words
@@ -96,11 +112,18 @@ module sbfifo_tb;
   end
 
   // Check each delivered word against the order of writing
+  // From random flop values the first sequence may hand over power-up content
+  // or words that the unreset write side took, so words are only followed,
+  // and not judged, until the bench has settled.
   int unsigned expected_seq = 0;
   int received = 0;
+  bit settled = 1'b0;
+  logic written;
+
+  assign written = (rd_data == word_of(rd_data[63:32])) && (rd_data[63:32] < next_seq);
 
   always @(posedge clk_rd) begin
-    if (rd_valid && rd_ready) begin
+    if (rd_valid && rd_ready && (settled || written)) begin
       automatic int unsigned seq = rd_data[63:32];
       automatic bit restart = strict_cut && seq == strict_restart;
       foreach (restart_points[i]) begin
@@ -108,14 +131,14 @@ module sbfifo_tb;
           restart = 1'b1;
         end
       end
-      if (rd_data != word_of(seq) || rd_first != (seq % 8 == 0)) begin
+      if (settled && (rd_data != word_of(seq) || rd_first != (seq % 8 == 0))) begin
         $display("FAIL %0t: corrupt word %h first %b", $time, rd_data, rd_first);
         errors++;
-      end else if (strict_cut && seq != strict_restart) begin
+      end else if (settled && strict_cut && seq != strict_restart) begin
         $display("FAIL %0t: word %0d delivered after the read side cleared, where %0d was due", $time, seq,
                  strict_restart);
         errors++;
-      end else if (seq != expected_seq && !restart) begin
+      end else if (settled && seq != expected_seq && !restart) begin
         $display("FAIL %0t: word %0d delivered where %0d was due", $time, seq, expected_seq);
         errors++;
       end
@@ -185,9 +208,34 @@ module sbfifo_tb;
     rst_wr_held <= rst_wr;
   end
 
-  // Control outputs are known once the first reset has acted
-  bit settled = 1'b0;
+  // Read side known soon after the first reset from an unknown start
+  // Each side may start with either reset alone, and the read side must then
+  // take a value through the handshake within KNOWN_LIMIT clk_rd cycles.
+  bit first_done = 1'b0;
+  int rd_cycles_after = 0;
+  int rd_known_after = -1;
 
+  always @(posedge clk_rd) begin
+    if (first_done && !settled) begin
+      if (rd_known_after < 0 && !$isunknown({rd_valid, rd_first})) begin
+        rd_known_after = rd_cycles_after;
+      end else if ($isunknown({rd_valid, rd_first})) begin
+        rd_known_after = -1;
+      end
+      rd_cycles_after++;
+      if (rd_cycles_after == KNOWN_LIMIT) begin
+        if (rd_known_after < 0) begin
+          $display("FAIL %0t: rd_valid unknown %0d clk_rd cycles after the first reset", $time, KNOWN_LIMIT);
+          errors++;
+        end else begin
+          $display("ok   rd_valid known from clk_rd edge %0d after the first reset", rd_known_after);
+        end
+        settled = 1'b1;
+      end
+    end
+  end
+
+  // Control outputs stay known from then on
   always @(posedge clk_wr) begin
     if (settled && $isunknown({wr_ready, link_reset})) begin
       $display("FAIL %0t: write-side control output unknown", $time);
@@ -240,12 +288,20 @@ module sbfifo_tb;
     #1;
     $display("clk_wr %0d ps, clk_rd %0d ps, seed %0d", wr_period, rd_period, seed);
 
-    // Leave both resets together
+    // Leave the first reset, from an unknown start
+    $display("first reset: %s for %0d cycles", first_reset, first_cycles);
     fork
-      reset_wr(20);
-      reset_rd(20);
+      if (rst_wr) begin
+        repeat (first_cycles) @(negedge clk_wr);
+        rst_wr = 1'b0;
+      end
+      if (rst_rd) begin
+        repeat (first_cycles) @(negedge clk_rd);
+        rst_rd = 1'b0;
+      end
     join
-    settled = 1'b1;
+    first_done = 1'b1;
+    wait (settled);
     run_for(2000);
     drain("traffic");
 
@@ -290,6 +346,28 @@ module sbfifo_tb;
     run_for(300);
     drain("read reset inside a write-side sequence");
 
+    // Long resets that start inside a sequence, so that the read side holds its acknowledge
+    run_for(300);
+    fork
+      reset_wr(2);
+      begin
+        repeat (6) @(posedge clk_rd);
+        reset_rd(100);
+      end
+    join
+    run_for(300);
+    drain("long read reset inside a write-side sequence");
+    run_for(300);
+    fork
+      reset_wr(100);
+      begin
+        repeat (20) @(posedge clk_rd);
+        reset_rd(100);
+      end
+    join
+    run_for(300);
+    drain("long resets of both sides, the write side first");
+
     // Backpressure until full, then a reset while full
     read_percent = 0;
     write_percent = 100;
@@ -305,17 +383,17 @@ module sbfifo_tb;
 
     // Random resets, including a second reset soon after the first
     for (int i = 0; i < 60; i++) begin
-      run_for($urandom_range(40));
-      case ($urandom_range(3))
-        0: reset_wr($urandom_range(1, 30));
-        1: reset_rd($urandom_range(1, 30));
+      run_for(draw(0, 40));
+      case (draw(0, 3))
+        0: reset_wr(draw(1, 30));
+        1: reset_rd(draw(1, 30));
         2: fork
-             reset_wr($urandom_range(1, 10));
-             reset_rd($urandom_range(1, 10));
+             reset_wr(draw(1, 10));
+             reset_rd(draw(1, 10));
            join
         default: begin
           reset_wr(1);
-          repeat ($urandom_range(1, 12)) @(posedge clk_wr);
+          repeat (draw(1, 12)) @(posedge clk_wr);
           reset_wr(1);
         end
       endcase
