@@ -15,12 +15,12 @@ STAMPS = $(FLOW)/stamps
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODES = func shift capture
 
-export TOP THREADS DONT_USE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS
+export TOP THREADS DONT_USE PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS FAST_LIBS MACRO_LIBS
 export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_CHANNEL FFT_CHANNEL DEMAP_CHANNEL NORTH_STRIP SIGNAL_LAYERS
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts timing-final picture check-floorplan check-floorplan-bad equivalence early bench ci signoff signoff-clean clean FORCE
 
 all: place
 
@@ -64,12 +64,33 @@ $(eval $(call layout_stage,5_gplace,$(FLOW)/4_scan.odb,flow/global_place.tcl,$(P
 $(eval $(call layout_stage,6_stitch,$(FLOW)/5_gplace.odb,flow/scan_stitch.tcl,$(SCAN_CHAINS)))
 $(eval $(call layout_stage,7_place,$(FLOW)/6_stitch.odb,flow/detail_place.tcl,))
 $(FLOW)/7_place.def: $(FLOW)/7_place.odb
-$(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/clock_tree.tcl,))
+# From the clock tree on, hold is repaired at the slow and the fast corner together
+$(eval $(call layout_stage,8_cts,$(FLOW)/7_place.odb,flow/clock_tree.tcl,,CORNERS="slow fast"))
 $(FLOW)/8_cts.def: $(FLOW)/8_cts.odb
-$(eval $(call layout_stage,9_shift_hold,$(FLOW)/8_cts.odb,flow/test_hold.tcl constraints/shift.sdc,,MODE=shift CLOCKS_BUILT=1))
-$(eval $(call layout_stage,10_capture_hold,$(FLOW)/9_shift_hold.odb,flow/test_hold.tcl constraints/capture.sdc,,MODE=capture CLOCKS_BUILT=1))
+$(eval $(call layout_stage,9_shift_hold,$(FLOW)/8_cts.odb,flow/test_hold.tcl constraints/shift.sdc,,MODE=shift CLOCKS_BUILT=1 CORNERS="slow fast"))
+$(eval $(call layout_stage,10_capture_hold,$(FLOW)/9_shift_hold.odb,flow/test_hold.tcl constraints/capture.sdc,,MODE=capture CLOCKS_BUILT=1 CORNERS="slow fast"))
 $(FLOW)/10_capture_hold.def: $(FLOW)/10_capture_hold.odb
-$(eval $(call layout_stage,11_groute,$(FLOW)/10_capture_hold.odb,flow/global_route.tcl,,CLOCKS_BUILT=1))
+$(eval $(call layout_stage,11_groute,$(FLOW)/10_capture_hold.odb,flow/global_route.tcl,,CLOCKS_BUILT=1 CORNERS="slow fast"))
+$(eval $(call layout_stage,12_route,$(FLOW)/11_groute.odb,flow/detail_route.tcl,,CLOCKS_BUILT=1 CORNERS="slow fast"))
+$(FLOW)/12_route.def: $(FLOW)/12_route.odb
+
+# Final views that sign-off reads: the routed DEF and its GDS
+$(FLOW)/final.def: $(FLOW)/12_route.def
+	cp $< $@
+GDS_TECH = $(FLOW)/gds/$(TOP).lyt
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(GDS_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(realpath $(FLOW))
+# Read the DEF by its real path, since the technology's LEF paths count from the DEF's folder and
+# a DEF read through the build link loses every via with only a warning.
+$(FLOW)/final.gds: $(FLOW)/final.def $(GDS_TECH)
+	@echo "gds: merging $< with the cells' layouts"
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(realpath $<) \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@.tmp) -rd tech_file=$(realpath $(GDS_TECH)) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	mv $@.tmp $@
 
 floorplan: $(FLOW)/2_floorplan.odb
 grid: $(FLOW)/3_grid.odb
@@ -80,6 +101,9 @@ place: $(FLOW)/7_place.odb
 cts: $(FLOW)/8_cts.odb
 hold: $(FLOW)/10_capture_hold.odb
 groute: $(FLOW)/11_groute.odb
+route: $(FLOW)/12_route.odb
+final: $(FLOW)/final.def
+gds: $(FLOW)/final.gds
 
 def: $(FLOW)/7_place.def
 
@@ -144,3 +168,4 @@ ci:
 clean:
 	rm -rf $(FLOW)
 include tests/checks.mk
+include views.mk
