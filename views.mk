@@ -1,17 +1,19 @@
-# Hand-off views and clock figures
+# Hand-off views, clock figures and neighbour pin orders
 
 VIEWS = build/views
 VIEWS_THREADS = 2
 
 # Latest stage of the layout unless given, the final database once there is one
+# No target here lists a database as a prerequisite, so that make never starts
+# the layout flow from these targets. Each recipe checks the file instead.
 LATEST_STAGE = $(lastword $(shell ls $(FLOW)/[0-9]*_*.odb 2>/dev/null | sort -V))
 VIEWS_DB ?= $(firstword $(wildcard $(FLOW)/final.odb) $(LATEST_STAGE))
 
 # Fast corner, the one that hold is checked at
-FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FAST_LIBS
 
-.PHONY: clock-report clock-report-bad
+.PHONY: clock-report clock-report-bad pin-order pin-order-bad
 
 # Skew and insertion delay of clk_dsp and clk_noc in func and capture, at SS and FF
 CLOCK_BOUNDS =
@@ -28,3 +30,26 @@ clock-report-bad:
 	  echo "clock-report-bad: FAIL, the report passed a skew bound of 10 ps"; exit 1; fi
 	@grep -q '^clock_report: clk_dsp func ss: skew .* above 10 ps' $(VIEWS)/clock_bad/report.txt
 	@echo "clock-report-bad: PASS, the report failed on a skew bound of 10 ps"
+
+# Pin orders of the west and east edges, committed beside the documents
+PIN_ORDER_DIR = doc/handoff
+
+pin-order: THREADS = $(VIEWS_THREADS)
+pin-order:
+	@mkdir -p $(PIN_ORDER_DIR)
+	VIEWS_DB=$(VIEWS_DB) PIN_ORDER_DIR=$(PIN_ORDER_DIR) $(PNR) scripts/pin_order.tcl 2>&1 | grep -E '^pin_order|Error'
+
+# The pin orders of a layout whose west pin of pt_we_in[7] sits one track too high
+PIN_BAD_DB = $(VIEWS)/bad/moved_pin.odb
+
+$(PIN_BAD_DB): THREADS = $(VIEWS_THREADS)
+$(PIN_BAD_DB): tests/cases/views/move_pin.tcl FORCE
+	@mkdir -p $(@D)
+	@test -f $(VIEWS_DB) || { echo "pin-order-bad: no database at $(VIEWS_DB)"; exit 1; }
+	STAGE_IN=$(VIEWS_DB) STAGE_OUT=$@.tmp $(PNR) tests/cases/views/move_pin.tcl > $(VIEWS)/bad/move_pin.log 2>&1 || { tail -20 $(VIEWS)/bad/move_pin.log; exit 1; }
+	@mv $@.tmp $@
+pin-order-bad: $(PIN_BAD_DB)
+	@if $(MAKE) --no-print-directory pin-order VIEWS_DB=$(PIN_BAD_DB) PIN_ORDER_DIR=$(VIEWS)/bad > $(VIEWS)/bad/pin_order.log 2>&1; then \
+	  echo "pin-order-bad: FAIL, the pin orders passed a pin out of line"; exit 1; fi
+	@grep 'pt_we_in\[7\] at' $(VIEWS)/bad/pin_order.log
+	@echo "pin-order-bad: PASS, the pin orders failed on a pin out of line"
