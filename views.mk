@@ -8,12 +8,14 @@ VIEWS_THREADS = 2
 # the layout flow from these targets. Each recipe checks the file instead.
 LATEST_STAGE = $(lastword $(shell ls $(FLOW)/[0-9]*_*.odb 2>/dev/null | sort -V))
 VIEWS_DB ?= $(firstword $(wildcard $(FLOW)/final.odb) $(LATEST_STAGE))
+SCAN_STAGE_DB = $(FLOW)/6_stitch.odb
+FLOW_GDS = $(FLOW)/final.gds
 
 # Fast corner, the one that hold is checked at
 FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FAST_LIBS
 
-.PHONY: clock-report clock-report-bad pin-order pin-order-bad
+.PHONY: clock-report clock-report-bad pin-order pin-order-bad views
 
 # Skew and insertion delay of clk_dsp and clk_noc in func and capture, at SS and FF
 CLOCK_BOUNDS =
@@ -53,3 +55,46 @@ pin-order-bad: $(PIN_BAD_DB)
 	  echo "pin-order-bad: FAIL, the pin orders passed a pin out of line"; exit 1; fi
 	@grep 'pt_we_in\[7\] at' $(VIEWS)/bad/pin_order.log
 	@echo "pin-order-bad: PASS, the pin orders failed on a pin out of line"
+
+# Views: abstract, netlists, timing models and SPEF at each corner, constraints and GDS
+MODEL_SDC = $(VIEWS)/model_func.sdc
+VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_scan.v \
+  $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(foreach mode,$(MODES),$(VIEWS)/sdc/$(mode).sdc)
+
+$(VIEW_FILES) $(MODEL_SDC): THREADS = $(VIEWS_THREADS)
+
+define write_view
+	@mkdir -p $(@D)
+	@test -f $(1) || { echo "views: no database at $(1)"; exit 1; }
+	VIEWS_DB=$(1) VIEW=$(2) VIEW_OUT=$@.tmp $(3) $(PNR) scripts/write_views.tcl > $(VIEWS)/$(notdir $@).log 2>&1 || { tail -20 $(VIEWS)/$(notdir $@).log; exit 1; }
+	@mv $@.tmp $@
+	@grep '^write_views' $(VIEWS)/$(notdir $@).log
+endef
+
+$(VIEWS)/$(TOP).lef: scripts/write_views.tcl FORCE
+	$(call write_view,$(VIEWS_DB),abstract)
+$(VIEWS)/$(TOP).v: scripts/write_views.tcl FORCE
+	$(call write_view,$(VIEWS_DB),netlist)
+$(VIEWS)/$(TOP)_scan.v: scripts/write_views.tcl FORCE
+	$(call write_view,$(SCAN_STAGE_DB),netlist)
+
+# Leave set_driving_cell out of the model's constraints, or every arc counts the driver's delay
+$(MODEL_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.tmp
+	@! cmp -s $< $@.tmp
+	@mv $@.tmp $@
+
+# Write each corner in a session of its own, so that neither view takes the other's delays
+$(VIEWS)/$(TOP)_%.lib: $(MODEL_SDC) scripts/write_views.tcl FORCE
+	$(call write_view,$(VIEWS_DB),timing,VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$(basename $@).spef)
+
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	@if [ -f $(FLOW_GDS) ]; then cp $(FLOW_GDS) $(VIEWS)/$(TOP).gds; echo "views: GDS copied from $(FLOW_GDS)"; \
+	else rm -f $(VIEWS)/$(TOP).gds; echo "views: no GDS yet, $(FLOW_GDS) is missing"; fi
+	@echo "views: written from $(VIEWS_DB) into $(VIEWS)"
+	@ls -l $(VIEW_FILES) $(wildcard $(VIEWS)/*.spef $(VIEWS)/*.gds)

@@ -185,3 +185,64 @@ What the neighbours must budget
 * The link's latency is their own stages plus two cycles in the block.
 * The block's static IR drop of 3% is its own.
   The SoC's grid down to the block's M9 pins must be budgeted separately, because the two drops add.
+
+Hand-off views
+--------------
+
+``make views`` writes every view below into ``build/views/`` from one layout database.
+By default that is the final database once the flow has written it, and until then the latest stage that exists.
+Set ``VIEWS_DB`` to take another one, for example ``make views VIEWS_DB=build/flow/8_cts.odb``.
+The targets never start the layout flow themselves, so build the stage first.
+Only the pin orders are committed, in ``doc/handoff/``, and ``make pin-order`` writes them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Made from
+   * - ``chennai_ofdm.lef``
+     - abstract with the size, the signal pins on M4 to M6, the supply pins on the M9 stripes, and every layer in use blocked over the block
+     - the database
+   * - ``chennai_ofdm.v``
+     - final netlist with the clock tree, the repair buffers and the scan chains, without taps, fillers and decaps
+     - the database
+   * - ``chennai_ofdm_scan.v``
+     - scan-inserted netlist as the chains were stitched, before the clock tree and repair
+     - the scan stitch stage (``6_stitch.odb``)
+   * - ``chennai_ofdm_ss.lib``, ``chennai_ofdm_ff.lib``
+     - timing model of the block at SS and at FF
+     - the database with that corner's cell libraries and the SRAMs' typical view, timed with the functional constraints and propagated clocks
+   * - ``chennai_ofdm_ss.spef``, ``chennai_ofdm_ff.spef``
+     - parasitics of the routed block
+     - the routed wires, extracted with the kit's rules (written only once the database is routed)
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/capture.sdc``
+     - constraints of each mode
+     - copies of the committed constraints
+   * - ``chennai_ofdm.gds``
+     - the routed block with the macros merged in
+     - a copy of the flow's GDS, made only when the flow has written one
+   * - ``doc/handoff/west_pins.csv``, ``doc/handoff/east_pins.csv``
+     - pass-through pins of each edge from south to north, with layer and height above the die's south edge
+     - the database, checked so that every bit leaves at the height and on the layer where it enters
+
+Each corner's timing model is written in a session that has only that corner's libraries loaded.
+With both corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the SoC.
+The model is written from a copy of the functional constraints without ``set_driving_cell``, because the model would otherwise count the assumed driver of each clock port into every arc (about 25 ps) and make hold at the block look better than it is.
+The model leaves out the exceptions given with ``-to``, such as the loose bound on the scan outputs, so those arcs are timed as ordinary paths and can look tighter than the constraints make them.
+Before routing, the model rests on the placement estimate of the wires, and no SPEF is written.
+The kit has one set of extraction rules, so both SPEF files hold the same parasitics and differ only in the corner that was timed with them.
+
+The constraints set the port delays from the mean clock arrival at the port registers through the ``at_mean_arrival`` procedure of the sign-off command's ``sdc.tcl``.
+A tool that reads the copies must source that file too.
+
+Clock figures
+~~~~~~~~~~~~~
+
+``make clock-report`` measures clk_dsp and clk_noc in the functional and capture modes at SS and FF, each in a session of its own, and judges them against the bounds in the specification's section Clocking budget and long paths.
+It takes the rising edge at every register and SRAM clock pin of a domain, the controller's own flops included, with propagated clocks and without the constraints' derates.
+Skew runs from the earliest early arrival to the latest late one, as the timer's latency report counts it.
+Insertion is the latest late arrival from the clock pin.
+The controller's share runs from its clock gate's input to its mux output, and the rest of the insertion is the pin wire and the tree.
+Before routing the wires are estimated from the placement, and once routed they are extracted.
+The table goes to ``build/views/clock/report.txt``, and the target fails on any figure over its bound, on a missing database and on a session that gives no figures.
