@@ -88,9 +88,9 @@ $(GDS_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
 $(FLOW)/final.gds: $(FLOW)/final.def $(GDS_TECH)
 	@echo "gds: merging $< with the cells' layouts"
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(realpath $<) \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $@.tmp) -rd tech_file=$(realpath $(GDS_TECH)) \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(FLOW)/final.tmp.gds) -rd tech_file=$(realpath $(GDS_TECH)) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(FLOW)/final.tmp.gds $@
 
 floorplan: $(FLOW)/2_floorplan.odb
 grid: $(FLOW)/3_grid.odb

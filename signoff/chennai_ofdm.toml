@@ -15,7 +15,7 @@ sdc = ["constraints/capture.sdc"]
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/7_place.def"
+def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 [[timing.clock]]
