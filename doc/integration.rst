@@ -202,7 +202,7 @@ Only the pin orders are committed, in ``doc/handoff/``, and ``make pin-order`` w
      - View
      - Made from
    * - ``chennai_ofdm.lef``
-     - abstract with the size, the signal pins on M4 to M6, the supply pins on the M9 stripes, and every layer in use blocked over the block
+     - abstract with the size, the signal pins on M4 to M6, the supply pins on the M9 stripes, and every layer in use up to M8 blocked over the block
      - the database
    * - ``chennai_ofdm.v``
      - final netlist with the clock tree, the repair buffers and the scan chains, without taps, fillers and decaps
@@ -225,6 +225,8 @@ Only the pin orders are committed, in ``doc/handoff/``, and ``make pin-order`` w
    * - ``doc/handoff/west_pins.csv``, ``doc/handoff/east_pins.csv``
      - pass-through pins of each edge from south to north, with layer and height above the die's south edge
      - the database, checked so that every bit leaves at the height and on the layer where it enters
+
+M9 is left free outside the supply pins, which are the block's only shapes on it, so that the SoC's grid can land on them anywhere along the stripes.
 
 Each corner's timing model is written in a session that has only that corner's libraries loaded.
 With both corners loaded, the fast model would take the slow clock-to-output and hide hold misses at the SoC.

@@ -21,8 +21,20 @@ puts "write_views: $view view of $::env(VIEWS_DB)"
 
 switch $view {
   abstract {
-    # Write the abstract with every used layer blocked over the core
-    write_abstract_lef -bloat_occupied_layers $out
+    # Write the abstract with every used layer blocked over the block
+    write_abstract_lef -bloat_occupied_layers $out.full
+
+    # Take the blockage off M9, whose only shapes are the supply pins, so that the SoC's grid can land on them
+    set channel [open $out.full]
+    set text [read $channel]
+    close $channel
+    if {[regsub {\n    LAYER M9 ;\n     RECT [^\n]* ;(\n  END\n)} $text {\1} text] != 1} {
+      error "write_views: no single M9 blockage in the abstract"
+    }
+    set channel [open $out w]
+    puts -nonewline $channel $text
+    close $channel
+    file delete $out.full
   }
   netlist {
     # Leave out taps, fillers and decaps, which carry no logic
