@@ -254,6 +254,19 @@ The netlist of the FIFO alone is synthesized from ``rtl/ofdm_pkg.sv``,
 ``rtl/ofdm_sync.sv`` and ``rtl/ofdm_sbfifo.sv`` with the libraries and excluded
 cells of the flow (see ``tools/``).
 
+``tests/unit/infra/sbfifo_handshake.py`` explores every state of the handshake
+that can be reached from idle, for a FIFO of two entries, with every order of
+the two clocks' edges, every reset and traffic choice, and synchronizers that
+may see a change made at the other clock's latest edge either way, bit by bit.
+It fails a Gray pointer that jumps while the other side runs, a read-side
+acknowledge while the write side runs, a word that is read twice, overwritten
+before it is read, or read after a sequence dropped it, and any state from which
+idle cannot be reached once the resets stay low.
+Its transitions are copied from the RTL without the read side's long-reset
+setting, which the probe checks instead.
+It reaches 6,138 states and passes in about a second, and it ends with
+``HANDSHAKE PASS`` or ``HANDSHAKE FAIL``.
+
 Runs
 ~~~~
 
@@ -302,3 +315,7 @@ Each new check was seen to fail on a broken input.
      - the RTL with the reset counter cut to 2 cycles
      - five failures, in the long resets that start inside a sequence and in
        the random resets
+   * - handshake exploration
+     - ``--design load``, where ``rst_wr`` loads the stop state and ``rst_rd``
+       loads the request outright
+     - all six faults, among 431,147 states
