@@ -22,8 +22,7 @@ SYMBOL_ONE = 2657
 GRID_LATEST = 400
 ADVANCE = 4
 SLOPE_TARGET = 16 * ADVANCE
-STEP_MAX = 1024
-STEP_FAST = 256
+PENDING_MAX = 1024
 SLIP_MAX = 127
 RATE_MAX = 32767
 RATE_MEASURE = 512
@@ -70,7 +69,6 @@ class StreamLoop:
         self.window = 0
         self.slip = False
         self.fails = 0
-        self.pr_wait = False
         self.lock_pending = False
         self.coarse_angle = False
 
@@ -154,25 +152,23 @@ class StreamLoop:
             self.frame = (partner.frame + int(late)) % 4096
 
     def step_timing(self):
-        """Follow the drift, move toward the correction, slip the window.
+        """Follow the drift, take the correction on symbol 1, slip the window.
 
-        The whole correction is taken when symbol 1 starts, where no
-        differential product spans the step, or when it is large.
+        The slope takes the pending correction only when symbol 1 starts,
+        where the differential reference restarts. The window slips to where
+        the slope and the pending correction together place it, and each
+        slip steps the slope the opposite way, so no data symbol sees a
+        change of timing but the drift.
         """
         total = self.rate + self.rate_fraction
         drift = total >> 10
         self.rate_fraction = total & 1023
-        step = 0
-        if not self.pr_wait:
-            if self.symbol == 1 or abs(self.pending) >= STEP_FAST:
-                step = max(-STEP_MAX, min(STEP_MAX, self.pending))
-            elif self.pending != 0:
-                step = 1 if self.pending > 0 else -1
+        step = self.pending if self.symbol == 1 else 0
         slope = self.slope - drift + step
         self.pending -= step
-        lateness = SLOPE_TARGET - slope
+        lateness = SLOPE_TARGET - (slope + self.pending)
         slip = max(-SLIP_MAX, min(SLIP_MAX, (lateness + 8) >> 4))
-        self.slope = slope + 16 * slip
+        self.slope = wrap(slope + 16 * slip, 12)
         self.window = wrap(self.window - slip, 16)
         self.slip = slip != 0
         if slip > 0:
@@ -182,6 +178,8 @@ class StreamLoop:
 
     def event(self, block, low, peak, hold, partner, timing_shift=4):
         """Take a sample report; return a transform request or None.
+
+        A request is the tag and the signed phase slope.
 
         The timing gain shift is the configuration at this sample, which a
         later phase-reference result uses.
@@ -231,9 +229,7 @@ class StreamLoop:
                 if self.state == TRACK or self.symbol == 1:
                     tag = (self.stream | self.symbol << 2 | self.frame << 9
                            | int(self.slip) << 21)
-                    request = (tag, self.slope & 0xFFF)
-                    if self.symbol == 1:
-                        self.pr_wait = True
+                    request = (tag, self.slope)
             if self.hold > 0:
                 self.hold -= 1
             else:
@@ -267,17 +263,17 @@ class StreamLoop:
             timing_shift = self.timing_shift
         if self.state not in (WAIT, TRACK):
             return
-        self.pr_wait = False
         if offset != 0:
             self.freq = wrap(self.freq + offset * 8192, 24)
             self.state = WAIT
             self.lock_pending = False
         elif ok:
-            error = 16 * timing + self.pending
+            # A positive timing means that the window was early
+            error = self.pending - 16 * timing
             if self.state == TRACK and abs(error) < RATE_MEASURE:
                 rate = self.rate + ((error << 7) >> timing_shift)
                 self.rate = max(-RATE_MAX, min(RATE_MAX, rate))
-            self.pending = -16 * timing
+            self.pending = max(-PENDING_MAX, min(PENDING_MAX, 16 * timing))
             self.fails = 0
             if self.state == WAIT:
                 if self.symbol == 2:

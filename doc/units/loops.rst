@@ -184,50 +184,57 @@ Sample-clock loop
 
 The phase slope ``s`` (12 bits signed, 1/16 sample) is sent with each transform
 request, and it corrects a window that lies ``-s/16`` samples late.
-The window is meant to start 4 samples before the end of the guard, so the slope
-stays near 64 and a well-placed phase-reference symbol shows a peak at 0.
-The controller keeps the slope equal to minus its estimate of the window's
-lateness, so the estimate and the window can only part by drift.
+The window is meant to start 4 samples before the end of the guard, where a
+slope of 64 gives a well-placed phase-reference symbol a peak at 0.
+The controller also holds a pending correction ``c`` (12 bits signed, 1/16
+sample) that the slope has not yet taken, and it estimates the window's
+lateness as ``-(s + c)/16``.
 
 ``pr_fine_timing`` = *p* says that the phase-reference symbol, as transformed,
-looked *p* samples late.
-That transform already carried the slope ``s1`` of that symbol, so the window
-itself was ``p - s1/16`` samples late, and the estimate was wrong by exactly
-*p*.
-The controller therefore sets the pending correction to ``-16*p``.
+looked *p* samples late, so the transformed window started *p* samples early
+(Phase-reference unit, section Results).
+That transform carried the slope ``s1`` of that symbol and no pending
+correction, so the window itself was ``-p - s1/16`` samples late, and the
+estimate was wrong by exactly ``-p``.
+The controller therefore sets the pending correction to ``16*p``, within 1024
+(64 samples), and a larger error is left to the next phase-reference result.
 Using *p* as the window's own lateness instead would ignore the slope that
 earlier slips left in place, and the window would run away.
 
 The controller also keeps a drift rate ``r`` (16 bits signed, in ``2**-10`` of
 1/16 sample a symbol, at most 32767 in size) and its fraction ``q`` (10 bits),
 so that the slope follows a sample-clock offset between measurements.
-At the start of each symbol it moves the slope by the drift and toward the
-pending correction, and then slips the window by whole samples:
+At the start of each symbol it moves the slope by the drift, takes the pending
+correction when symbol 1 starts, and then slips the window by whole samples
+to where the estimate places it:
 
 .. code-block:: text
 
    d    = (r + q) >>> 10,  q = (r + q) mod 1024
-   step = pending, within 1024 in size,  when symbol 1 starts or |pending| >= 256
-          1 toward 0,                     otherwise, when pending is not 0
-   s1   = s - d + step,  pending -= step
-   w    = 64 - s1                       (lateness beyond the target, 1/16 sample)
+   step = c  when symbol 1 starts,  else 0
+   s1   = s - d + step,  c -= step
+   w    = 64 - (s1 + c)                 (lateness beyond the target, 1/16 sample)
    N    = (w + 8) >>> 4                 (at most 127 in size)
-   s    = s1 + 16*N
+   s    = s1 + 16*N                     (12 bits, wrapping)
 
 For ``N > 0`` the symbol starts ``N`` samples early (its first count is ``N``),
 and for ``N < 0`` its count stays at 0 for ``-N`` more samples.
 Each slip therefore comes with the opposite step of the slope in the same
-symbol, so consecutive symbols keep their carrier phases, and the symbol's slip
-flag is set.
-The whole correction is taken when symbol 1 starts, because no differential
-product spans that step.
-Within a frame a correction below 16 samples moves the slope by 1/16 sample a
-symbol, which turns the outermost carriers by at most 0.15 rad between two
-symbols.
-A larger one, as after acquisition, is taken at once, at the cost of one
-symbol's products.
-The step is skipped between a phase-reference request and its result, because
-the result replaces the pending correction, and the drift goes on.
+symbol, so the transform sees the same timing as before the slip, and the
+symbol's slip flag is set.
+
+A change of the slope by one sample between two data symbols would turn
+carrier *k* of their differential product by ``2*pi*k/2048``, or 135 degrees
+on the outermost carriers.
+Within a frame the slope therefore changes only by the drift and the slips,
+and the correction is taken when symbol 1 starts, where the differential
+reference restarts.
+The window itself moves at once: the result normally arrives in the guard of
+symbol 2, and symbol 3 starts with the window slipped by the correction and
+the slope stepped back by the same amount.
+Because ``s + c`` changes only by the drift between results, the slips follow
+the estimated drift, and the slope stays within 8 of ``64 - c``, well inside
+its 12 bits.
 The window position (sum of the slips, positive later) is kept for the
 status.
 The shared unit takes the steps of the streams one at a time, lowest stream
@@ -247,14 +254,14 @@ A result (``pr_result_valid``) is used in states 4 and 5 only.
    * - ``pr_int_offset`` not 0
      - frequency step as above
    * - offset 0, ``pr_result_ok``
-     - drift rate update (state 5 only), then pending correction ``-16*p``,
+     - drift rate update (state 5 only), then pending correction ``16*p`` within 1024,
        failure count cleared; a stream in state 4 enters state 5 at once while
        it is still in symbol 2, and otherwise when the next symbol 1 starts
    * - offset 0, not ``pr_result_ok``
      - failure count up; the third failure in a row returns the stream to state 1
 
-The drift rate learns from the part of *p* that the pending correction did
-not already hold, ``e = 16*p + pending``.
+The drift rate learns from the part of the error that the pending correction
+did not already hold, ``e = c - 16*p``.
 When ``|e|`` is below 512 (32 samples), ``r += (e << 7) >>> cfg_loop[7:4]``,
 within 32767.
 At the reset value of the shift (4) this corrects about 60% of a drift in
@@ -283,9 +290,11 @@ equal the models' own, and no control output is unknown after reset.
 
 The case has 610,000 samples a stream (just over three frames).
 Each stream has its own delay, fractional offset and noise, stream 2 also has
-an integer offset of 2 carriers, tuner 1 drifts by 20 ppm, and the
-phase-reference stand-in takes stream 3's true window 100 samples early, the
-known failing case of the timing loop.
+an integer offset of 2 carriers, and tuner 1 drifts by 20 ppm.
+The phase-reference stand-in reports the fine timing from the true symbol
+ends, positive for an early window as the phase-reference unit does, and it
+takes stream 3's true window 100 samples early, so that stream 3's correction
+is cut to 64 samples and takes two frames.
 Streams 0, 2 and 3 acquire from the symbol grid in the first frame.
 Stream 1's memory is held by the demapper until too shortly before its next
 null for a grid, so it acquires by the search after the null, and it takes

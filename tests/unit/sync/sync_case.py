@@ -213,13 +213,14 @@ def main():
                     waiting[s] = None
             if request is not None:
                 tag, slope = request
+                slope &= 0xFFF
                 requests.append((s, n, tag, slope, checksum(ends[s].memory)))
                 if (tag >> 2) & 127 == 1:
                     frame_ends, freq = truth[s]
                     end = min(frame_ends, key=lambda e: abs(n - e))
                     lateness = n - end
                     signed_slope = slope - 4096 if slope >= 2048 else slope
-                    timing = (16 * lateness + signed_slope + 8) >> 4
+                    timing = (8 - 16 * lateness - signed_slope) >> 4
                     offset = (freq - loop.freq + 4096) >> 13
                     results[s] += 1
                     if (s == FALSE_OFFSET_STREAM

@@ -236,7 +236,8 @@ module tb_sync;
     return (a > b) ? a - b : b - a;
   endfunction
 
-  // Phase-reference stand-in: timing from the true symbol ends
+  // Phase-reference stand-in: timing from the true symbol ends, positive
+  // for an early window as the phase-reference unit reports it
   task automatic accept_request();
     request_t entry;
     int stream;
@@ -265,7 +266,7 @@ module tb_sync;
       if (stream == FALSE_OFFSET_STREAM && results[stream] == FALSE_OFFSET_RESULT) begin
         waiting_offset[stream] += 1;
       end
-      waiting_timing[stream] = (16 * lateness + slope + 8) >>> 4;
+      waiting_timing[stream] = (8 - 16 * lateness - slope) >>> 4;
       waiting_ok[stream] = (waiting_offset[stream] == 0) && (waiting_timing[stream] >= -1024) && (waiting_timing[stream] < 1024);
       if (waiting_offset[stream] != 0) begin
         waiting_timing[stream] = 0;
