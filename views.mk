@@ -97,4 +97,4 @@ views: $(VIEW_FILES)
 	@if [ -f $(FLOW_GDS) ]; then cp $(FLOW_GDS) $(VIEWS)/$(TOP).gds; echo "views: GDS copied from $(FLOW_GDS)"; \
 	else rm -f $(VIEWS)/$(TOP).gds; echo "views: no GDS yet, $(FLOW_GDS) is missing"; fi
 	@echo "views: written from $(VIEWS_DB) into $(VIEWS)"
-	@ls -l $(VIEW_FILES) $(wildcard $(VIEWS)/*.spef $(VIEWS)/*.gds)
+	@ls -l $(VIEW_FILES) $$(ls $(VIEWS)/*.spef $(VIEWS)/*.gds 2>/dev/null)
