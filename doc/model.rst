@@ -306,8 +306,8 @@ and the five cases take 2.9 MB.
      - 16,993
      - 585 kB
      - +60 ppm, +0.012 carriers, timing 9807.66
-     - -60 ppm, -0.009 carriers, timing 9808.34
-     - Generated. Sample-clock drift of opposite signs on the two tuners, decoded in the first frame with the drift uncorrected.
+     - -60 ppm, -0.009 carriers, timing 9808.2
+     - Generated. Sample-clock drift of opposite signs on the two tuners, decoded in the first frame with the drift uncorrected, and a window slip on each tuner when symbol 3 starts.
 
 The testbench presents one line every 128 clk_dsp cycles, so a case of 16,993
 lines takes 2.18 million cycles.
@@ -316,23 +316,28 @@ The 469 lines of ``tuner_offset`` are 60,032 clk_dsp cycles, which is the
 ensembles.
 At the DAB rate of 512 cycles a sample the same gap would be 117 samples.
 
-Drift of 60 ppm moves the timing by 0.153 samples a symbol.
-In ``drift`` the timing at the centre of the phase-reference window is 0.40
-samples from the nearest sample, towards the side to which the drift moves
-it, and 0.55 samples on symbol 2.
-A loop that follows the drift from symbol to symbol therefore slips the window
-before symbol 3, provided that it measured the phase-reference timing to
-within 0.2 samples.
-A loop that corrects the timing only on phase-reference symbols does not slip
-in this case, and it must decode symbols 2 and 3 with the drift uncorrected,
-which turns the edge carriers by 21 degrees from one symbol to the next.
-The block is such a loop in its first frame, because its sample-clock loop
-measures the rate from the second phase-reference result.
-No case of this length can force a slip on it, because the case has only one
-phase-reference symbol.
-Nor can drift alone force a slip from every starting timing, because that
-takes a whole sample of drift in two symbols (196 ppm), which turns the edge
-carriers by 69 degrees from one symbol to the next.
+Drift of 60 ppm moves the timing by 0.153 samples a symbol, which turns the
+edge carriers by 21 degrees from one symbol to the next while it is
+uncorrected.
+The block learns the drift rate from its second phase-reference result, so it
+decodes symbols 2 and 3 of ``drift`` with the drift uncorrected.
+Its symbol grid places each window to a whole sample before the null, and the
+drift moves the symbols by about 0.4 samples more before the phase-reference
+symbol.
+The timings of the case make the phase-reference timing of every stream come
+out a sample or two off (-1 and -2 on tuner 0, +1 and +1 on tuner 1).
+The loop controller slips each window by that amount when symbol 3 starts
+(Loop controller, section Sample-clock loop), so both tuners report a slip in
+symbol 3, and its soft bits must stay correct.
+Because the slip depends on the grid's whole-sample error, tuner 1's timing
+was chosen with the chain: at timings of 0.15 and 0.2 both of its streams
+slip, from 0.1 to 0.3 one of them does, and at 0.34 neither does.
+Drift alone cannot force a slip in a case of this length, because the loop
+measures no rate in the first frame, and at 100 ppm the uncorrected drift
+already gives bit errors in symbol 2 of the chain.
+The floating-point receiver, which follows the drift from symbol to symbol,
+finds the phase-reference symbol 0.40 and 0.26 samples from the nearest
+sample on the two tuners and slips each window before symbol 3 as well.
 
 Results
 -------
@@ -370,11 +375,11 @@ The floating-point receiver gives these results on the committed cases.
      - windows 469 lines apart
    * - ``drift``
      - 0 and 0, 31.3 and 32.9 degrees
-     - 0 and 0, 30.6 and 31.9 degrees
+     - 0 and 0, 30.7 and 32.1 degrees
      - one slip on each stream, before symbol 3
    * - ``drift``, timing held
      - 0 and 0, 12.6 and 14.1 degrees
-     - 0 and 0, 10.6 and 14.0 degrees
+     - 0 and 0, 10.8 and 14.3 degrees
      - no slip
 
 The floating-point receiver decodes tuner 1 of ``acquisition`` as well, which
@@ -404,22 +409,22 @@ with these results for symbols 2 and 3 of the first frame.
      - combined, 0 and 0 errors
      - combined, 0 and 0 errors
    * - ``drift``
-     - combined, 0 and 0 errors, no slip
-     - combined, 0 and 0 errors, no slip
+     - combined, 0 and 0 errors, slip in symbol 3
+     - combined, 0 and 0 errors, slip in symbol 3
 
-On cases of two frames the chain passes ``workload`` but fails ``drift``
+The windows of ``workload`` and ``tuner_offset`` slip when symbol 3 starts as
+well, on both tuners, because their phase-reference timings are a sample or
+two off.
+
+On cases of two frames the chain passes ``workload`` and ``drift``
 (``python3 -m model.cases drift --frame 1 --out build/frame1``, then
 ``python3 -m model.chain build/frame1/drift``).
-After a frame with the drift uncorrected the second phase-reference result
-gives a timing of -14 and -16 samples on tuner 0 and +12 on tuner 1.
-Symbol 2 of the second frame is then decoded without error, but symbol 3 has
-583 bit errors on tuner 0 and 15 on tuner 1.
-On tuner 0, stream 1 asks for a correction of 16 samples, which reaches the
-loop's fast step, so its window moves by 16 samples at once before symbol 3
-and the differential product across the move fails.
-Stream 0 asks for 14 samples and moves a sixteenth of a sample a symbol.
-Tuner 1 sends symbol 3 without a slip, and the cause of its 15 errors has not
-been traced.
+After a frame with the drift uncorrected, the second phase-reference result
+gives a timing of -12 samples on tuner 0 and +12 on tuner 1.
+Each window then slips by 12 samples when symbol 3 starts, with the slope
+stepped back by the same amount, and symbols 2 and 3 of the second frame are
+decoded without error.
+The correction itself waits for the next symbol 1.
 
 Tests
 -----
@@ -430,7 +435,10 @@ through the chain, asserting the outcome of each tuner in the table above.
 Two more chain runs drop the first 300 lines of ``workload``, which leaves
 tuner 0 silent in the first frame and decodes symbols 2 and 3 of the second,
 and one run inverts an expected bit, which the chain must count.
-The whole set takes about a minute on one thread, and the test set-up pins the
-numerical libraries to one thread.
+One run takes ``drift`` over two frames and asserts the second frame's
+results above.
+The whole set takes about three minutes on one thread, two of them for the
+two-frame ``drift`` run, and the test set-up pins the numerical libraries to
+one thread.
 No test is marked slow, so CI should run the set as one step with this
 command.

@@ -148,7 +148,7 @@ def case_specs(lead=LEAD_LINES):
                 ),
                 Tuner(
                     seed=502,
-                    start=start_for(0.34, lead, -60.0),
+                    start=start_for(0.2, lead, -60.0),
                     frequency_offset=-0.009,
                     drift_ppm=-60.0,
                     antennas=[Antenna(0.95, 2.5), Antenna(1.0, -0.1)],

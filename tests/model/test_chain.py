@@ -58,13 +58,36 @@ def test_tuner_offset_decodes_both_tuners(sent):
         assert all(result.combined.values())
 
 
-# The rate loop needs two phase-reference results, so in the first frame the
-# drift stays uncorrected and the window does not slip
-def test_drift_decodes_without_a_slip(sent):
+# Every stream's phase-reference timing is a sample off, so each window slips
+# when symbol 3 starts
+def test_drift_slips_before_symbol_3(sent):
     results, _ = sent["drift"]
     for result in results:
         assert error_free(result)
-        assert not any(result.slips.values())
+        assert result.slips == {2: False, 3: True}
+
+
+# The second phase-reference result finds the drift of a whole frame, about
+# 12 samples, and the windows slip back without breaking symbol 3's products
+def test_drift_decodes_the_second_frame():
+    spec = next(spec for spec in cases.case_specs() if spec.name == "drift")
+    samples, params, expected = cases.build(spec, frame=1)
+    print(f"running drift with frame 1 expected: {params[casefiles.PARAM_LINES]} lines")
+    results = chain.check(
+        np.rint(samples),
+        tables.twiddle_words(),
+        tables.deint_words(),
+        expected,
+        cases.FIRST_SYMBOL,
+        report=print,
+        frame=1,
+    )
+    for result in results:
+        assert error_free(result)
+        assert all(result.combined.values())
+        assert result.slips[3]
+        assert [abs(references[-1][2]) for references in result.references] == [12, 12]
+    assert chain.verdict(results, params) == []
 
 
 def test_short_lead_sends_nothing():
