@@ -65,8 +65,9 @@ generator wrote with ``--out``.
    build/tb/sim/tb +test=workload +period_ns=0.953674
 
 ``regmap`` and ``controllers`` finish in about a second.
-Every other run plays a whole second-frame case and takes about five minutes
-with Verilator on this machine, and about seven in the four-state simulator.
+Every other run plays a whole case and takes about 25 seconds with Verilator on
+this machine, and about 45 in the four-state simulator, so the twelve runs take
+about four minutes together.
 
 A run passes when its last line is ``BENCH PASS``.
 Every failed check prints a line that starts with ``BENCH FAIL`` and names the
@@ -123,10 +124,8 @@ Runs that play a case load both tables and ``CTRL`` first, with every stream
 enabled and antenna pairs combined as ``params.hex`` asks.
 The case files are described in the Reference model document, section Case
 files.
-A stream reaches tracking only on the phase-reference symbol of the frame after
-the one in which it found the null, so a case must expect the symbols of its
-second frame (``--frame 1``).
-Such a case takes about 26.6 million ``clk_dsp`` cycles.
+Each case holds about 17,000 lines, 2.2 million ``clk_dsp`` cycles at the
+bench's rate.
 One sample of every enabled stream follows every 128 ``clk_dsp`` cycles, which
 is the fastest rate that the block accepts.
 ``sb_ready`` is high in every cycle unless the table says otherwise.
@@ -292,9 +291,6 @@ Limits
 * The first symbol after a datapath reset needs a new acquisition, which the
   ``workload`` case is too short to reach, so ``reset_dsp`` holds later packets
   to framing only.
-* ``drift`` needs a window slip within the expected symbols.
-  A loop that learns the drift only from successive phase-reference symbols
-  cannot slip before the third frame, and no committed case reaches that far.
 * The offsets between the tuners are 60,032 cycles in ``tuner_offset``, 20,000 in
   ``table_collision`` and 45,000 in ``reset_reg``, where the bench delays
   tuner 1 itself.
