@@ -104,9 +104,9 @@ These checks run in the background of every run.
   A data word outside a packet fails, as does a 193rd data word or a soft value
   of -8.
 * The ``cut`` flag is held to what the link showed.
-  After a packet ends short, after a reset of the link from either side, and
-  after a tuner skips an expected symbol, the tuner's next header must have
-  ``cut`` set.
+  After a packet ends short, after a reset of the link from either side or of
+  the datapath, power-up included, and after a tuner skips an expected symbol,
+  the tuner's next header must have ``cut`` set.
   A ``cut`` flag with none of these before it fails.
 * Each expected symbol arrives at most once and in order, and its soft bits
   have at most the case's number of wrong signs.
@@ -255,7 +255,7 @@ The stand-in is not part of the project.
      - ``reg_ack`` fell while ``reg_req`` was still high
    * - ``cut`` clear in the first headers
      - ``workload``
-     - header after a cut symbol lacks the cut flag
+     - header lacks the cut flag owed since a cut, a link reset or power-up
    * - one soft bit of the wrong sign
      - ``workload``
      - 1 bit errors, the case allows 0
@@ -264,7 +264,7 @@ The stand-in is not part of the project.
      - data word holds the soft value -8
    * - a packet ending after 150 data words
      - ``workload``
-     - header after a cut symbol lacks the cut flag
+     - header lacks the cut flag owed since a cut, a link reset or power-up
    * - a symbol sent twice
      - ``workload``
      - sent expected symbol 0 twice
