@@ -157,7 +157,7 @@ Header word:
      - 0
    * - 3
      - slip
-     - the window of a stream of this symbol slipped by one sample
+     - the window of a stream of this symbol slipped
    * - 2
      - cut
      - the previous symbol of this tuner was cut short or dropped
@@ -191,7 +191,8 @@ The frame count of a tuner takes an arbitrary value when the tuner's first strea
 It then advances by one at each phase-reference symbol, modulo 4096, and a stream that reaches tracking while its partner tracks takes the partner's count.
 The two antennas of a tuner therefore always report the same frame.
 
-``slip`` is set when the window of a contributing stream moved by one sample at this symbol.
+``slip`` is set when the window of a contributing stream moved at this symbol.
+A slip is usually one or two samples, and at most 64 after a phase-reference symbol that measured a large timing error.
 The slip does not disturb the DQPSK product, so the soft bits of that symbol are as good as those of its neighbours.
 
 Cut symbols
