@@ -46,10 +46,39 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The specification feeds each supply at the block's pins on its M9 stripes, which is where sign-off feeds a block without sources.
+# The specification makes each supply's M9 stripes the block's pins, and the SoC may join a stripe anywhere along it.
+# Each rail is therefore fed on every one of its M9 stripes, at each crossing with an M8 stripe of the same net,
+# where the via stacks into the mesh stand (20 um apart both ways, from 22.16 um for VDD and 12.16 um for VSS).
 [power]
 mode = "func"
 workload = "test=workload"
+sources.VDD = [
+  ["M9", 22.16, 22.16], ["M9", 42.16, 22.16], ["M9", 62.16, 22.16], ["M9", 82.16, 22.16], ["M9", 102.16, 22.16], ["M9", 122.16, 22.16], ["M9", 142.16, 22.16], ["M9", 162.16, 22.16], ["M9", 182.16, 22.16], ["M9", 202.16, 22.16], ["M9", 222.16, 22.16], ["M9", 242.16, 22.16], ["M9", 262.16, 22.16],
+  ["M9", 22.16, 42.16], ["M9", 42.16, 42.16], ["M9", 62.16, 42.16], ["M9", 82.16, 42.16], ["M9", 102.16, 42.16], ["M9", 122.16, 42.16], ["M9", 142.16, 42.16], ["M9", 162.16, 42.16], ["M9", 182.16, 42.16], ["M9", 202.16, 42.16], ["M9", 222.16, 42.16], ["M9", 242.16, 42.16], ["M9", 262.16, 42.16],
+  ["M9", 22.16, 62.16], ["M9", 42.16, 62.16], ["M9", 62.16, 62.16], ["M9", 82.16, 62.16], ["M9", 102.16, 62.16], ["M9", 122.16, 62.16], ["M9", 142.16, 62.16], ["M9", 162.16, 62.16], ["M9", 182.16, 62.16], ["M9", 202.16, 62.16], ["M9", 222.16, 62.16], ["M9", 242.16, 62.16], ["M9", 262.16, 62.16],
+  ["M9", 22.16, 82.16], ["M9", 42.16, 82.16], ["M9", 62.16, 82.16], ["M9", 82.16, 82.16], ["M9", 102.16, 82.16], ["M9", 122.16, 82.16], ["M9", 142.16, 82.16], ["M9", 162.16, 82.16], ["M9", 182.16, 82.16], ["M9", 202.16, 82.16], ["M9", 222.16, 82.16], ["M9", 242.16, 82.16], ["M9", 262.16, 82.16],
+  ["M9", 22.16, 102.16], ["M9", 42.16, 102.16], ["M9", 62.16, 102.16], ["M9", 82.16, 102.16], ["M9", 102.16, 102.16], ["M9", 122.16, 102.16], ["M9", 142.16, 102.16], ["M9", 162.16, 102.16], ["M9", 182.16, 102.16], ["M9", 202.16, 102.16], ["M9", 222.16, 102.16], ["M9", 242.16, 102.16], ["M9", 262.16, 102.16],
+  ["M9", 22.16, 122.16], ["M9", 42.16, 122.16], ["M9", 62.16, 122.16], ["M9", 82.16, 122.16], ["M9", 102.16, 122.16], ["M9", 122.16, 122.16], ["M9", 142.16, 122.16], ["M9", 162.16, 122.16], ["M9", 182.16, 122.16], ["M9", 202.16, 122.16], ["M9", 222.16, 122.16], ["M9", 242.16, 122.16], ["M9", 262.16, 122.16],
+  ["M9", 22.16, 142.16], ["M9", 42.16, 142.16], ["M9", 62.16, 142.16], ["M9", 82.16, 142.16], ["M9", 102.16, 142.16], ["M9", 122.16, 142.16], ["M9", 142.16, 142.16], ["M9", 162.16, 142.16], ["M9", 182.16, 142.16], ["M9", 202.16, 142.16], ["M9", 222.16, 142.16], ["M9", 242.16, 142.16], ["M9", 262.16, 142.16],
+  ["M9", 22.16, 162.16], ["M9", 42.16, 162.16], ["M9", 62.16, 162.16], ["M9", 82.16, 162.16], ["M9", 102.16, 162.16], ["M9", 122.16, 162.16], ["M9", 142.16, 162.16], ["M9", 162.16, 162.16], ["M9", 182.16, 162.16], ["M9", 202.16, 162.16], ["M9", 222.16, 162.16], ["M9", 242.16, 162.16], ["M9", 262.16, 162.16],
+  ["M9", 22.16, 182.16], ["M9", 42.16, 182.16], ["M9", 62.16, 182.16], ["M9", 82.16, 182.16], ["M9", 102.16, 182.16], ["M9", 122.16, 182.16], ["M9", 142.16, 182.16], ["M9", 162.16, 182.16], ["M9", 182.16, 182.16], ["M9", 202.16, 182.16], ["M9", 222.16, 182.16], ["M9", 242.16, 182.16], ["M9", 262.16, 182.16],
+  ["M9", 22.16, 202.16], ["M9", 42.16, 202.16], ["M9", 62.16, 202.16], ["M9", 82.16, 202.16], ["M9", 102.16, 202.16], ["M9", 122.16, 202.16], ["M9", 142.16, 202.16], ["M9", 162.16, 202.16], ["M9", 182.16, 202.16], ["M9", 202.16, 202.16], ["M9", 222.16, 202.16], ["M9", 242.16, 202.16], ["M9", 262.16, 202.16],
+  ["M9", 22.16, 222.16], ["M9", 42.16, 222.16], ["M9", 62.16, 222.16], ["M9", 82.16, 222.16], ["M9", 102.16, 222.16], ["M9", 122.16, 222.16], ["M9", 142.16, 222.16], ["M9", 162.16, 222.16], ["M9", 182.16, 222.16], ["M9", 202.16, 222.16], ["M9", 222.16, 222.16], ["M9", 242.16, 222.16], ["M9", 262.16, 222.16],
+]
+sources.VSS = [
+  ["M9", 12.16, 12.16], ["M9", 32.16, 12.16], ["M9", 52.16, 12.16], ["M9", 72.16, 12.16], ["M9", 92.16, 12.16], ["M9", 112.16, 12.16], ["M9", 132.16, 12.16], ["M9", 152.16, 12.16], ["M9", 172.16, 12.16], ["M9", 192.16, 12.16], ["M9", 212.16, 12.16], ["M9", 232.16, 12.16], ["M9", 252.16, 12.16], ["M9", 272.16, 12.16],
+  ["M9", 12.16, 32.16], ["M9", 32.16, 32.16], ["M9", 52.16, 32.16], ["M9", 72.16, 32.16], ["M9", 92.16, 32.16], ["M9", 112.16, 32.16], ["M9", 132.16, 32.16], ["M9", 152.16, 32.16], ["M9", 172.16, 32.16], ["M9", 192.16, 32.16], ["M9", 212.16, 32.16], ["M9", 232.16, 32.16], ["M9", 252.16, 32.16], ["M9", 272.16, 32.16],
+  ["M9", 12.16, 52.16], ["M9", 32.16, 52.16], ["M9", 52.16, 52.16], ["M9", 72.16, 52.16], ["M9", 92.16, 52.16], ["M9", 112.16, 52.16], ["M9", 132.16, 52.16], ["M9", 152.16, 52.16], ["M9", 172.16, 52.16], ["M9", 192.16, 52.16], ["M9", 212.16, 52.16], ["M9", 232.16, 52.16], ["M9", 252.16, 52.16], ["M9", 272.16, 52.16],
+  ["M9", 12.16, 72.16], ["M9", 32.16, 72.16], ["M9", 52.16, 72.16], ["M9", 72.16, 72.16], ["M9", 92.16, 72.16], ["M9", 112.16, 72.16], ["M9", 132.16, 72.16], ["M9", 152.16, 72.16], ["M9", 172.16, 72.16], ["M9", 192.16, 72.16], ["M9", 212.16, 72.16], ["M9", 232.16, 72.16], ["M9", 252.16, 72.16], ["M9", 272.16, 72.16],
+  ["M9", 12.16, 92.16], ["M9", 32.16, 92.16], ["M9", 52.16, 92.16], ["M9", 72.16, 92.16], ["M9", 92.16, 92.16], ["M9", 112.16, 92.16], ["M9", 132.16, 92.16], ["M9", 152.16, 92.16], ["M9", 172.16, 92.16], ["M9", 192.16, 92.16], ["M9", 212.16, 92.16], ["M9", 232.16, 92.16], ["M9", 252.16, 92.16], ["M9", 272.16, 92.16],
+  ["M9", 12.16, 112.16], ["M9", 32.16, 112.16], ["M9", 52.16, 112.16], ["M9", 72.16, 112.16], ["M9", 92.16, 112.16], ["M9", 112.16, 112.16], ["M9", 132.16, 112.16], ["M9", 152.16, 112.16], ["M9", 172.16, 112.16], ["M9", 192.16, 112.16], ["M9", 212.16, 112.16], ["M9", 232.16, 112.16], ["M9", 252.16, 112.16], ["M9", 272.16, 112.16],
+  ["M9", 12.16, 132.16], ["M9", 32.16, 132.16], ["M9", 52.16, 132.16], ["M9", 72.16, 132.16], ["M9", 92.16, 132.16], ["M9", 112.16, 132.16], ["M9", 132.16, 132.16], ["M9", 152.16, 132.16], ["M9", 172.16, 132.16], ["M9", 192.16, 132.16], ["M9", 212.16, 132.16], ["M9", 232.16, 132.16], ["M9", 252.16, 132.16], ["M9", 272.16, 132.16],
+  ["M9", 12.16, 152.16], ["M9", 32.16, 152.16], ["M9", 52.16, 152.16], ["M9", 72.16, 152.16], ["M9", 92.16, 152.16], ["M9", 112.16, 152.16], ["M9", 132.16, 152.16], ["M9", 152.16, 152.16], ["M9", 172.16, 152.16], ["M9", 192.16, 152.16], ["M9", 212.16, 152.16], ["M9", 232.16, 152.16], ["M9", 252.16, 152.16], ["M9", 272.16, 152.16],
+  ["M9", 12.16, 172.16], ["M9", 32.16, 172.16], ["M9", 52.16, 172.16], ["M9", 72.16, 172.16], ["M9", 92.16, 172.16], ["M9", 112.16, 172.16], ["M9", 132.16, 172.16], ["M9", 152.16, 172.16], ["M9", 172.16, 172.16], ["M9", 192.16, 172.16], ["M9", 212.16, 172.16], ["M9", 232.16, 172.16], ["M9", 252.16, 172.16], ["M9", 272.16, 172.16],
+  ["M9", 12.16, 192.16], ["M9", 32.16, 192.16], ["M9", 52.16, 192.16], ["M9", 72.16, 192.16], ["M9", 92.16, 192.16], ["M9", 112.16, 192.16], ["M9", 132.16, 192.16], ["M9", 152.16, 192.16], ["M9", 172.16, 192.16], ["M9", 192.16, 192.16], ["M9", 212.16, 192.16], ["M9", 232.16, 192.16], ["M9", 252.16, 192.16], ["M9", 272.16, 192.16],
+  ["M9", 12.16, 212.16], ["M9", 32.16, 212.16], ["M9", 52.16, 212.16], ["M9", 72.16, 212.16], ["M9", 92.16, 212.16], ["M9", 112.16, 212.16], ["M9", 132.16, 212.16], ["M9", 152.16, 212.16], ["M9", 172.16, 212.16], ["M9", 192.16, 212.16], ["M9", 212.16, 212.16], ["M9", 232.16, 212.16], ["M9", 252.16, 212.16], ["M9", 272.16, 212.16],
+  ["M9", 12.16, 232.16], ["M9", 32.16, 232.16], ["M9", 52.16, 232.16], ["M9", 72.16, 232.16], ["M9", 92.16, 232.16], ["M9", 112.16, 232.16], ["M9", 132.16, 232.16], ["M9", 152.16, 232.16], ["M9", 172.16, 232.16], ["M9", 192.16, 232.16], ["M9", 212.16, 232.16], ["M9", 232.16, 232.16], ["M9", 252.16, 232.16], ["M9", 272.16, 232.16],
+]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
