@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts timing-final picture check-floorplan check-floorplan-bad equivalence early bench ci signoff signoff-clean clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts timing-final picture check-floorplan check-floorplan-bad equivalence early bench ci signoff clean FORCE
 
 all: place
 
@@ -164,6 +164,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off: every stage from an empty build folder to the GDS, the whole sign-off run, then the project's own checks
+signoff:
+	rm -rf $(FLOW)
+	$(MAKE) --no-print-directory $(FLOW)/final.gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)
