@@ -35,6 +35,7 @@
     "rtl/ofdm_phaseref_corr.sv",
     "rtl/ofdm_phaseref_peak.sv",
     "rtl/ofdm_regs.sv",
+    "rtl/ofdm_testmux.sv",
     "rtl/ofdm_rstsync.sv",
     "rtl/ofdm_sbfifo.sv",
     "rtl/ofdm_sram_2048x39.sv",

@@ -1,5 +1,6 @@
 rtl/ofdm_pkg.sv
 rtl/ofdm_sync.sv
+rtl/ofdm_testmux.sv
 rtl/ofdm_rstsync.sv
 rtl/ofdm_passthru.sv
 rtl/ofdm_clkmux.sv
