@@ -107,10 +107,11 @@ A read of any part reads the whole word and returns that part.
 You must therefore write parts 0, 1 and 2 before part 3 of the same entry.
 The staging registers have no reset.
 
-The datapath units serve a table request only when idle, so a table access can
-wait for one symbol's transforms, at most 60,000 ``clk_dsp`` cycles (about
-57 us).
-A requester must allow that long for ``reg_ack``.
+The datapath units serve a table request in the first cycle in which they do
+not use the table.
+The transform engine frees its table within 2,049 cycles and the demapper
+within 2, so a table access is acknowledged within 800 ``clk_reg`` cycles
+(4 us), as the Interface document states under Access time.
 
 Resets
 ------
