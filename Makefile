@@ -90,6 +90,8 @@ $(FLOW)/final.gds: $(FLOW)/final.def $(GDS_TECH)
 	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) -rd in_def=$(realpath $<) \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$(abspath $(FLOW)/final.tmp.gds) -rd tech_file=$(realpath $(GDS_TECH)) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@if grep -v 'DEF UNITS' $(LOGS)/gds.log | grep -m 3 '^Warning'; then \
+	  echo "gds: the merge dropped vias or shapes of the DEF"; rm $(FLOW)/final.tmp.gds; exit 1; fi
 	mv $(FLOW)/final.tmp.gds $@
 
 floorplan: $(FLOW)/2_floorplan.odb
