@@ -1,5 +1,7 @@
 include = "signoff/chennai_ofdm.limits.toml"
 design = "design.json"
+# Triple every time-out: the workload on the final netlist ran past 40 minutes on a shared machine.
+patience = 3
 
 [[mode]]
 name = "func"
