@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts timing-final picture check-floorplan check-floorplan-bad equivalence early bench ci signoff clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench ci signoff clean FORCE
 
 all: place
 
@@ -135,7 +135,7 @@ check-floorplan-bad: $(FLOW)/7_place.odb
 
 # Layout picture
 PICTURE_RESOLUTION = 0.35
-doc/layout.png: $(FLOW)/7_place.def flow/picture.tcl
+doc/layout.png: $(FLOW)/12_route.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 picture: doc/layout.png
