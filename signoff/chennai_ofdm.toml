@@ -1,7 +1,8 @@
 include = "signoff/chennai_ofdm.limits.toml"
 design = "design.json"
-# Triple every time-out: the workload on the final netlist ran past 40 minutes on a shared machine.
-patience = 3
+# Multiply every time-out by six: on a shared machine the workload on the final netlist ran past 40 minutes,
+# and the constraint audit of 1,500 ports had done half of them after 60.
+patience = 6
 
 [[mode]]
 name = "func"
