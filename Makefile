@@ -150,9 +150,10 @@ equivalence: $(FLOW)/7_place.v
 early: $(FLOW)/7_place.def
 	signoff run signoff/$(TOP).toml --early $<
 
-# Sign-off of the lock, the design description and the testbench
+# Sign-off of the lock, the design description, the testbench and its coverage
+SIGNOFF_JOBS ?= 8
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS)
 
 # Continuous integration, each step counted
 CI_STEPS = bench place timing equivalence early check-floorplan check-floorplan-bad
