@@ -1,8 +1,8 @@
 Runs
 ====
 
-Timing is at SS (0.63 V, 100 C) with 5% OCV, in functional mode on clk_dsp, with placement parasitics; runs before the clock tree use ideal clocks.
-Hold is the worst of the three modes.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, in functional mode on clk_dsp, with placement parasitics, or with parasitics extracted by sign-off where marked; runs before the clock tree use ideal clocks.
+Hold is the worst of the three modes, at SS until the fast corner was added, then at every corner.
 Area is that of the standard cells, without the SRAMs.
 
 .. list-table::
@@ -88,3 +88,23 @@ Area is that of the standard cells, without the SRAMs.
      - not routed in detail
      - 8,122
      - clock_tree.rst
+   * - First routed layout, first whole sign-off
+     - GDS
+     - 58,654
+     - +35.7 (extracted)
+     - 0
+     - -14.3 (shift, FF)
+     - 298 edges over the 25% reserve
+     - 0 (router); 230 M6.W.2 markers in the deck
+     - 8,891
+     - routing.rst
+   * - Ports buffered, hold and slew margins, grid stacks mended
+     - GDS
+     - 59,823
+     - +29.3 (extracted)
+     - 0
+     - +1.1 (func, FF)
+     - 66 edges over the 25% reserve
+     - 0 (router); deck not run
+     - 9,086
+     - routing.rst
