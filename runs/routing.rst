@@ -172,9 +172,9 @@ The checks that had ended:
    * - lock, design, size, structure, placement, grid, corners, macros
      - pass
      -
-   * - equiv, parasitics, lvs, routing, antenna
+   * - equiv, rtl, parasitics, lvs, routing, antenna
      - pass
-     - only their stale pending rows
+     - only their stale pending rows (rtl: 505 of 37,208 compare points rest on 20,000 random cycles)
    * - drc
      - open
      - 230 markers of M6.W.2 in the grid's via stacks; 63,032 markers in 15 rules that stock blocks break too; 140 of 696 windows checked
@@ -285,5 +285,5 @@ Not checked
 * DRC on the mended grid: the deck has not been run since the via stacks changed.
 * IR drop, power and gate simulation: the workload and gate-level runs did not end within their time-outs.
 * The constraint audit (sdc, exceptions, constrained, clocks) on the routed layout: it timed out in the first whole run and had not ended in a later one.
-* The mutant, rtl, goals and record checks of the first whole run, which had not ended.
+* The mutant, goals and record checks of the first whole run, which had not ended.
 * The first whole run was not made with ``--record``, so ``runs/signoff.csv`` does not exist yet.
