@@ -10,7 +10,7 @@ from model import dab
 PARAM_LINES = 0
 PARAM_SYMBOLS = 1
 PARAM_FIRST_SYMBOL = 2
-PARAM_FRAME_CHECK = 3
+PARAM_EXACT = 3
 PARAM_STREAM_MASK = 4
 PARAM_COMBINED = 5
 PARAM_MAX_ERRORS = 6
@@ -97,6 +97,19 @@ def pack_expected(bits):
     return words
 
 
+def pack_soft(soft_real, soft_imag):
+    """192 data words of one symbol as the link carries them, 4-bit two's complement nibbles."""
+    words = []
+    for word in range(WORDS_PER_SYMBOL):
+        value = 0
+        for part in range(8):
+            position = 8 * word + part
+            value |= (int(soft_real[position]) & 0xF) << (8 * part + 4)
+            value |= (int(soft_imag[position]) & 0xF) << (8 * part)
+        words.append(value)
+    return words
+
+
 def unpack_expected(words):
     if len(words) % WORDS_PER_SYMBOL:
         raise ValueError(f"{len(words)} expected words is not a whole number of symbols")
@@ -116,7 +129,8 @@ def unpack_expected(words):
     return symbols
 
 
-def write_case(folder, samples, params, expected, twiddle, deint):
+def write_case(folder, samples, params, expected, twiddle, deint, exact=None):
+    """Write a case; exact holds the data words of each tuner and the header words, if given."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "samples.hex", pack_samples(samples), 32)
@@ -125,6 +139,11 @@ def write_case(folder, samples, params, expected, twiddle, deint):
     for tuner, symbols in enumerate(expected):
         words = [word for bits in symbols for word in pack_expected(bits)]
         write_lines(folder / f"expect{tuner}.hex", words, 16)
+    if exact is not None:
+        soft, headers = exact
+        for tuner, words in enumerate(soft):
+            write_lines(folder / f"soft{tuner}.hex", words, 16)
+        write_lines(folder / "headers.hex", headers, 16)
     write_lines(folder / "params.hex", params, 8)
 
 

@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-from model import casefiles, dab, tables
+from model import casefiles, chain, dab, demap, tables
 from model.channel import Antenna, Tuner, receive
 from model.transmitter import Transmitter
 
@@ -183,13 +183,60 @@ def build(spec, frame=0):
     params[casefiles.PARAM_LINES] = lines
     params[casefiles.PARAM_SYMBOLS] = EXPECTED_SYMBOLS
     params[casefiles.PARAM_FIRST_SYMBOL] = FIRST_SYMBOL
-    params[casefiles.PARAM_FRAME_CHECK] = 0
+    params[casefiles.PARAM_EXACT] = 1
     params[casefiles.PARAM_STREAM_MASK] = 0xF
     params[casefiles.PARAM_COMBINED] = spec.combined_tuners
     params[casefiles.PARAM_MAX_ERRORS] = spec.max_errors
     params[casefiles.PARAM_USEFUL_END] = last_useful_line(spec.tuners[0], FIRST_SYMBOL, frame)
     params[casefiles.PARAM_TUNER_MASK] = spec.expected_tuners
     return np.stack(streams, axis=1), params, expected
+
+
+def exact_values(samples, params, twiddle, deint, report=print):
+    """Data words of each tuner and the headers of its expected symbols, as the chain sends them.
+
+    A tuner that the case does not expect gets zeros. The cut flag stays
+    clear, because the chain has no link.
+    """
+    mask = params[casefiles.PARAM_STREAM_MASK]
+    enabled = tuple(stream for stream in range(casefiles.STREAMS) if mask >> stream & 1)
+    receive_chain = chain.Chain(twiddle, deint, enabled)
+    receive_chain.run(np.rint(samples), report)
+
+    count = params[casefiles.PARAM_SYMBOLS]
+    first = params[casefiles.PARAM_FIRST_SYMBOL]
+    soft = []
+    headers = []
+    for tuner in range(2):
+        if not params[casefiles.PARAM_TUNER_MASK] >> tuner & 1:
+            soft.append([0] * (count * casefiles.WORDS_PER_SYMBOL))
+            headers.extend([0] * count)
+            continue
+
+        # Take the last frame that sent each symbol, as the chain's check does
+        sent = receive_chain.soft_bits(tuner)
+        words = []
+        for symbol in range(first, first + count):
+            keys = [key for key in sent if key[1] == symbol]
+            if not keys:
+                raise ValueError(f"the chain sends no symbol {symbol} on tuner {tuner}")
+            frame = keys[-1][0]
+            soft_real, soft_imag, combined, slip, antenna = sent[keys[-1]]
+            report(f"tuner {tuner} frame {frame} symbol {symbol}: combined {combined}, slip {slip}, antenna {antenna}")
+            words.extend(casefiles.pack_soft(soft_real, soft_imag))
+            headers.append(demap.header(tuner, frame, symbol, int(slip), 0, antenna, int(combined)))
+        soft.append(words)
+    return soft, headers
+
+
+def generate(spec, out, frame=0, report=print):
+    """Build a case, run the chain on it and write every file."""
+    samples, params, expected = build(spec, frame)
+    twiddle = tables.twiddle_words()
+    deint = tables.deint_words()
+    exact = exact_values(samples, params, twiddle, deint, lambda text: report(f"{spec.name}: {text}"))
+    casefiles.write_case(out / spec.name, samples, params, expected, twiddle, deint, exact)
+    return samples, params
 
 
 def main():
@@ -213,13 +260,10 @@ def main():
     if unknown:
         parser.error(f"unknown cases: {', '.join(sorted(unknown))}")
 
-    twiddle = tables.twiddle_words()
-    deint = tables.deint_words()
     for spec in specs:
         if arguments.names and spec.name not in arguments.names:
             continue
-        samples, params, expected = build(spec, arguments.frame)
-        casefiles.write_case(arguments.out / spec.name, samples, params, expected, twiddle, deint)
+        samples, params = generate(spec, arguments.out, arguments.frame)
         peak = int(np.max(np.abs(np.concatenate([samples.real, samples.imag]))))
         print(f"{spec.name}: {params[0]} lines, peak sample {peak}")
 

@@ -162,11 +162,16 @@ class Chain:
             heapq.heappop(self.events)[2]()
 
     def soft_bits(self, tuner):
-        """Soft values, combining and slip for each (frame, symbol) that the tuner sent."""
+        """Soft values, combining, slip and antenna for each (frame, symbol) that the tuner sent.
+
+        The antenna is the stream within the pair that sent a symbol alone,
+        and 0 on a combined symbol, as in the header.
+        """
         first, second = self.streams[2 * tuner], self.streams[2 * tuner + 1]
         symbols = {}
         for key in sorted(set(first.parked) | set(second.parked)):
-            parts = [stream.parked[key] for stream in (first, second) if key in stream.parked]
+            senders = [stream for stream in (first, second) if key in stream.parked]
+            parts = [stream.parked[key] for stream in senders]
             total_real = 0
             total_imag = 0
             for words, _ in parts:
@@ -174,7 +179,9 @@ class Chain:
                 total_real = total_real + real
                 total_imag = total_imag + imag
             slip = any(slip for _, slip in parts)
-            symbols[key] = (demap.soft(total_real), demap.soft(total_imag), len(parts) == 2, slip)
+            combined = len(parts) == 2
+            antenna = 0 if combined else senders[0].index & 1
+            symbols[key] = (demap.soft(total_real), demap.soft(total_imag), combined, slip, antenna)
         return symbols
 
 
@@ -217,7 +224,7 @@ def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled
             if not found:
                 result.errors.append((symbol, None))
                 continue
-            soft_real, soft_imag, combined, slip = found[-1]
+            soft_real, soft_imag, combined, slip, _ = found[-1]
             level = np.mean(np.abs(np.concatenate([soft_real, soft_imag])))
             report(
                 f"tuner {tuner} symbol {symbol}: combined {combined}, slip {slip}, "

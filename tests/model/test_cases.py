@@ -116,10 +116,7 @@ def test_truncated_case_is_refused(tmp_path):
 @pytest.mark.parametrize("name", NAMES)
 def test_generator_rewrites_committed_files(name, tmp_path):
     spec = next(spec for spec in cases.case_specs() if spec.name == name)
-    samples, params, expected = cases.build(spec)
-    twiddle = tables.twiddle_words()
-    deint = tables.deint_words()
-    casefiles.write_case(tmp_path / name, samples, params, expected, twiddle, deint)
+    cases.generate(spec, tmp_path)
     files = sorted(path.name for path in (cases.CASE_FOLDER / name).iterdir())
     _, mismatch, missing = filecmp.cmpfiles(
         cases.CASE_FOLDER / name, tmp_path / name, files, shallow=False
