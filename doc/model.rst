@@ -34,7 +34,7 @@ case can be decoded at all.
    * - ``model/casefiles.py``
      - reading and writing the case files
    * - ``model/cases.py``
-     - the case list and the generator
+     - the case list, the generator and the exact values of each case
 
 Frame
 -----
@@ -185,6 +185,9 @@ Case files
 
 ``python3 -m model.cases`` writes every case, and
 ``python3 -m model.cases NAME`` writes one.
+The generator builds the samples of a case, runs them through the
+bit-accurate chain and writes what the chain sends as the case's exact
+values, which takes about 10 seconds a case.
 The files are generated, and you should never edit them by hand.
 ``--lead`` sets the number of lines ahead of the null (default 6,648), and
 ``--frame 1`` runs the case on into the next frame and expects symbols 2 and 3
@@ -213,6 +216,12 @@ Each case is a folder ``tests/cases/NAME/`` with these files.
    * - ``expect0.hex``, ``expect1.hex``
      - 192 per expected symbol
      - hard bits of tuner 0 and tuner 1, 16 hex digits a data word
+   * - ``soft0.hex``, ``soft1.hex``
+     - 192 per expected symbol
+     - data words of tuner 0 and tuner 1 as the chain sends them, 16 hex digits
+   * - ``headers.hex``
+     - one per tuner and expected symbol, tuner 0 first
+     - header words as the chain sends them, 16 hex digits
    * - ``params.hex``
      - 9
      - case parameters, 8 hex digits each
@@ -224,6 +233,16 @@ Each nibble is 0 or 1.
 A bit of 0 means that the soft bit must be positive.
 Both expect files hold the bits that were sent, even for a tuner that is not
 expected to send.
+
+The soft files hold exactly the data words that the link must carry, each
+nibble being the 4-bit two's complement soft value at the same position as in
+the expect files.
+The headers follow the header layout of the Interface document, section
+Soft-bit link, with the frame count and the flags that the chain gives and
+the ``cut`` flag clear, because the chain has no link.
+A tuner that the case does not expect has zeros in both files.
+When a tuner sends an expected symbol in more than one frame, the last frame
+counts, as in the chain's own check.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +256,7 @@ expected to send.
    * - 2
      - symbol index of the first expected data symbol
    * - 3
-     - 0, the frame count is not checked
+     - 1, ``soft0.hex``, ``soft1.hex`` and ``headers.hex`` give exact values
    * - 4
      - stream enable mask
    * - 5
@@ -267,7 +286,7 @@ streams are enabled, the SNR is 30 dB and no bit error is allowed.
 The timing in the table is the fractional line at which the phase-reference
 symbol's useful part starts.
 Lines and sizes are those of the files that ``python3 -m model.cases`` writes,
-and the five cases take 2.9 MB.
+and the five cases take 3.0 MB.
 
 .. list-table::
    :header-rows: 1
@@ -280,31 +299,31 @@ and the five cases take 2.9 MB.
      - What it checks
    * - ``workload``
      - 16,993
-     - 585 kB
+     - 598 kB
      - +0.031 carriers, timing 9808.3
      - -0.024 carriers, timing 9808.3
      - Generated. Both tuners aligned and combined, small fractional offsets. The testbench measures ``symbol_cycles`` on it.
    * - ``acquisition``
      - 16,994
-     - 585 kB
+     - 598 kB
      - +0.018 carriers, timing 9807.6
      - +3.27 carriers, timing 9809.4
      - Generated. Tuner 1 has an integer offset of 3 carriers and a fraction, and must send nothing in this frame, while tuner 0 decodes.
    * - ``antenna_absent``
      - 16,993
-     - 585 kB
+     - 598 kB
      - -0.015 carriers, timing 9808.7, stream 1 noise only
      - +0.022 carriers, timing 9808.7
      - Generated. Tuner 0 sends stream 0 alone (not combined), tuner 1 combines.
    * - ``tuner_offset``
      - 17,462
-     - 600 kB
+     - 613 kB
      - +0.027 carriers, timing 9808.4
      - -0.033 carriers, timing 10277.4
      - Generated. Tuner 1 is 469 lines later than tuner 0.
    * - ``drift``
      - 16,993
-     - 585 kB
+     - 598 kB
      - +60 ppm, +0.012 carriers, timing 9807.66
      - -60 ppm, -0.009 carriers, timing 9808.2
      - Generated. Sample-clock drift of opposite signs on the two tuners, decoded in the first frame with the drift uncorrected, and a window slip on each tuner when symbol 3 starts.
@@ -437,7 +456,9 @@ tuner 0 silent in the first frame and decodes symbols 2 and 3 of the second,
 and one run inverts an expected bit, which the chain must count.
 One run takes ``drift`` over two frames and asserts the second frame's
 results above.
-The whole set takes about three minutes on one thread, two of them for the
+The generator check writes every case again, chain runs included, and
+compares each file with the committed one.
+The whole set takes about four minutes on one thread, two of them for the
 two-frame ``drift`` run, and the test set-up pins the numerical libraries to
 one thread.
 No test is marked slow, so CI should run the set as one step with this

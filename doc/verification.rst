@@ -7,6 +7,8 @@ It was written from the specification and not from the RTL.
 It plays a case of the reference model into the four sample streams, loads the
 tables and ``CTRL`` through the register port, takes the soft bits off the link
 and compares their signs with the bits that the case says were sent.
+It also compares every soft value and header with what the reference model's
+bit-accurate chain sends for the case.
 Every clock runs at its own period, and every reset is applied at its pin.
 The design stands once, as ``dut``, with its default parameters, and the bench
 never looks inside it.
@@ -112,10 +114,24 @@ These checks run in the background of every run.
   have at most the case's number of wrong signs.
   A soft value of 0 counts as wrong, whichever bit was sent.
   A tuner that the case expects to stay silent must send nothing.
+* When line 3 of ``params.hex`` is 1, every data word of an expected symbol
+  must equal the word of ``soft0.hex`` or ``soft1.hex`` at the same place, and
+  the header must equal the line of ``headers.hex`` in every bit but ``cut``.
+  The first eight differing soft values are listed with their tuner, symbol,
+  word and nibble, and the run counts them all.
+  Words of a cut packet that did arrive are compared as well.
 
 The frame count of a tuner starts at an arbitrary value, so the scoreboard
 takes the frame of the tuner's first header at the first expected symbol as its
 base, and numbers the expected symbols from there at 75 data symbols a frame.
+The exact comparison holds the frame field to the model's count as well.
+That is stricter than the Interface document, which leaves the first count
+free, and it holds because the block and the model both start the count at 0.
+
+The exact comparison runs in every run that plays a case but ``reset_dsp``,
+whose datapath starts over.
+In ``antenna`` it leaves out tuner 1's second symbol, because the bench
+replaces stream 3 by noise of its own there.
 
 Runs
 ----
@@ -277,6 +293,12 @@ The stand-in is not part of the project.
    * - no case folder
      - ``workload``
      - ``params.hex`` lacks line 0, and the case cannot be read
+
+The exact comparison was seen to fail in ``workload`` on copies of the case
+under ``build/``, once with one soft value of ``soft0.hex`` changed from -7 to
+-6 (listed as tuner 0, expected symbol 0, word 100, nibble 3), once with the
+``slip`` flag of tuner 0's second header cleared, and once with the last line
+of ``soft1.hex`` removed, which stops the run because the case cannot be read.
 
 Limits
 ------
