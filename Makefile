@@ -20,7 +20,7 @@ export CORE_UTILIZATION CORE_ASPECT CORE_MARGIN BAND_HEIGHT MACRO_HALO CAPTURE_C
 export FLOORPLAN_RECORD = $(REPORTS)/2_floorplan.record
 export RAIL_WIDTH M5_STRAP_WIDTH M5_STRAP_PITCH MESH_WIDTH MESH_PITCH TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS
 
-.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench ci signoff clean FORCE
+.PHONY: all synth floorplan grid scan gplace stitch place cts hold groute route gds final def timing timing-cts picture check-floorplan check-floorplan-bad equivalence early bench mutants ci signoff clean FORCE
 
 all: place
 
@@ -155,16 +155,36 @@ SIGNOFF_JOBS ?= 8
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS)
 
+# Mutants drawn into the RTL, each run through the bench until a run fails
+MUTANT_JOBS ?= 10
+mutants:
+	signoff run signoff/$(TOP).toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
+
 # Continuous integration, each step counted
+# Every demodulating run of a mutant takes about three minutes, so the mutant
+# check starts first and runs beside the other steps, which share the rest of
+# the cores.
 CI_STEPS = bench place timing equivalence early check-floorplan check-floorplan-bad
+CI_LOG = build/ci
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@echo "ci: mutants, beside the other steps"; \
+	{ start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutants > $(CI_LOG)/mutants.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOG)/mutants.result; } & \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
+	  if $(MAKE) --no-print-directory SIGNOFF_JOBS=4 $$step; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
 	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	echo "ci: waiting for the mutant check"; \
+	wait; \
+	grep -E '^(PASS|OPEN|FAIL|ERROR) |^ +(fail|note: survivor)|^SIGNOFF' $(CI_LOG)/mutants.log || true; \
+	if test -f $(CI_LOG)/mutants.result; then read result seconds < $(CI_LOG)/mutants.result; else result=FAILED; seconds=0; fi; \
+	echo "ci: mutants $$result in $$seconds s"; \
+	if test "$$result" = passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
