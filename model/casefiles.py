@@ -130,7 +130,7 @@ def unpack_expected(words):
 
 
 def write_case(folder, samples, params, expected, twiddle, deint, exact=None):
-    """Write a case; exact holds the data words of each tuner and the header words, if given."""
+    """Write a case; exact holds the data words of each tuner, the header words and the stream registers, if given."""
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "samples.hex", pack_samples(samples), 32)
@@ -140,10 +140,11 @@ def write_case(folder, samples, params, expected, twiddle, deint, exact=None):
         words = [word for bits in symbols for word in pack_expected(bits)]
         write_lines(folder / f"expect{tuner}.hex", words, 16)
     if exact is not None:
-        soft, headers = exact
+        soft, headers, registers = exact
         for tuner, words in enumerate(soft):
             write_lines(folder / f"soft{tuner}.hex", words, 16)
         write_lines(folder / "headers.hex", headers, 16)
+        write_lines(folder / "registers.hex", registers, 8)
     write_lines(folder / "params.hex", params, 8)
 
 

@@ -136,6 +136,29 @@ def case_specs(lead=LEAD_LINES):
             snr_db=30.0,
             noise_seed=4,
         ),
+        # Tuner 0 at half level keeps its soft values below the limit of 7.
+        # Stream 2's phase-reference response peaks between two samples, and
+        # tuner 1's phases put the imaginary parts of the two on either side
+        # of 1280, a boundary of the peak search's byte products.
+        CaseSpec(
+            name="low_level",
+            tuners=[
+                Tuner(
+                    seed=601,
+                    start=start_for(0.5, lead),
+                    frequency_offset=-0.021,
+                    antennas=[Antenna(0.5, 2.9), Antenna(0.4, -0.5)],
+                ),
+                Tuner(
+                    seed=602,
+                    start=start_for(0.5, lead),
+                    frequency_offset=0.017,
+                    antennas=[Antenna(0.9, -1.597), Antenna(1.0, 0.303)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=6,
+        ),
         CaseSpec(
             name="drift",
             tuners=[
@@ -193,10 +216,12 @@ def build(spec, frame=0):
 
 
 def exact_values(samples, params, twiddle, deint, report=print):
-    """Data words of each tuner and the headers of its expected symbols, as the chain sends them.
+    """Data words of each tuner, the headers of its expected symbols and the stream registers.
 
     A tuner that the case does not expect gets zeros. The cut flag stays
-    clear, because the chain has no link.
+    clear, because the chain has no link. The registers are STREAM_STATUS,
+    STREAM_FREQ and STREAM_TIMING of each stream in turn, as the loops hold
+    them once the case has ended.
     """
     mask = params[casefiles.PARAM_STREAM_MASK]
     enabled = tuple(stream for stream in range(casefiles.STREAMS) if mask >> stream & 1)
@@ -226,7 +251,11 @@ def exact_values(samples, params, twiddle, deint, report=print):
             words.extend(casefiles.pack_soft(soft_real, soft_imag))
             headers.append(demap.header(tuner, frame, symbol, int(slip), 0, antenna, int(combined)))
         soft.append(words)
-    return soft, headers
+
+    registers = []
+    for stream in receive_chain.streams:
+        registers.extend(stream.loop.status())
+    return soft, headers, registers
 
 
 def generate(spec, out, frame=0, report=print):

@@ -75,6 +75,25 @@ def test_drift_slips_each_tuner_once(decoded):
             assert len(slips) == 1
 
 
+def test_low_level_keeps_tuner_0_below_the_limit():
+    folder = cases.CASE_FOLDER / "low_level"
+    for name, limited in (("soft0.hex", True), ("soft1.hex", False)):
+        words = casefiles.read_lines(folder / name, 16)
+        nibbles = [(word >> (4 * part)) & 0xF for word in words for part in range(16)]
+        largest = max(min(nibble, 16 - nibble) for nibble in nibbles)
+        print(f"low_level {name}: largest soft magnitude {largest}")
+        assert (largest < 7) == limited
+
+
+def test_registers_follow_the_stream_states():
+    for name in NAMES:
+        words = casefiles.read_lines(cases.CASE_FOLDER / name / "registers.hex", 8)
+        assert len(words) == 12
+        states = [words[3 * stream] & 7 for stream in range(4)]
+        print(f"{name}: stream states {states}")
+        assert all(state in (1, 4, 5) for state in states)
+
+
 def test_drift_decodes_with_timing_held():
     errors, results = receiver.check_case(cases.CASE_FOLDER / "drift", report=print, follow_drift=False)
     assert all(count == 0 for counts in errors for _, count in counts)
