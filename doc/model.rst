@@ -222,6 +222,9 @@ Each case is a folder ``tests/cases/NAME/`` with these files.
    * - ``headers.hex``
      - one per tuner and expected symbol, tuner 0 first
      - header words as the chain sends them, 16 hex digits
+   * - ``registers.hex``
+     - 12
+     - ``STREAM_STATUS``, ``STREAM_FREQ`` and ``STREAM_TIMING`` of streams 0 to 3 in turn, as the chain's loops hold them when the case has ended, 8 hex digits
    * - ``params.hex``
      - 9
      - case parameters, 8 hex digits each
@@ -243,6 +246,9 @@ the ``cut`` flag clear, because the chain has no link.
 A tuner that the case does not expect has zeros in both files.
 When a tuner sends an expected symbol in more than one frame, the last frame
 counts, as in the chain's own check.
+The testbench compares the status and timing words of ``registers.hex`` with
+the block's registers, and prints the frequency word only, because the chain's
+differs from the block's by a few units.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +292,7 @@ streams are enabled, the SNR is 30 dB and no bit error is allowed.
 The timing in the table is the fractional line at which the phase-reference
 symbol's useful part starts.
 Lines and sizes are those of the files that ``python3 -m model.cases`` writes,
-and the five cases take 3.0 MB.
+and the six cases take 3.6 MB.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +327,12 @@ and the five cases take 3.0 MB.
      - +0.027 carriers, timing 9808.4
      - -0.033 carriers, timing 10277.4
      - Generated. Tuner 1 is 469 lines later than tuner 0.
+   * - ``low_level``
+     - 16,993
+     - 598 kB
+     - -0.021 carriers, timing 9808.5, antenna gains 0.5 and 0.4
+     - +0.017 carriers, timing 9808.5
+     - Generated. Tuner 0's soft values lie between 3 and 5 instead of at the limit of 7. Stream 2's phase-reference peak falls between two samples whose imaginary parts lie on either side of 1280.
    * - ``drift``
      - 16,993
      - 598 kB
@@ -334,6 +346,17 @@ The 469 lines of ``tuner_offset`` are 60,032 clk_dsp cycles, which is the
 60,000-cycle gap between the two tuners' transforms on frame-aligned
 ensembles.
 At the DAB rate of 512 cycles a sample the same gap would be 117 samples.
+
+At full level the products of the demapper are far above the soft-value
+limit, so nearly every soft value is 7 or -7 and a small arithmetic error goes
+unseen.
+Tuner 0 of ``low_level`` has antenna gains of 0.5 and 0.4, which divides the
+products by about four and puts its soft values between 3 and 5.
+The timing of 0.5 on both tuners puts the peak of every phase-reference
+response between two samples of nearly equal power.
+Tuner 1's antenna phases (-1.597 and 0.303 rad) were chosen with the chain so
+that the imaginary parts of stream 2's two samples are 1280 and 1279, whose
+high bytes (5 and 4) enter the peak search's byte products differently.
 
 Drift of 60 ppm moves the timing by 0.153 samples a symbol, which turns the
 edge carriers by 21 degrees from one symbol to the next while it is
@@ -392,6 +415,10 @@ The floating-point receiver gives these results on the committed cases.
      - 0 and 0, 41.3 and 41.2 degrees
      - 0 and 0, 40.4 and 40.7 degrees
      - windows 469 lines apart
+   * - ``low_level``
+     - 0 and 0, 41.4 and 41.2 degrees
+     - 0 and 0, 41.5 and 40.6 degrees
+     - every timing half a sample from the nearest sample
    * - ``drift``
      - 0 and 0, 31.3 and 32.9 degrees
      - 0 and 0, 30.7 and 32.1 degrees
@@ -427,6 +454,9 @@ with these results for symbols 2 and 3 of the first frame.
    * - ``tuner_offset``
      - combined, 0 and 0 errors
      - combined, 0 and 0 errors
+   * - ``low_level``
+     - combined, 0 and 0 errors, slip in symbol 3, mean soft magnitude 4.1
+     - combined, 0 and 0 errors, slip in symbol 3, mean soft magnitude 7.0
    * - ``drift``
      - combined, 0 and 0 errors, slip in symbol 3
      - combined, 0 and 0 errors, slip in symbol 3
@@ -456,6 +486,9 @@ tuner 0 silent in the first frame and decodes symbols 2 and 3 of the second,
 and one run inverts an expected bit, which the chain must count.
 One run takes ``drift`` over two frames and asserts the second frame's
 results above.
+Two more check that only tuner 0 of ``low_level`` stays below the soft-value
+limit, and that ``registers.hex`` of every case holds a state that a stream
+can end a case in (1, 4 or 5).
 The generator check writes every case again, chain runs included, and
 compares each file with the committed one.
 The whole set takes about four minutes on one thread, two of them for the
