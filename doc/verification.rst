@@ -347,6 +347,9 @@ unchanged RTL.
    * - tuner 1 keeps waiting for a partner that has left tracking
      - ``antenna``
      - tuner 1 symbol 1 flags 01, stream 2 should send it alone after stream 3 was disabled
+   * - tuner 1's choice of the second role inverted
+     - ``antenna``
+     - tuner 1 symbol 1 flags 01, stream 2 should send it alone after stream 3 was disabled
 
 Limits
 ------
@@ -402,6 +405,12 @@ These faults of the sign-off mutant check pass every run.
 * Bit 9 of the drift rate step cleared.
   The rate is learned from a phase-reference result in tracking, which comes
   a frame after acquisition.
+* Tuner 1 taking the first stream's products as finished at once.
+  A combined symbol still waits for the second stream's last product, which
+  comes later, and no case has tuner 1 send a symbol alone, whose readout would
+  then start too early.
+* Stream 0's pending lock held set.
+  The lock is read only when the next frame's phase-reference symbol starts.
 
 Project checks
 --------------
