@@ -108,3 +108,13 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); deck not run
      - 9,086
      - routing.rst
+   * - Second whole sign-off, every check but gate-level simulation and mutants
+     - GDS
+     - 59,823
+     - +29.3 (extracted)
+     - 0
+     - +1.1 (func, FF)
+     - 66 edges over the 25% reserve
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,086
+     - second_signoff.rst
