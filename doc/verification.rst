@@ -376,7 +376,18 @@ Limits
   With both tuners of ``workload`` at half level, 286 soft values of tuner 1's
   second symbol differ from the model by one step, so ``low_level`` keeps
   tuner 1 at full level, where its soft values lie at the limit.
-  Whether the model or the block is off has not been found.
+  The model is off, not the block.
+  Its chain always takes a symbol's fine-frequency angle, whereas the block
+  takes none when the transform has not finished reading the capture memory
+  by guard sample 128, as the Front end document (section Guard correlation
+  in tracking) says.
+  Streams 2 and 3, whose transforms start 25,800 and 38,700 cycles after the
+  request, skip their angles in ``workload``, and a trial model that holds the
+  read's end gave the block's ``STREAM_FREQ`` exactly there and in
+  ``acquisition`` to within one unit.
+  The rest of that unit comes from the model's phase-reference unit, which
+  serves streams in the order in which their transforms end and not the
+  lowest pending stream first.
 
 Surviving faults
 ~~~~~~~~~~~~~~~~
@@ -398,17 +409,21 @@ These faults of the sign-off mutant check pass every run.
   same cycles, so the fault cannot be seen.
 * The forward queue of the transform engine taking a request only below two
   entries instead of six.
-  A request then waits in the loop controller and is picked in stream order,
-  which equals the arrival order with aligned antennas, so only antennas that
-  end their useful parts in another order, with combining off, would show it.
-  The model has no mode without combining.
+  A request then waits in the loop controller's request register, and the
+  requests behind it wait in stream order.
+  Two forward transforms change places only when the register is full and two
+  more streams wait, which needs five transforms outstanding at once, and four
+  streams never ask for that many.
+  A trial case with combining off and the four useful parts ending 20 lines
+  apart in descending stream order passed on the RTL with this fault, with the
+  same 772 link words as on the unchanged RTL.
 * Bit 9 of the drift rate step cleared.
   The rate is learned from a phase-reference result in tracking, which comes
   a frame after acquisition.
 * Tuner 1 taking the first stream's products as finished at once.
   A combined symbol still waits for the second stream's last product, which
-  comes later, and no case has tuner 1 send a symbol alone, whose readout would
-  then start too early.
+  comes later, and no case has tuner 1 send a symbol alone before its first
+  stream's products are all written, whose readout would then start too early.
 * Stream 0's pending lock held set.
   The lock is read only when the next frame's phase-reference symbol starts.
 
