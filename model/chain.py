@@ -28,6 +28,10 @@ FORWARD_CYCLES = 12912
 INVERSE_CYCLES = 13419
 SEARCH_CYCLES = 21600
 
+# Stage 1 reads the 2048 capture words one a cycle, and the front end's
+# accesses, at most two a line, are granted first
+READ_CYCLES = 2100
+
 # Lines run after the last sample, for the last transforms
 DRAIN_LINES = 2000
 
@@ -38,6 +42,7 @@ class Stream:
     front: frontend.StreamFrontEnd = field(default_factory=frontend.StreamFrontEnd)
     loop: loops.StreamLoop = None
     previous: tuple = None
+    read_end: int = 0
     parked: dict = field(default_factory=dict)
     results: list = field(default_factory=list)
 
@@ -55,8 +60,11 @@ class Chain:
 
     Transforms are computed when they are requested and take effect
     when the schedule says they end. Forward transforms are served one
-    at a time in request order. The phase-reference unit serves one
-    stream at a time, and its inverse transform waits for the engine.
+    at a time in request order, and a stream's guard copies wait until
+    its transform has read the capture memory. The phase-reference unit
+    serves the lowest pending stream and finishes it before the next, and
+    its inverse transform queues behind the forward transforms requested
+    during the search.
     """
 
     def __init__(self, twiddle, deint, enabled=(0, 1, 2, 3)):
@@ -74,6 +82,8 @@ class Chain:
         self.sequence = 0
         self.engine_free = 0
         self.search_free = 0
+        self.pending = []
+        self.searching = False
         self.cycle = 0
 
     def schedule(self, cycle, action):
@@ -88,6 +98,7 @@ class Chain:
         words = [word & ((1 << 38) - 1) for word in stream.front.memory]
         _, real, imag = fft.forward(words, slope, self.table)
         start = max(self.cycle, self.engine_free)
+        stream.read_end = start + READ_CYCLES
         self.engine_free = start + FORWARD_CYCLES
         self.schedule(self.engine_free, lambda: self.carriers(stream, tag, real, imag))
 
@@ -104,23 +115,40 @@ class Chain:
         stream.parked[(frame, symbol)] = (parked, slip)
 
     def reference(self, stream):
-        """Offset search, then the inverse transform when the offset is 0."""
-        stored_real, stored_imag = stream.previous
-        offset = phaseref.integer_offset(stored_real, stored_imag, self.phases)
-        start = max(self.cycle, self.search_free)
+        """Queue the offset search of a stream's phase reference."""
+        self.pending.append((stream, stream.previous))
+        if not self.searching:
+            self.search(max(self.cycle, self.search_free))
+
+    def search(self, start):
+        """Offset search of the lowest pending stream, then the inverse transform when the offset is 0."""
+        lowest = min(range(len(self.pending)), key=lambda position: self.pending[position][0].index)
+        stream, stored = self.pending.pop(lowest)
+        self.searching = True
+        offset = phaseref.integer_offset(*stored, self.phases)
         finish = start + SEARCH_CYCLES
         if offset == 0:
-            values = phaseref.inverse_input(stored_real, stored_imag, self.phases)
+            values = phaseref.inverse_input(*stored, self.phases)
             response = fft.inverse(*values, self.table)
             timing, clear, _ = phaseref.peak(*response)
-            finish = max(finish, self.engine_free) + INVERSE_CYCLES
-            self.engine_free = finish
-            result = (0, clear, timing)
+            self.schedule(finish, lambda: self.inverse(stream, finish, (0, clear, timing)))
         else:
-            result = (offset, False, 0)
-        self.search_free = finish
+            self.schedule(finish, lambda: self.report(stream, finish, (offset, False, 0)))
+
+    def inverse(self, stream, request, result):
+        # Book the engine only when the search ends, so that forward transforms
+        # requested during the search go first, as in the engine's queue
+        finish = max(request, self.engine_free) + INVERSE_CYCLES
+        self.engine_free = finish
+        self.schedule(finish, lambda: self.report(stream, finish, result))
+
+    def report(self, stream, finish, result):
         stream.results.append(result)
-        self.schedule(finish, lambda: stream.loop.result(*result, self.partner(stream)))
+        stream.loop.result(*result, self.partner(stream))
+        self.search_free = finish
+        self.searching = False
+        if self.pending:
+            self.search(finish)
 
     def line(self, values):
         """One sample of every stream."""
@@ -136,7 +164,7 @@ class Chain:
                 address,
                 search,
                 loop.slip,
-                True,
+                self.cycle >= stream.read_end,
                 NULL_THRESHOLD,
             )
             request = loop.event(
