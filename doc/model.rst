@@ -171,9 +171,16 @@ takes effect when a simple schedule says that it ends.
 The engine has one butterfly and serves one transform at a time in request
 order, a forward transform taking 12,912 clk_dsp cycles and an inverse one
 13,419.
-The phase-reference unit serves one stream at a time and takes 21,600 cycles
-for the offset search, after which the stream's inverse transform waits for
-the engine.
+The phase-reference unit serves the lowest pending stream and takes 21,600
+cycles for the offset search.
+The stream's inverse transform then joins the engine's queue, behind any
+forward transform requested during the search.
+The chain also holds, for each stream, the cycle at which its forward
+transform will have read the capture memory, 2,100 cycles after the transform
+starts, and a symbol gives a fine-frequency angle only when that cycle has
+passed by guard sample 128, as in the front end.
+In the committed cases no guard sample 128 falls within 1,372 cycles of a
+read's end, so the read time need not be exact.
 Lines are 128 cycles apart, as in the testbench.
 The chain has no link, so it neither stalls nor cuts a symbol, and it pairs
 the two streams of a tuner whenever both parked the same frame and symbol.
@@ -246,9 +253,8 @@ the ``cut`` flag clear, because the chain has no link.
 A tuner that the case does not expect has zeros in both files.
 When a tuner sends an expected symbol in more than one frame, the last frame
 counts, as in the chain's own check.
-The testbench compares the status and timing words of ``registers.hex`` with
-the block's registers, and prints the frequency word only, because the chain's
-differs from the block's by a few units.
+The testbench compares the status, frequency and timing words of
+``registers.hex`` with the block's registers.
 
 .. list-table::
    :header-rows: 1

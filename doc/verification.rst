@@ -136,11 +136,10 @@ replaces stream 3 by noise of its own there and then disables it.
 At the end of ``workload``, ``acquisition``, ``backpressure``,
 ``table_collision``, ``antenna``, ``tuner_offset`` and ``drift`` the bench reads
 ``STREAM_STATUS``, ``STREAM_FREQ`` and ``STREAM_TIMING`` of every stream.
-``STREAM_STATUS`` and ``STREAM_TIMING`` must equal the words of
-``registers.hex``, which the model's loops hold once the case has ended.
-``STREAM_FREQ`` is printed beside the model's word and not compared, because the
-two differ by a few units (see Limits).
-``antenna`` leaves out stream 3, which it disables.
+All three must equal the words of ``registers.hex``, which the model's loops
+hold once the case has ended.
+``antenna`` leaves out stream 3, which it disables, and ``table_collision``
+leaves out tuner 1's ``STREAM_FREQ`` (see Limits).
 
 Most soft values of the cases lie at the limit of 7, so a one-step error in the
 transform or the demapper shows only where a value falls below it.
@@ -320,6 +319,9 @@ under ``build/``, once with one soft value of ``soft0.hex`` changed from -7 to
 -6 (listed as tuner 0, expected symbol 0, word 100, nibble 3), once with the
 ``slip`` flag of tuner 0's second header cleared, and once with the last line
 of ``soft1.hex`` removed, which stops the run because the case cannot be read.
+The ``STREAM_FREQ`` comparison was seen to fail in ``workload`` on a copy of
+the case with stream 2's word in ``registers.hex`` raised by 2, where the run
+reports that stream 2 reads -156 and the model holds -154.
 
 The checks of ``low_level``, the stream registers and the disabled partner
 were seen to fail on copies of the RTL under ``build/``, each with one fault
@@ -368,26 +370,19 @@ Limits
   ``table_collision`` and 45,000 in ``reset_reg``, where the bench delays
   tuner 1 itself.
   ``reset_reg`` checks the soft bits but not the timing registers.
-* ``STREAM_FREQ`` differs from the model's frequency word by up to 13 units on
-  a tracking stream (7 and 13 on streams 2 and 3 of ``workload``) and by up to
-  163 on a stream that waits after an integer offset (tuner 1 of
-  ``acquisition``), so the bench only prints it.
-  A result that ``low_level`` avoids may have the same cause.
-  With both tuners of ``workload`` at half level, 286 soft values of tuner 1's
-  second symbol differ from the model by one step, so ``low_level`` keeps
+* ``STREAM_FREQ`` is compared exactly only where the bench plays a case with
+  the timing that the model gave it.
+  ``table_collision`` delays tuner 1 by 20,000 cycles, which moves that
+  tuner's forward transforms in the engine's queue and so changes which of its
+  symbols give a fine-frequency angle.
+  Stream 2 then reads 98 where the model holds 90, so the run leaves out
+  tuner 1's word.
+  Every other run matches the model's word on every stream it reads.
+* With both tuners of ``workload`` at half level, 286 soft values of tuner 1's
+  second symbol differed from the model by one step, so ``low_level`` keeps
   tuner 1 at full level, where its soft values lie at the limit.
-  The model is off, not the block.
-  Its chain always takes a symbol's fine-frequency angle, whereas the block
-  takes none when the transform has not finished reading the capture memory
-  by guard sample 128, as the Front end document (section Guard correlation
-  in tracking) says.
-  Streams 2 and 3, whose transforms start 25,800 and 38,700 cycles after the
-  request, skip their angles in ``workload``, and a trial model that holds the
-  read's end gave the block's ``STREAM_FREQ`` exactly there and in
-  ``acquisition`` to within one unit.
-  The rest of that unit comes from the model's phase-reference unit, which
-  serves streams in the order in which their transforms end and not the
-  lowest pending stream first.
+  This was seen while the model still took an angle from every symbol, and it
+  has not been tried since.
 
 Surviving faults
 ~~~~~~~~~~~~~~~~
