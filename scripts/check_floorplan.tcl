@@ -37,12 +37,33 @@ expect "starting utilization" [expr {abs($utilization - $::env(CORE_UTILIZATION)
   [format "%.1f%% of %.1f x %.1f um, target %s%% unless the macro stack of %.1f um sets the height" \
     $utilization $core_width $core_height $::env(CORE_UTILIZATION) $stack_height]
 
+# Show the utilization of the cells in this database beside the starting one
+# The target is the starting utilization, synthesized cells and macros over the
+# core as the floorplan recorded them, so it is judged from that record on every
+# database. Tree and hold buffers raise the cell area after the floorplan, and
+# fillers and decaps cover every free site once routed, so this figure is only
+# reported.
+set cell_area 0.0
+set physical 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    incr physical
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "  info  cell utilization: %.1f%% in this database, cells and macros without %d taps, fillers and decaps, not judged" \
+  [expr {100.0 * $cell_area / ($core_width * $core_height)}] $physical]
+
 # Threshold mix: SLVT at most 32% of the cells
+# Taps, fillers and decaps carry no logic and are left out, so that fill does
+# not dilute the share of a routed layout.
 set counted 0
 set slvt 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     continue
   }
   incr counted
@@ -186,6 +207,40 @@ foreach net [$block getNets] {
 set grid_layers [lmap layer {M1 M2 M5 M8 M9} {expr {[dict exists $supply_layers $layer] ? [continue] : $layer}}]
 expect "supply grid" [expr {![llength $grid_layers] && ![llength $high_pins]}] \
   "supply shapes on [lsort [dict keys $supply_layers]], missing on [list $grid_layers], signal pins above M7: [list $high_pins]"
+
+# Signal wires and vias of a routed layout stay on M7 and below
+# A placed layout has no wires yet, and the routed check requires them.
+set wire_layers {}
+set high_shapes 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    dict incr wire_layers [$layer getName]
+    if {[$layer getRoutingLevel] > 7} {
+      incr high_shapes
+    }
+  }
+}
+set routed [expr {[info exists ::env(FLOORPLAN_ROUTED)] && $::env(FLOORPLAN_ROUTED)}]
+if {[dict size $wire_layers]} {
+  expect "signal wires" [expr {$high_shapes == 0}] "shapes and vias on [lsort [dict keys $wire_layers]], $high_shapes above M7"
+} elseif {$routed} {
+  expect "signal wires" 0 "none in a database that should be routed"
+}
 
 # Scan chains: trace each from scan_in to scan_out
 proc clock_port {term} {

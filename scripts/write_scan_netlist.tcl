@@ -8,6 +8,6 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
 }
 read_db $::env(STAGE_IN)
 
-# Keep scan_out on the ports and leave out the taps, which have no logic
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST_OUT)
+# Keep scan_out on the ports and leave out taps, fillers and decaps, which have no logic
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_OUT)
 puts "write_scan_netlist: $::env(NETLIST_OUT)"
