@@ -15,20 +15,25 @@ FLOW_GDS = $(FLOW)/final.gds
 FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FAST_LIBS
 
-.PHONY: clock-report clock-report-bad pin-order pin-order-bad views
+.PHONY: clock-report clock-report-final clock-report-bad pin-order pin-order-bad views
 
 # Skew and insertion delay of clk_dsp and clk_noc in func and capture, at SS and FF
+CLOCK_DB = $(VIEWS_DB)
 CLOCK_BOUNDS =
 CLOCK_LOGS = $(VIEWS)/clock
 
 clock-report: THREADS = $(VIEWS_THREADS)
 clock-report:
 	@mkdir -p $(CLOCK_LOGS)
-	VIEWS_DB=$(VIEWS_DB) CLOCK_LOGS=$(CLOCK_LOGS) CLOCK_TOOL="$(PNR)" tclsh scripts/clock_report.tcl $(CLOCK_BOUNDS) | tee $(CLOCK_LOGS)/report.txt
+	VIEWS_DB=$(CLOCK_DB) CLOCK_LOGS=$(CLOCK_LOGS) CLOCK_TOOL="$(PNR)" tclsh scripts/clock_report.tcl $(CLOCK_BOUNDS) | tee $(CLOCK_LOGS)/report.txt
 
-# The same figures judged against a skew bound of 10 ps, which the tree cannot meet
+# The same figures from the routed database alone, which make signoff judges
+clock-report-final:
+	@$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_LOGS=$(VIEWS)/clock_final
+
+# The routed database's figures judged against a skew bound of 10 ps, which the tree cannot meet
 clock-report-bad:
-	@if $(MAKE) --no-print-directory clock-report CLOCK_BOUNDS="--skew 10" CLOCK_LOGS=$(VIEWS)/clock_bad; then \
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_BOUNDS="--skew 10" CLOCK_LOGS=$(VIEWS)/clock_bad; then \
 	  echo "clock-report-bad: FAIL, the report passed a skew bound of 10 ps"; exit 1; fi
 	@grep -q '^clock_report: clk_dsp func ss: skew .* above 10 ps' $(VIEWS)/clock_bad/report.txt
 	@echo "clock-report-bad: PASS, the report failed on a skew bound of 10 ps"
