@@ -188,9 +188,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: every stage from an empty build folder to the GDS, the whole sign-off run, then the project's own checks
+# Sign-off: every stage from an empty build folder to the GDS, the whole sign-off run, then the project's own checks on the routed database
 signoff:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(CHECKS)
 	$(MAKE) --no-print-directory $(FLOW)/final.gds
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
