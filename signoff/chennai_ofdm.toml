@@ -21,6 +21,15 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+# The neighbours' pin orders stand committed in doc/handoff, and make views writes them again from the final database.
+[[rebuilt]]
+committed = "doc/handoff/west_pins.csv"
+built = "build/views/handoff/west_pins.csv"
+
+[[rebuilt]]
+committed = "doc/handoff/east_pins.csv"
+built = "build/views/handoff/east_pins.csv"
+
 [[timing.clock]]
 name = "clk_dsp"
 modes = ["shift"]
