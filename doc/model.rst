@@ -197,8 +197,8 @@ bit-accurate chain and writes what the chain sends as the case's exact
 values, which takes about 10 seconds a case.
 The files are generated, and you should never edit them by hand.
 ``--lead`` sets the number of lines ahead of the null (default 6,648), and
-``--frame 1`` runs the case on into the next frame and expects symbols 2 and 3
-of that frame instead.
+``--frame 1`` runs the case on into the next frame and expects the same data
+symbols of that frame instead.
 Use ``--out`` with either, to write to a folder under ``build/``.
 A case of two frames holds 213,601 lines (7.0 MB) and takes 27.3 million
 clk_dsp cycles at the testbench's rate, so it is not committed.
@@ -292,13 +292,19 @@ is the margin.
 With ``--lead 6440`` the chain still passes on every case, and with
 ``--lead 6430`` stream 0 of ``acquisition`` waits for the next frame, so
 tuner 0 sends stream 1 alone.
-A case ends 32 lines after the useful part of symbol 3 of the later tuner.
-Symbols 2 and 3 of the first frame are expected from both tuners, all four
-streams are enabled, the SNR is 30 dB and no bit error is allowed.
+A case ends 32 lines after the useful part of its last expected symbol on the
+later tuner.
+It expects the first frame's data symbols from symbol 2 on, as many as the
+testbench's runs of the case check: one in ``acquisition`` and
+``tuner_offset``, three in ``traffic`` and two in the others.
+The lines before the first data symbol's useful part ends, about 14,400, are
+the same in every case, so each symbol left out saves 2552 lines (326,656
+clk_dsp cycles at the testbench's rate).
+All four streams are enabled, the SNR is 30 dB and no bit error is allowed.
 The timing in the table is the fractional line at which the phase-reference
 symbol's useful part starts.
 Lines and sizes are those of the files that ``python3 -m model.cases`` writes,
-and the six cases take 3.6 MB.
+and the seven cases take 4.1 MB.
 
 .. list-table::
    :header-rows: 1
@@ -315,9 +321,15 @@ and the six cases take 3.6 MB.
      - +0.031 carriers, timing 9808.3
      - -0.024 carriers, timing 9808.3
      - Generated. Both tuners aligned and combined, small fractional offsets. The testbench measures ``symbol_cycles`` on it.
+   * - ``traffic``
+     - 19,545
+     - 695 kB
+     - as ``workload``
+     - as ``workload``
+     - Generated. The tuners of ``workload`` with other noise and three expected symbols, for the runs that lose symbols on purpose (link stall and resets) and need a whole symbol after the loss.
    * - ``acquisition``
-     - 16,994
-     - 598 kB
+     - 14,442
+     - 501 kB
      - +0.018 carriers, timing 9807.6
      - +3.27 carriers, timing 9809.4
      - Generated. Tuner 1 has an integer offset of 3 carriers and a fraction, and must send nothing in this frame, while tuner 0 decodes.
@@ -328,8 +340,8 @@ and the six cases take 3.6 MB.
      - +0.022 carriers, timing 9808.7
      - Generated. Tuner 0 sends stream 0 alone (not combined), tuner 1 combines.
    * - ``tuner_offset``
-     - 17,462
-     - 613 kB
+     - 14,910
+     - 516 kB
      - +0.027 carriers, timing 9808.4
      - -0.033 carriers, timing 10277.4
      - Generated. Tuner 1 is 469 lines later than tuner 0.
@@ -409,17 +421,21 @@ The floating-point receiver gives these results on the committed cases.
      - 0 and 0, 40.9 and 40.7 degrees
      - 0 and 0, 40.7 and 41.3 degrees
      -
+   * - ``traffic``
+     - 0, 0 and 0, 40.5, 41.1 and 41.1 degrees
+     - 0, 0 and 0, 41.4, 41.0 and 41.6 degrees
+     -
    * - ``acquisition``
-     - 0 and 0, 41.3 and 40.5 degrees
-     - 0 and 0, 41.5 and 41.0 degrees
+     - 0, 41.9 degrees
+     - 0, 40.1 degrees
      - integer offset 3 found on streams 2 and 3
    * - ``antenna_absent``
      - 0 and 0, 40.2 and 39.9 degrees
      - 0 and 0, 40.9 and 41.4 degrees
      - stream 1 not acquired
    * - ``tuner_offset``
-     - 0 and 0, 41.3 and 41.2 degrees
-     - 0 and 0, 40.4 and 40.7 degrees
+     - 0, 40.8 degrees
+     - 0, 40.2 degrees
      - windows 469 lines apart
    * - ``low_level``
      - 0 and 0, 41.4 and 41.2 degrees
@@ -440,7 +456,7 @@ The model has no multipath, no fading and no fixed-point effects, and the
 margins above are those of floating-point arithmetic.
 
 ``python3 -m model.chain tests/cases/NAME`` passes on every committed case
-with these results for symbols 2 and 3 of the first frame.
+with these results for the expected symbols of the first frame.
 
 .. list-table::
    :header-rows: 1
@@ -451,15 +467,18 @@ with these results for symbols 2 and 3 of the first frame.
    * - ``workload``
      - combined, 0 and 0 errors
      - combined, 0 and 0 errors
+   * - ``traffic``
+     - combined, 0, 0 and 0 errors
+     - combined, 0, 0 and 0 errors
    * - ``acquisition``
-     - combined, 0 and 0 errors
+     - combined, 0 errors
      - nothing sent, offset 3 reported on streams 2 and 3
    * - ``antenna_absent``
      - stream 0 alone, 0 and 0 errors, no phase-reference result on stream 1
      - combined, 0 and 0 errors
    * - ``tuner_offset``
-     - combined, 0 and 0 errors
-     - combined, 0 and 0 errors
+     - combined, 0 errors
+     - combined, 0 errors
    * - ``low_level``
      - combined, 0 and 0 errors, slip in symbol 3, mean soft magnitude 4.1
      - combined, 0 and 0 errors, slip in symbol 3, mean soft magnitude 7.0
@@ -467,7 +486,7 @@ with these results for symbols 2 and 3 of the first frame.
      - combined, 0 and 0 errors, slip in symbol 3
      - combined, 0 and 0 errors, slip in symbol 3
 
-The windows of ``workload`` and ``tuner_offset`` slip when symbol 3 starts as
+The windows of ``workload`` and ``traffic`` slip when symbol 3 starts as
 well, on both tuners, because their phase-reference timings are a sample or
 two off.
 

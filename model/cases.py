@@ -11,9 +11,8 @@ from model.transmitter import Transmitter
 
 CASE_FOLDER = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
-# Data symbols checked in every case
+# First data symbol checked in every case
 FIRST_SYMBOL = dab.FIRST_DATA_SYMBOL
-EXPECTED_SYMBOLS = 2
 
 # Lines kept after the last useful part
 TAIL_LINES = 32
@@ -53,28 +52,43 @@ class CaseSpec:
     expected_tuners: int = 0b11
     combined_tuners: int = 0b11
     max_errors: int = 0
+    # Expected data symbols, as many as the testbench's run of the case checks
+    symbols: int = 2
+
+
+def workload_tuners(lead):
+    return [
+        Tuner(
+            seed=101,
+            start=start_for(0.3, lead),
+            frequency_offset=0.031,
+            antennas=[Antenna(1.0, 0.4), Antenna(0.85, -1.9)],
+        ),
+        Tuner(
+            seed=102,
+            start=start_for(0.3, lead),
+            frequency_offset=-0.024,
+            antennas=[Antenna(0.9, 2.2), Antenna(1.0, 0.9)],
+        ),
+    ]
 
 
 def case_specs(lead=LEAD_LINES):
     return [
         CaseSpec(
             name="workload",
-            tuners=[
-                Tuner(
-                    seed=101,
-                    start=start_for(0.3, lead),
-                    frequency_offset=0.031,
-                    antennas=[Antenna(1.0, 0.4), Antenna(0.85, -1.9)],
-                ),
-                Tuner(
-                    seed=102,
-                    start=start_for(0.3, lead),
-                    frequency_offset=-0.024,
-                    antennas=[Antenna(0.9, 2.2), Antenna(1.0, 0.9)],
-                ),
-            ],
+            tuners=workload_tuners(lead),
             snr_db=30.0,
             noise_seed=1,
+        ),
+        # The runs that lose symbols on purpose need a third one that arrives
+        # whole after the loss.
+        CaseSpec(
+            name="traffic",
+            tuners=workload_tuners(lead),
+            snr_db=30.0,
+            noise_seed=7,
+            symbols=3,
         ),
         CaseSpec(
             name="acquisition",
@@ -96,6 +110,7 @@ def case_specs(lead=LEAD_LINES):
             noise_seed=2,
             expected_tuners=0b01,
             combined_tuners=0b01,
+            symbols=1,
         ),
         CaseSpec(
             name="antenna_absent",
@@ -135,6 +150,7 @@ def case_specs(lead=LEAD_LINES):
             ],
             snr_db=30.0,
             noise_seed=4,
+            symbols=1,
         ),
         # Tuner 0 at half level keeps its soft values below the limit of 7.
         # Stream 2's phase-reference response peaks between two samples, and
@@ -190,7 +206,7 @@ def last_useful_line(tuner, symbol, frame=0):
 
 def build(spec, frame=0):
     """Samples, params and expected bits of one case, expecting symbols of the given frame."""
-    last_symbol = FIRST_SYMBOL + EXPECTED_SYMBOLS - 1
+    last_symbol = FIRST_SYMBOL + spec.symbols - 1
     ends = [last_useful_line(tuner, last_symbol, frame) for tuner in spec.tuners]
     lines = max(ends) + 1 + TAIL_LINES
     generator = np.random.default_rng(spec.noise_seed)
@@ -204,7 +220,7 @@ def build(spec, frame=0):
 
     params = [0] * casefiles.PARAM_COUNT
     params[casefiles.PARAM_LINES] = lines
-    params[casefiles.PARAM_SYMBOLS] = EXPECTED_SYMBOLS
+    params[casefiles.PARAM_SYMBOLS] = spec.symbols
     params[casefiles.PARAM_FIRST_SYMBOL] = FIRST_SYMBOL
     params[casefiles.PARAM_EXACT] = 1
     params[casefiles.PARAM_STREAM_MASK] = 0xF
@@ -273,7 +289,7 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="folder of the case folders")
     parser.add_argument(
-        "--frame", type=int, default=0, help="frame whose symbols 2 and 3 are expected (default 0)"
+        "--frame", type=int, default=0, help="frame whose data symbols are expected (default 0)"
     )
     parser.add_argument(
         "--lead",

@@ -34,8 +34,9 @@ def test_case_files_are_well_formed(name):
 @pytest.mark.parametrize("name", NAMES)
 def test_float_receiver_decodes_every_tuner(name, decoded):
     errors, results = decoded[name]
+    symbols = casefiles.read_case(cases.CASE_FOLDER / name).params[casefiles.PARAM_SYMBOLS]
     for tuner, counts in enumerate(errors):
-        assert [count for _, count in counts] == [0, 0], f"tuner {tuner}: {counts}"
+        assert [count for _, count in counts] == [0] * symbols, f"tuner {tuner}: {counts}"
 
 
 @pytest.mark.parametrize("name", NAMES)

@@ -17,14 +17,21 @@ def sent():
     return outcomes
 
 
-def error_free(result):
-    return result.errors == [(2, 0), (3, 0)]
+def error_free(result, symbols=2):
+    return result.errors == [(cases.FIRST_SYMBOL + number, 0) for number in range(symbols)]
 
 
 @pytest.mark.parametrize("name", NAMES)
 def test_chain_meets_case_params(name, sent):
     _, faults = sent[name]
     assert faults == []
+
+
+def test_traffic_combines_three_symbols(sent):
+    results, _ = sent["traffic"]
+    for result in results:
+        assert error_free(result, symbols=3)
+        assert all(result.combined.values())
 
 
 def test_workload_combines_both_tuners(sent):
@@ -36,7 +43,7 @@ def test_workload_combines_both_tuners(sent):
 
 def test_acquisition_tuner_1_sends_nothing(sent):
     results, _ = sent["acquisition"]
-    assert error_free(results[0])
+    assert error_free(results[0], symbols=1)
     assert all(results[0].combined.values())
     assert results[1].packets == []
     assert [references[0][0] for references in results[1].references] == [3, 3]
@@ -54,7 +61,7 @@ def test_antenna_absent_tuner_0_sends_one_antenna(sent):
 def test_tuner_offset_decodes_both_tuners(sent):
     results, _ = sent["tuner_offset"]
     for result in results:
-        assert error_free(result)
+        assert error_free(result, symbols=1)
         assert all(result.combined.values())
 
 
