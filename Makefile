@@ -133,12 +133,18 @@ check-floorplan-bad: $(FLOW)/7_place.odb
 	@grep FAIL $(LOGS)/check_bad_floorplan.log
 	@echo "check_floorplan: failed on the broken design, as it should"
 
-# Layout picture
-PICTURE_RESOLUTION = 0.35
-doc/layout.png: $(FLOW)/12_route.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
-picture: doc/layout.png
+# Layout picture, from the routed DEF as it stands, so that drawing never starts the flow
+# The viewer's image is cut to 32 colours, which keeps the committed file small.
+PICTURE_DIR = build/picture
+PICTURE_DEF = $(FLOW)/12_route.def
+PICTURE_RESOLUTION = 0.25
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: no routed DEF at $(PICTURE_DEF)"; exit 1; }
+	@mkdir -p $(PICTURE_DIR)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_DIR)/layout.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1 || { tail -20 $(PICTURE_DIR)/picture.log; exit 1; }
+	magick $(PICTURE_DIR)/layout.png +dither -colors 32 -set comment "Drawn by flow/picture.tcl (make picture) from $(notdir $(PICTURE_DEF))" PNG8:doc/layout.png
+	@ls -l doc/layout.png
 
 # Equivalence of the placed netlist with the RTL
 $(FLOW)/7_place.v: $(FLOW)/7_place.odb flow/write_netlist.tcl
