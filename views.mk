@@ -4,18 +4,15 @@ VIEWS = build/views
 VIEWS_THREADS = 2
 
 # Latest stage of the layout unless given, the final database once there is one
-# No target here lists a database as a prerequisite, so that make never starts
-# the layout flow from these targets. Each recipe checks the file instead.
 LATEST_STAGE = $(lastword $(shell ls $(FLOW)/[0-9]*_*.odb 2>/dev/null | sort -V))
 VIEWS_DB ?= $(firstword $(wildcard $(FLOW)/final.odb) $(LATEST_STAGE))
-SCAN_STAGE_DB = $(FLOW)/6_stitch.odb
 FLOW_GDS = $(FLOW)/final.gds
 
 # Fast corner, the one that hold is checked at
 FAST_LIBS ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 export FAST_LIBS
 
-.PHONY: clock-report clock-report-final clock-report-bad pin-order pin-order-bad views
+.PHONY: clock-report clock-report-final clock-report-bad pin-order pin-order-bad views views-load
 
 # Skew and insertion delay of clk_dsp and clk_noc in func and capture, at SS and FF
 CLOCK_DB = $(VIEWS_DB)
@@ -38,13 +35,31 @@ clock-report-bad:
 	@grep -q '^clock_report: clk_dsp func ss: skew .* above 10 ps' $(VIEWS)/clock_bad/report.txt
 	@echo "clock-report-bad: PASS, the report failed on a skew bound of 10 ps"
 
-# Pin orders of the west and east edges, committed beside the documents
-PIN_ORDER_DIR = doc/handoff
+# Database stamp
+# No target here lists a database as a prerequisite, so that make never starts
+# the layout flow from these targets. The stamp changes only when the database
+# does, and the views depend on it instead.
+VIEWS_STAMP = $(VIEWS)/database
 
-pin-order: THREADS = $(VIEWS_THREADS)
-pin-order:
-	@mkdir -p $(PIN_ORDER_DIR)
-	VIEWS_DB=$(VIEWS_DB) PIN_ORDER_DIR=$(PIN_ORDER_DIR) $(PNR) scripts/pin_order.tcl 2>&1 | grep -E '^pin_order|Error'
+$(VIEWS_STAMP): FORCE
+	@mkdir -p $(@D)
+	@test -f $(VIEWS_DB) || { echo "views: no database at $(VIEWS_DB)"; exit 1; }
+	@stat -L -c '%n %s %Y' $(VIEWS_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views: taking $(VIEWS_DB)"; fi
+
+# Pin orders of the west and east edges
+# The committed copies in doc/handoff are these, and sign-off compares the two.
+PIN_ORDER_DIR = doc/handoff
+PIN_ORDERS = $(VIEWS)/handoff/west_pins.csv $(VIEWS)/handoff/east_pins.csv
+
+$(PIN_ORDERS) pin-order-bad: THREADS = $(VIEWS_THREADS)
+$(PIN_ORDERS) &: $(VIEWS_STAMP) scripts/pin_order.tcl
+	@mkdir -p $(VIEWS)/handoff
+	VIEWS_DB=$(VIEWS_DB) PIN_ORDER_DIR=$(VIEWS)/handoff $(PNR) scripts/pin_order.tcl > $(VIEWS)/handoff/pin_order.log 2>&1 || { grep -E '^pin_order|Error' $(VIEWS)/handoff/pin_order.log; exit 1; }
+	@grep '^pin_order' $(VIEWS)/handoff/pin_order.log
+
+pin-order: $(PIN_ORDERS)
+	cp $(PIN_ORDERS) $(PIN_ORDER_DIR)/
 
 # The pin orders of a layout whose west pin of pt_we_in[7] sits one track too high
 PIN_BAD_DB = $(VIEWS)/bad/moved_pin.odb
@@ -56,50 +71,82 @@ $(PIN_BAD_DB): tests/cases/views/move_pin.tcl FORCE
 	STAGE_IN=$(VIEWS_DB) STAGE_OUT=$@.tmp $(PNR) tests/cases/views/move_pin.tcl > $(VIEWS)/bad/move_pin.log 2>&1 || { tail -20 $(VIEWS)/bad/move_pin.log; exit 1; }
 	@mv $@.tmp $@
 pin-order-bad: $(PIN_BAD_DB)
-	@if $(MAKE) --no-print-directory pin-order VIEWS_DB=$(PIN_BAD_DB) PIN_ORDER_DIR=$(VIEWS)/bad > $(VIEWS)/bad/pin_order.log 2>&1; then \
+	@if VIEWS_DB=$(PIN_BAD_DB) PIN_ORDER_DIR=$(VIEWS)/bad $(PNR) scripts/pin_order.tcl > $(VIEWS)/bad/pin_order.log 2>&1; then \
 	  echo "pin-order-bad: FAIL, the pin orders passed a pin out of line"; exit 1; fi
 	@grep 'pt_we_in\[7\] at' $(VIEWS)/bad/pin_order.log
 	@echo "pin-order-bad: PASS, the pin orders failed on a pin out of line"
 
-# Views: abstract, netlists, timing models and SPEF at each corner, constraints and GDS
-MODEL_SDC = $(VIEWS)/model_func.sdc
-VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_scan.v \
-  $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(foreach mode,$(MODES),$(VIEWS)/sdc/$(mode).sdc)
+# Views: GDS, abstract, final netlist, SPEF and timing model at each corner, constraints of each mode
+VIEW_GDS = $(VIEWS)/$(TOP).gds
+VIEW_LEF = $(VIEWS)/$(TOP).lef
+VIEW_NETLIST = $(VIEWS)/$(TOP).v
+VIEW_SPEFS = $(VIEWS)/$(TOP)_ss.spef $(VIEWS)/$(TOP)_ff.spef
+VIEW_LIBS = $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS)/sdc/$(mode).sdc)
+VIEW_FILES = $(VIEW_GDS) $(VIEW_LEF) $(VIEW_NETLIST) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(PIN_ORDERS)
+MODEL_SDC = $(VIEWS)/model/func.sdc
 
-$(VIEW_FILES) $(MODEL_SDC): THREADS = $(VIEWS_THREADS)
+$(VIEW_FILES): THREADS = $(VIEWS_THREADS)
 
 define write_view
 	@mkdir -p $(@D)
-	@test -f $(1) || { echo "views: no database at $(1)"; exit 1; }
-	VIEWS_DB=$(1) VIEW=$(2) VIEW_OUT=$@.tmp $(3) $(PNR) scripts/write_views.tcl > $(VIEWS)/$(notdir $@).log 2>&1 || { tail -20 $(VIEWS)/$(notdir $@).log; exit 1; }
+	VIEWS_DB=$(VIEWS_DB) VIEW=$(1) VIEW_OUT=$@.tmp $(2) $(PNR) scripts/write_views.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@mv $@.tmp $@
-	@grep '^write_views' $(VIEWS)/$(notdir $@).log
+	@grep '^write_views' $@.log
 endef
 
-$(VIEWS)/$(TOP).lef: scripts/write_views.tcl FORCE
-	$(call write_view,$(VIEWS_DB),abstract)
-$(VIEWS)/$(TOP).v: scripts/write_views.tcl FORCE
-	$(call write_view,$(VIEWS_DB),netlist)
-$(VIEWS)/$(TOP)_scan.v: scripts/write_views.tcl FORCE
-	$(call write_view,$(SCAN_STAGE_DB),netlist)
+# Copy the flow's merged GDS, which this file never builds
+$(VIEW_GDS): FORCE
+	@mkdir -p $(@D)
+	@test -f $(FLOW_GDS) || { echo "views: no GDS at $(FLOW_GDS)"; exit 1; }
+	@if ! cmp -s $(FLOW_GDS) $@; then cp $(FLOW_GDS) $@.tmp && mv $@.tmp $@ && echo "views: GDS copied from $(FLOW_GDS)"; fi
+
+$(VIEW_LEF): $(VIEWS_STAMP) scripts/write_views.tcl
+	$(call write_view,abstract)
+$(VIEW_NETLIST): $(VIEWS_STAMP) scripts/write_views.tcl
+	$(call write_view,netlist)
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS_STAMP) scripts/write_views.tcl
+	$(call write_view,parasitics,VIEW_CORNER=$*)
+
+# Resolve each mode's port budgets on the final trees, so that the constraints stand without the sign-off helper
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc $(VIEW_SPEFS) scripts/write_views.tcl
+	$(call write_view,constraints,VIEW_MODE=$* VIEW_SPEF_SS=$(word 1,$(VIEW_SPEFS)) VIEW_SPEF_FF=$(word 2,$(VIEW_SPEFS)))
 
 # Leave set_driving_cell out of the model's constraints, or every arc counts the driver's delay
-$(MODEL_SDC): constraints/func.sdc
+$(MODEL_SDC): $(VIEWS)/sdc/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@.tmp
 	@! cmp -s $< $@.tmp
 	@mv $@.tmp $@
 
 # Write each corner in a session of its own, so that neither view takes the other's delays
-$(VIEWS)/$(TOP)_%.lib: $(MODEL_SDC) scripts/write_views.tcl FORCE
-	$(call write_view,$(VIEWS_DB),timing,VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$(basename $@).spef)
-
-$(VIEWS)/sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(MODEL_SDC) scripts/write_views.tcl
+	$(call write_view,timing,VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$<)
 
 views: $(VIEW_FILES)
-	@if [ -f $(FLOW_GDS) ]; then cp $(FLOW_GDS) $(VIEWS)/$(TOP).gds; echo "views: GDS copied from $(FLOW_GDS)"; \
-	else rm -f $(VIEWS)/$(TOP).gds; echo "views: no GDS yet, $(FLOW_GDS) is missing"; fi
 	@echo "views: written from $(VIEWS_DB) into $(VIEWS)"
-	@ls -l $(VIEW_FILES) $$(ls $(VIEWS)/*.spef $(VIEWS)/*.gds 2>/dev/null)
+	@ls -l $(VIEW_FILES)
+
+# Every view read back in fresh sessions, as the SoC reads it
+VIEWS_LOAD = $(VIEWS)/load
+
+LOAD_SDC_DIR = $(VIEWS)/sdc
+LOAD_PYTHON = $(or $(PYTHON_EXE),python3)
+
+views-load views-load-bad: THREADS = $(VIEWS_THREADS)
+views-load: $(VIEW_FILES) scripts/load_views.tcl
+	@mkdir -p $(VIEWS_LOAD)
+	VIEWS=$(VIEWS) VIEWS_LOAD=$(VIEWS_LOAD) LOAD_SDC_DIR=$(LOAD_SDC_DIR) LOAD_TOOL="$(PNR)" LOAD_PYTHON=$(LOAD_PYTHON) \
+	  tclsh scripts/load_views.tcl | tee $(VIEWS_LOAD)/report.txt
+
+# The same load with a functional constraint file whose clk_dsp reference register does not exist
+LOAD_BAD = $(VIEWS)/load_bad
+views-load-bad: $(VIEW_FILES)
+	@mkdir -p $(LOAD_BAD)/sdc
+	cp $(VIEW_SDCS) $(LOAD_BAD)/sdc/
+	sed -i 's/-reference_pin \[get_pins {u_fft\.[^}]*}\]/-reference_pin [get_pins {u_fft.no_such_register\/CLK}]/' $(LOAD_BAD)/sdc/func.sdc
+	@! cmp -s $(VIEWS)/sdc/func.sdc $(LOAD_BAD)/sdc/func.sdc
+	@if $(MAKE) --no-print-directory views-load VIEWS_LOAD=$(LOAD_BAD) LOAD_SDC_DIR=$(LOAD_BAD)/sdc > $(LOAD_BAD)/make.log 2>&1; then \
+	  echo "views-load-bad: FAIL, the load passed a reference pin that matches nothing"; exit 1; fi
+	@grep -m 3 'no_such_register' $(LOAD_BAD)/report.txt
+	@echo "views-load-bad: PASS, the load failed on a reference pin that matches nothing"

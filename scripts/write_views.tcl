@@ -2,22 +2,44 @@
 set view $::env(VIEW)
 set out $::env(VIEW_OUT)
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
-set libraries [expr {$corner eq "ss" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 
-# Read the kit at one corner and the database
+# Read the kit, at one corner or, for the constraints, at both
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $libraries $::env(MACRO_LIBS)] {
-  read_liberty $lib
+if {$view eq "constraints"} {
+  define_corners ss ff
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib [concat [expr {$corner eq "ss" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
+
+# Read the database
 read_db $::env(VIEWS_DB)
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 set block [ord::get_db_block]
+set database [file tail $::env(VIEWS_DB)]
 puts "write_views: $view view of $::env(VIEWS_DB)"
+
+# Views other than the abstract and the netlist need the routed wires
+proc require_routing {block} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      return
+    }
+  }
+  error "write_views: $::env(VIEWS_DB) is not routed, and the hand-off views come from the routed block"
+}
 
 switch $view {
   abstract {
@@ -40,37 +62,56 @@ switch $view {
     # Leave out taps, fillers and decaps, which carry no logic
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out
   }
+  parasitics {
+    # Extract the routed wires with the kit's rules, which are the same at every corner
+    require_routing $block
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out
+  }
   timing {
+    require_routing $block
+    read_spef $::env(VIEW_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
+    write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $out
+  }
+  constraints {
+    # Resolve the port budgets on the built trees, at both corners at once,
+    # so that the reference register lies near the mean arrival at each
+    require_routing $block
+    read_spef -corner ss $::env(VIEW_SPEF_SS)
+    read_spef -corner ff $::env(VIEW_SPEF_FF)
+    set ::clock_tree_built 1
+    set mode $::env(VIEW_MODE)
+    read_sdc constraints/$mode.sdc
+    write_sdc -digits 4 $out.written
 
-    # Extract once routed and hand the SPEF over too, else take the placement estimate
-    set routed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        set routed 1
-        break
+    # Drop the slow library's name from the drivers, so that the file reads at either corner alone
+    set channel [open $out.written]
+    set text [read $channel]
+    close $channel
+    file delete $out.written
+    set dropped [regsub -all {(set_driving_cell) -library \S+ } $text {\1 } text]
+    puts "write_views: library name taken off $dropped driving cells"
+    set forbidden [list /opt/signoff build/]
+    if {[file type build] eq "link"} {
+      lappend forbidden [file readlink build]
+    }
+    foreach path $forbidden {
+      if {[string first $path $text] >= 0} {
+        error "write_views: the written constraints still hold '$path'"
       }
     }
-    set spef $::env(VIEW_SPEF)
-    file delete $spef
-    if {$routed} {
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-      write_spef $spef.tmp
-      read_spef $spef.tmp
-      file rename -force $spef.tmp $spef
-      puts "write_views: extracted parasitics in $spef"
-    } else {
-      source $::env(PLATFORM_DIR)/setRC.tcl
-      set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-      set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-      estimate_parasitics -placement
-      puts "write_views: not routed, so the model takes the placement estimate and no SPEF is written"
+    if {[regexp -line {^\s*source\M} $text]} {
+      error "write_views: the written constraints still source a file"
     }
-
-    write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $out
+    set channel [open $out w]
+    puts $channel "# chennai_ofdm $mode mode: constraints/$mode.sdc with every port budget resolved on $database"
+    puts $channel "# Times are in ps and capacitances in fF, the units of the kit's Liberty."
+    puts -nonewline $channel $text
+    close $channel
   }
   default {
     error "write_views: no view named $view"
