@@ -139,14 +139,17 @@ views-load: $(VIEW_FILES) scripts/load_views.tcl
 	VIEWS=$(VIEWS) VIEWS_LOAD=$(VIEWS_LOAD) LOAD_SDC_DIR=$(LOAD_SDC_DIR) LOAD_TOOL="$(PNR)" LOAD_PYTHON=$(LOAD_PYTHON) \
 	  tclsh scripts/load_views.tcl | tee $(VIEWS_LOAD)/report.txt
 
-# The same load with a functional constraint file whose clk_dsp reference register does not exist
+# The same load with a functional constraint file whose clk_dsp reference register does not exist,
+# and a shift file that sources the sign-off helper again
 LOAD_BAD = $(VIEWS)/load_bad
 views-load-bad: $(VIEW_FILES)
 	@mkdir -p $(LOAD_BAD)/sdc
 	cp $(VIEW_SDCS) $(LOAD_BAD)/sdc/
 	sed -i 's/-reference_pin \[get_pins {u_fft\.[^}]*}\]/-reference_pin [get_pins {u_fft.no_such_register\/CLK}]/' $(LOAD_BAD)/sdc/func.sdc
 	@! cmp -s $(VIEWS)/sdc/func.sdc $(LOAD_BAD)/sdc/func.sdc
+	echo 'source /opt/signoff/sdc.tcl' >> $(LOAD_BAD)/sdc/shift.sdc
 	@if $(MAKE) --no-print-directory views-load VIEWS_LOAD=$(LOAD_BAD) LOAD_SDC_DIR=$(LOAD_BAD)/sdc > $(LOAD_BAD)/make.log 2>&1; then \
-	  echo "views-load-bad: FAIL, the load passed a reference pin that matches nothing"; exit 1; fi
-	@grep -m 3 'no_such_register' $(LOAD_BAD)/report.txt
-	@echo "views-load-bad: PASS, the load failed on a reference pin that matches nothing"
+	  echo "views-load-bad: FAIL, the load passed a reference pin that matches nothing and a helper sourced"; exit 1; fi
+	@grep -m 2 'no_such_register' $(LOAD_BAD)/report.txt
+	@grep -m 2 'shift.sdc:[0-9]* names /opt/signoff' $(LOAD_BAD)/report.txt
+	@echo "views-load-bad: PASS, the load failed on a reference pin that matches nothing and on a helper sourced"

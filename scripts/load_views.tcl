@@ -198,6 +198,29 @@ proc judge {} {
   set failures {}
   set rows [dict create]
 
+  # Look for anything that ties the hand-off constraints to this machine or the sign-off command
+  set forbidden [list /opt/signoff build/]
+  if {[file type build] eq "link"} {
+    lappend forbidden [file readlink build]
+  }
+  foreach mode $modes {
+    set sdc $::env(LOAD_SDC_DIR)/$mode.sdc
+    set channel [open $sdc]
+    set number 0
+    foreach line [split [read $channel] \n] {
+      incr number
+      foreach path $forbidden {
+        if {[string first $path $line] >= 0} {
+          lappend failures "$sdc:$number names $path"
+        }
+      }
+      if {[regexp {^\s*source\M} $line]} {
+        lappend failures "$sdc:$number sources a file"
+      }
+    }
+    close $channel
+  }
+
   # Time the netlist with the hand-off constraints and with their sources
   foreach mode $modes {
     foreach corner $corners {
@@ -320,7 +343,7 @@ print(len(top), top[0].name, f"{box.left:.3f} {box.bottom:.3f} {box.width():.3f}
     puts "load_views: FAIL [llength $failures] faults"
     exit 1
   }
-  puts "load_views: PASS every view read without a warning, the hand-off constraints time the netlist as their sources do, and the model times every interface"
+  puts "load_views: PASS every view read without a warning, the hand-off constraints stand alone and time the netlist as their sources do, and the model times every interface"
 }
 
 proc format_ps {value} {
