@@ -104,9 +104,7 @@
     "plusargs": [
       "+test=workload",
       "+test=acquisition",
-      "+test=reset_dsp",
-      "+test=reset_noc",
-      "+test=reset_reg",
+      "+test=resets",
       "+test=backpressure",
       "+test=table_collision",
       "+test=antenna",

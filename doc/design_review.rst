@@ -62,7 +62,7 @@ Limits, errors and mode changes
      - A cut symbol (deadline reached, or a reset of one side flushing the FIFO) left the link without framing, and a receiver that counts 192 words after a header stayed out of step for good.
      - high
      - ``sb_first`` marks every header word, and the next header flags the cut.
-     - ``+test=backpressure``, ``+test=reset_dsp`` and ``+test=reset_noc`` (the bench's receiver resynchronizes at the next ``sb_first``)
+     - ``+test=backpressure`` (a stall longer than a symbol) and ``+test=resets`` (the bench's receiver resynchronizes at the next ``sb_first``)
    * - L2
      - A glitch-free mux at each controller needs edges on the input that it leaves, and scan_clk stops after shift, so capture gave no pulses.
      - high
@@ -82,7 +82,7 @@ Limits, errors and mode changes
      - A reset of one side moved a Gray pointer by several bits at once under the running side, which then sent stale words.
      - medium
      - A reset handshake between the two sides of the FIFO, with the pointers cleared only when both have stopped.
-     - ``+test=reset_dsp`` and ``+test=reset_noc``, with pulses longer and shorter than the synchronizer, no word sent twice or stale
+     - ``+test=resets``, with ``rst_noc_n`` and ``rst_dsp_n`` pulses longer and shorter than the synchronizer, no word sent twice or stale
    * - L6
      - The cyclic-prefix sums of a stream entering acquisition started from stale memory.
      - low
@@ -92,7 +92,7 @@ Limits, errors and mode changes
      - Symbols dropped under rst_dsp_n cannot be counted in a register that the same reset clears.
      - low
      - They are not counted, which the Interface document states. The next header flags the cut.
-     - ``+test=reset_dsp``
+     - ``+test=resets``
    * - L8
      - The fall of scan_en at the scan-enable pins was untimed in capture.
      - low
@@ -173,12 +173,12 @@ Second review
      - A long reset of one side of the FIFO can hang the link, and a write-side reset can make the read side send old words.
      - high
      - An explicit request and acknowledge reset. The pointers hold until the other side confirms that it has stopped, then both are cleared, and both sides stay in reset until both domain resets have ended.
-     - ``+test=reset_noc`` and ``+test=reset_dsp`` (a long reset and a pulse shorter than the synchronizer latency), the FIFO unit test
+     - ``+test=resets`` (a long reset and a pulse shorter than the synchronizer latency on each side of the FIFO), the FIFO unit test
    * - S4
      - An asynchronous reset assertion can corrupt the tables that must survive it, because SRAM addresses and enables change inside their setup window.
      - high
      - The clk_dsp reset's assertion is synchronized as well as its release, the SRAMs are quieted four cycles before the flops are cleared, and that path is timed.
-     - ``+test=reset_dsp`` (tables intact afterwards), sign-off's timing group in every mode
+     - ``+test=resets`` (tables intact afterwards), sign-off's timing group in every mode
    * - S5
      - Antennas that lock in different frames have different frame counts, so they may never be combined again, and both might send.
      - medium

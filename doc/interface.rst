@@ -216,6 +216,34 @@ Symbols lost to a reset of the ``clk_dsp`` domain are not counted, because the c
 No symbol is cut while the receiver accepts every offered word within 250 ``clk_noc`` cycles.
 A stall of 300 us with ``sb_valid`` high always cuts the symbol on offer if fewer than 160 of its words have been accepted.
 
+Long stalls
+~~~~~~~~~~~
+
+The block never waits for the link: its streams go on demodulating while ``sb_ready`` is low.
+The deadline of a data symbol falls 8 samples before its stream's next useful part, 496 samples after the end of its own useful part (253,952 ``clk_dsp`` cycles at the DAB rate).
+A symbol whose 192 data words have not all entered the FIFO by then is cut at the deadline, whether its readout had started or was still waiting behind the other tuner's.
+A stall longer than a symbol therefore loses every symbol of both tuners whose deadline falls within it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - What you see on the link
+     - ``LINK_STATUS``
+   * - on offer when the stall began
+     - its header and the data words that entered the FIFO before the deadline, which are sent once ``sb_ready`` rises, so the packet ends short
+     - plus 1
+   * - waiting for the readout, or demodulated during the stall
+     - nothing, and a cut symbol is never sent later
+     - plus 1 each
+   * - first whose readout starts after the link resumes and ends before its deadline
+     - whole, with ``cut`` set in its header
+     -
+
+The link resumes with the words left in the FIFO and then that symbol's header.
+Each tuner that lost a symbol sets ``cut`` in its next header, and ``LINK_STATUS`` counts one for each tuner and symbol that was cut.
+The soft bits of the symbols sent after the stall are the same as without it, because the previous-symbol memory and the loops are updated from every symbol, sent or not.
+
 ``sb_valid`` falls without a transfer only at the start of a link reset, within the times given under Resets.
 A receiver must then drop the word that was on offer.
 

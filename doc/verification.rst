@@ -67,9 +67,11 @@ generator wrote with ``--out``.
    build/tb/sim/tb +test=workload +period_ns=0.953674
 
 ``regmap`` and ``controllers`` finish in about a second.
-Every other run plays a whole case and takes about 25 seconds with Verilator on
-this machine, and about 45 in the four-state simulator, so the twelve runs take
-about four minutes together.
+Every other run plays a case and took 26 to 36 seconds of CPU time with
+Verilator on this machine, six runs at a time, and the ten runs took 243
+seconds together in sign-off's bench check (run record Bench length).
+The sample driver prints the line and the ``clk_dsp`` cycle every 1024 lines,
+so that a slow netlist run shows how far it got.
 
 A run passes when its last line is ``BENCH PASS``.
 Every failed check prints a line that starts with ``BENCH FAIL`` and names the
@@ -128,8 +130,9 @@ The exact comparison holds the frame field to the model's count as well.
 That is stricter than the Interface document, which leaves the first count
 free, and it holds because the block and the model both start the count at 0.
 
-The exact comparison runs in every run that plays a case but ``reset_dsp``,
-whose datapath starts over.
+The exact comparison runs in every run that plays a case.
+In ``resets`` it stops at the long ``rst_dsp_n`` pulse, after which the
+datapath starts over.
 In ``antenna`` it leaves out tuner 1's second symbol, because the bench
 replaces stream 3 by noise of its own there and then disables it.
 
@@ -153,8 +156,13 @@ Runs that play a case load both tables and ``CTRL`` first, with every stream
 enabled and antenna pairs combined as ``params.hex`` asks.
 The case files are described in the Reference model document, section Case
 files.
-Each case holds about 17,000 lines, 2.2 million ``clk_dsp`` cycles at the
-bench's rate.
+A case holds from 14,441 to 19,545 lines, 1.8 to 2.5 million ``clk_dsp``
+cycles at the bench's rate.
+About 14,400 of them come before the first data symbol's useful part ends,
+because a stream acquires in the first frame only from a symbol grid (Reference
+model document, section Cases).
+Each case therefore holds only as many data symbols as its runs check, one to
+three.
 One sample of every enabled stream follows every 128 ``clk_dsp`` cycles, which
 is the fastest rate that the block accepts.
 ``sb_ready`` is high in every cycle unless the table says otherwise.
@@ -188,25 +196,15 @@ is the fastest rate that the block accepts.
      - tuner 0 at +0.018 and tuner 1 at +3.27 carrier spacings, ``sb_ready`` high in 80% of cycles
      - tuner 0 tracks and sends its symbols, tuner 1 sends nothing and waits in state 4, ``STREAM_FREQ`` within 410 (0.05 carrier spacings) of each offset
      - O5, L6
-   * - ``reset_dsp``
-     - ``workload``
-     - a 600 ns ``rst_dsp_n`` pulse halfway through tuner 0's first packet, with ``TEST_CTRL`` accessed and a ``LOOP_CFG`` write raised during it, then a pulse of 1.5 ``clk_dsp`` cycles with a write in the first cycle after it
-     - ``TEST_CTRL`` served during the reset, the held write not acknowledged until after it and then in effect, the register file and ``LINK_STATUS`` at their reset values, every stream off, the link silent and resynchronized with ``cut`` on both tuners, the short pulse applied in full (seen by a later read, because the write in the first cycle may land before the reset), both tables intact
+   * - ``resets``
+     - ``traffic``
+     - tuner 1 45,000 ``clk_dsp`` cycles behind tuner 0. A 40 ns ``rst_noc_n`` pulse halfway through tuner 0's first packet with a read raised during it, then a pulse of 1.5 ``clk_noc`` cycles halfway through tuner 1's first packet, ``sb_ready`` high in the first cycle after each. A 200 ns ``rst_reg_n`` pulse halfway through tuner 0's second packet with a read raised during it, then a pulse of 1.5 ``clk_reg`` cycles with a read in the first cycle after it. Last, a 600 ns ``rst_dsp_n`` pulse halfway through tuner 0's third packet, with ``TEST_CTRL`` accessed and a ``LOOP_CFG`` write raised during it, then a pulse of 1.5 ``clk_dsp`` cycles with a write in the first cycle after it
+     - After ``rst_noc_n``: ``sb_valid`` low during the reset, both first packets cut, no stale or repeated word, ``cut`` on the next header of both tuners, registers intact. After ``rst_reg_n``: ``reg_ack`` low during the reset and the read served once after it, ``TEST_CTRL`` cleared by both pulses (the read in the first cycle after the short one may return either value), the other registers kept, no packet cut. Then the second symbols whole and exact on both tuners and ``LINK_STATUS`` at 2. After ``rst_dsp_n``: ``TEST_CTRL`` served during the reset, the held write not acknowledged until after it and then in effect, the register file and ``LINK_STATUS`` at their reset values, every stream off, tuner 0's third symbol lost, the link silent and resynchronized with ``cut`` on both tuners, the short pulse applied in full (seen by a later read, because the write in the first cycle may land before the reset). Both tables intact at the end
      - L1, L5, L7, S3, S4
-   * - ``reset_noc``
-     - ``workload``
-     - a 40 ns ``rst_noc_n`` pulse halfway through tuner 0's first packet, then a pulse of 1.5 ``clk_noc`` cycles halfway through tuner 1's first packet, ``sb_ready`` high in the first cycle after each
-     - ``sb_valid`` low during the reset, both packets cut, no stale or repeated word, ``cut`` on the next header of both tuners, ``LINK_STATUS`` at 2, the second symbols whole and correct, registers and tables intact
-     - L1, L5, S3
-   * - ``reset_reg``
-     - ``workload``
-     - tuner 1 45,000 ``clk_dsp`` cycles behind tuner 0, a 200 ns ``rst_reg_n`` pulse with a read raised during it, then a pulse of 1.5 ``clk_reg`` cycles with a read in the first cycle after it
-     - ``reg_ack`` low during the reset and the read served once after it, ``TEST_CTRL`` cleared by both pulses (the read in the first cycle after the short one may return either value), the other registers kept, no packet cut, every symbol whole and correct
-     -
    * - ``backpressure``
-     - ``workload``
-     - ``sb_ready`` held low for 100,000 ``clk_dsp`` cycles from tuner 0's 40th data word
-     - tuner 0's first symbol cut, ``cut`` on the next header of each tuner that lost a symbol, ``LINK_STATUS`` at least the number of packets seen cut short and at most the number of symbols lost, the second symbols whole and correct
+     - ``traffic``
+     - ``sb_ready`` held low for 400,000 ``clk_dsp`` cycles (more than a symbol of 326,656) from tuner 0's 40th data word of the first symbol
+     - the outcome of the Interface document, section Long stalls, exactly: tuner 0's first packet cut after at least 40 data words and the only packet cut short, tuner 1's first symbol and both tuners' second symbols never sent, the third symbols whole and exact with ``cut`` set, ``LINK_STATUS`` at 4, and the stream registers equal to the model's
      - L1
    * - ``table_collision``
      - ``low_level``
@@ -308,7 +306,7 @@ The stand-in is not part of the project.
      - ``backpressure``
      - ``sb_data`` or ``sb_first`` changed before the word was taken
    * - the link ignoring ``rst_noc_n``
-     - ``reset_noc``
+     - ``resets``
      - ``sb_valid`` high while ``rst_noc_n`` is low
    * - no case folder
      - ``workload``
@@ -322,6 +320,17 @@ of ``soft1.hex`` removed, which stops the run because the case cannot be read.
 The ``STREAM_FREQ`` comparison was seen to fail in ``workload`` on a copy of
 the case with stream 2's word in ``registers.hex`` raised by 2, where the run
 reports that stream 2 reads -156 and the model holds -154.
+
+The checks of the long stall were seen to fail on a copy of the bench under
+``build/`` whose stall lasted 100,000 cycles, less than a symbol.
+The run then reports both tuners' second symbols as sent and their third
+symbols without ``cut``, and ``LINK_STATUS`` at 2 instead of 4.
+The exact comparison after the stall and after the resets was seen to fail on
+copies of ``traffic`` under ``build/`` with one soft value changed by one step.
+``backpressure`` names tuner 0's third symbol, word 100, nibble 3, and
+``resets`` names tuner 1's second symbol, word 50, nibble 5.
+On a copy of ``traffic`` whose ``params.hex`` expects two symbols,
+``backpressure`` fails at once because the stall needs three.
 
 The checks of ``low_level``, the stream registers and the disabled partner
 were seen to fail on copies of the RTL under ``build/``, each with one fault
@@ -361,15 +370,16 @@ Limits
   Its pulse count is left to the controller's own netlist simulation.
   ``scan_out`` is tied low in the RTL and stitched later, so the bench does not
   check it.
-* The cases expect symbols 2 and 3 of one frame, so the runs do not see a frame
-  boundary, the frame count advancing, or the three-frame bound on acquisition.
+* The cases expect symbols 2 to 4 at most of one frame, so the runs do not see
+  a frame boundary, the frame count advancing, or the three-frame bound on
+  acquisition.
 * The first symbol after a datapath reset needs a new acquisition, which the
-  ``workload`` case is too short to reach, so ``reset_dsp`` holds later packets
-  to framing only.
+  ``traffic`` case is too short to reach, so ``resets`` holds the packets after
+  ``rst_dsp_n`` to framing only.
 * The offsets between the tuners are 60,032 cycles in ``tuner_offset``, 20,000 in
-  ``table_collision`` and 45,000 in ``reset_reg``, where the bench delays
+  ``table_collision`` and 45,000 in ``resets``, where the bench delays
   tuner 1 itself.
-  ``reset_reg`` checks the soft bits but not the timing registers.
+  ``resets`` checks the soft bits but not the timing registers.
 * ``STREAM_FREQ`` is compared exactly only where the bench plays a case with
   the timing that the model gave it.
   ``table_collision`` delays tuner 1 by 20,000 cycles, which moves that
@@ -398,6 +408,9 @@ These faults of the sign-off mutant check pass every run.
   products are still being written, and at the fastest sample rate the
   schedule leaves more than 10,000 cycles between the last product and the
   deadline.
+  A link stall does not reach it either, because it holds back only the
+  readout and never the transform or the parking writes, so the symbols that
+  ``backpressure`` abandons have all their products written.
 * The address that stream 2's loop controller gives the front end, at 2
   instead of 0 while the stream is disabled.
   The address is used only with an action, and the action is none in the
@@ -421,6 +434,12 @@ These faults of the sign-off mutant check pass every run.
   stream's products are all written, whose readout would then start too early.
 * Stream 0's pending lock held set.
   The lock is read only when the next frame's phase-reference symbol starts.
+
+``backpressure`` was also run on the mutant check's netlist with tuner 1's
+``finish`` raised by dropped products, with tuner 1 taking the first stream's
+products as finished at once, with stream 0's pending lock held set and with
+stream 3's loop event held set in its phase-slope update.
+It passes with each of them, as it does with no fault.
 
 Project checks
 --------------
