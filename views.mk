@@ -108,7 +108,7 @@ $(VIEW_NETLIST): $(VIEWS_STAMP) scripts/write_views.tcl
 $(VIEWS)/$(TOP)_%.spef: $(VIEWS_STAMP) scripts/write_views.tcl
 	$(call write_view,parasitics,VIEW_CORNER=$*)
 
-# Resolve each mode's port budgets on the final trees, so that the constraints stand without the sign-off helper
+# Resolve each mode's port budgets on the final trees, so that the constraints stand without sign-off's sdc.tcl
 $(VIEWS)/sdc/%.sdc: constraints/%.sdc $(VIEW_SPEFS) scripts/write_views.tcl
 	$(call write_view,constraints,VIEW_MODE=$* VIEW_SPEF_SS=$(word 1,$(VIEW_SPEFS)) VIEW_SPEF_FF=$(word 2,$(VIEW_SPEFS)))
 
@@ -140,7 +140,7 @@ views-load: $(VIEW_FILES) scripts/load_views.tcl
 	  tclsh scripts/load_views.tcl | tee $(VIEWS_LOAD)/report.txt
 
 # The same load with a functional constraint file whose clk_dsp reference register does not exist,
-# and a shift file that sources the sign-off helper again
+# and a shift file that sources sign-off's sdc.tcl again
 LOAD_BAD = $(VIEWS)/load_bad
 views-load-bad: $(VIEW_FILES)
 	@mkdir -p $(LOAD_BAD)/sdc
@@ -149,7 +149,7 @@ views-load-bad: $(VIEW_FILES)
 	@! cmp -s $(VIEWS)/sdc/func.sdc $(LOAD_BAD)/sdc/func.sdc
 	echo 'source /opt/signoff/sdc.tcl' >> $(LOAD_BAD)/sdc/shift.sdc
 	@if $(MAKE) --no-print-directory views-load VIEWS_LOAD=$(LOAD_BAD) LOAD_SDC_DIR=$(LOAD_BAD)/sdc > $(LOAD_BAD)/make.log 2>&1; then \
-	  echo "views-load-bad: FAIL, the load passed a reference pin that matches nothing and a helper sourced"; exit 1; fi
+	  echo "views-load-bad: FAIL, the load passed a reference pin that matches nothing and a sourced sdc.tcl"; exit 1; fi
 	@grep -m 2 'no_such_register' $(LOAD_BAD)/report.txt
 	@grep -m 2 'shift.sdc:[0-9]* names /opt/signoff' $(LOAD_BAD)/report.txt
-	@echo "views-load-bad: PASS, the load failed on a reference pin that matches nothing and on a helper sourced"
+	@echo "views-load-bad: PASS, the load failed on a reference pin that matches nothing and on a sourced sdc.tcl"
