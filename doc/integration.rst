@@ -421,7 +421,7 @@ Constraints
 -----------
 
 The constraints in ``constraints/`` are the source, and the sign-off run, the layout flow and synthesis read them.
-Each sources the sign-off command's helper from its install folder to place the port budgets at the mean clock arrival, which only that machine has.
+Each sources the sign-off command's ``sdc.tcl`` from its install folder, whose ``at_mean_arrival`` procedure places the port budgets at the mean clock arrival, and only this machine has that file.
 ``make views`` therefore reads each mode's source file on the routed database, with the hand-off SPEF and both corners loaded, and writes it again.
 In the written file every port delay names one register as its reference pin, the one nearest the mean arrival at both corners (for clk_noc, ``u_passthru.ew_stage[216]$_DFF_P_/CLK``), and every other value is resolved.
 The file names no library, so it reads at either corner alone.
@@ -432,7 +432,7 @@ Change the source files, never the written ones, and run ``make views`` again af
 ``make views-load`` checks the written files.
 It searches them for a path into the sign-off command's install or the build folder and for a sourced file, reads each into a fresh session with the final netlist and the SPEF at each corner, fails on any warning while it is read, and compares the worst slack and the port slack with those that the source file gives.
 In the views run the written files read without a warning and matched their sources within 3.8 ps at every port, the gap of one reference register against one for each corner.
-``make views-load-bad`` shows that the check fails on a reference pin that matches nothing and on a sourced helper.
+``make views-load-bad`` shows that the check fails on a reference pin that matches nothing and on a file that sources ``sdc.tcl``.
 
 Timing model
 ------------

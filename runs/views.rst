@@ -8,7 +8,7 @@ Its RTL, constraints and flow scripts are those of the current commit.
 Causes and fixes
 ----------------
 
-The mode constraints under ``constraints/`` place every port budget at the mean clock arrival through the sign-off command's helper, which they source from its install folder.
+The mode constraints under ``constraints/`` place every port budget at the mean clock arrival through the ``at_mean_arrival`` procedure of the sign-off command's ``sdc.tcl``, which they source from its install folder.
 The views used to be plain copies of them, so they did not read anywhere else.
 ``make views`` now reads each source file on the routed database with both corners and the hand-off SPEF loaded, and writes it again with ``write_sdc``.
 Every port delay then names the register nearest the mean arrival at both corners as its reference pin.
@@ -27,7 +27,7 @@ They are now written under ``build/views/handoff`` from the database, ``make pin
      - Before
      - After
    * - constraints
-     - copies of ``constraints/``, which source the helper from ``/opt/signoff``
+     - copies of ``constraints/``, which source ``sdc.tcl`` from ``/opt/signoff``
      - resolved on the routed database, no sourced file, read and timed in fresh sessions
    * - netlist
      - final netlist and the stitch stage's
@@ -139,13 +139,13 @@ The model's port slack differs from the netlist's by about the mean clock arriva
 
 Without the hand-off exceptions the model gave -1966.7 ps at the register inputs, because the held address, write flag and data reach clk_dsp registers, and the model leaves out exceptions given with ``-to``.
 
-``make views-load-bad`` broke a copy of the hand-off constraints, naming a clk_dsp reference register that does not exist in the functional file and sourcing the helper at the end of the shift file, and the load failed on both:
+``make views-load-bad`` broke a copy of the hand-off constraints, naming a clk_dsp reference register that does not exist in the functional file and sourcing ``sdc.tcl`` at the end of the shift file, and the load failed on both:
 
 .. code-block:: text
 
    load_views: netlist_func_ss_handoff: [WARNING STA-0363] pin 'u_fft.no_such_register/CLK' not found.
    load_views: build/views/load_bad/sdc/shift.sdc:4619 names /opt/signoff
-   views-load-bad: PASS, the load failed on a reference pin that matches nothing and on a helper sourced
+   views-load-bad: PASS, the load failed on a reference pin that matches nothing and on a sourced sdc.tcl
 
 Clock figures
 -------------
