@@ -194,10 +194,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: every stage from an empty build folder to the GDS, the whole sign-off run, then the project's own checks on the routed database
+# Sign-off: every stage from an empty build folder to the GDS and the hand-off views, whose pin orders sign-off compares
+# with the committed ones, then the whole sign-off run and the project's own checks on the routed database
 signoff:
-	rm -rf $(FLOW) $(CHECKS)
+	rm -rf $(FLOW) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory $(FLOW)/final.gds
+	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/$(TOP).toml || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \

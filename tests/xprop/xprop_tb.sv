@@ -97,6 +97,8 @@ module xprop_tb;
   // Check the outputs between edges once every reset has acted
   // Read data is held to a known value on reads alone, because a write to a
   // table entry returns the entry's old content, which no reset defines.
+  // scan_out is left out: it is test data, which shows the last flop of each
+  // chain, and several chains end on datapath flops that no reset defines.
   logic checking = 1'b0;
   logic reading = 1'b0;
   int   failures = 0;
@@ -134,11 +136,6 @@ module xprop_tb;
     end
     if (reading && reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
       report("reg_rdata while reg_ack", clock_name);
-    end
-    for (int chain = 0; chain < 16; chain++) begin
-      if ($isunknown(scan_out[chain])) begin
-        report($sformatf("scan_out[%0d]", chain), clock_name);
-      end
     end
   endfunction
 
