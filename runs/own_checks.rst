@@ -33,7 +33,7 @@ Results
      - 6
    * - ``xprop-final``
      - routed netlist
-     - ``XPROP FAIL: 74802 unknown samples or failed accesses``
+     - ``XPROP FAIL: 74802 unknown samples or failed accesses`` while ``scan_out`` was sampled, then ``XPROP PASS: 12467 samples of the control outputs, none unknown``
      - 8
    * - ``scan-shift``
      - routed netlist
