@@ -748,14 +748,10 @@ It drives the four streams, the register port and both links with random stalls.
      - sustained traffic on four aligned streams, prints ``FIGURE symbol_cycles N`` against 60,000, gives the activity for power
    * - ``+test=acquisition``
      - every stream reaches tracking from an unknown frequency and timing offset within the time that the Interface document gives
-   * - ``+test=reset_dsp``
-     - rst_dsp_n alone in mid-traffic, long and shorter than its synchronizer, tables intact afterwards, an access in the first cycle after it ends
-   * - ``+test=reset_noc``
-     - rst_noc_n alone in mid-traffic, long and short, no word sent twice or stale, the receiver finds the next header
-   * - ``+test=reset_reg``
-     - rst_reg_n alone during register traffic, an access in the first cycle after it ends
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, one after the other: rst_noc_n long and short, with no word sent twice or stale and the receiver finding the next header; rst_reg_n during register traffic; rst_dsp_n last, long and shorter than its synchronizer, with the tables intact afterwards; an access in the first cycle after each reset ends
    * - ``+test=backpressure``
-     - link stalls up to overflow, cut symbols flagged and counted, the receiver finds the next header
+     - a link stall longer than a symbol, cut and lost symbols flagged and counted, the receiver finds the next header
    * - ``+test=table_collision``
      - table reads and writes while the datapath uses the tables, with the wait bound and unchanged output
    * - ``+test=antenna``
