@@ -196,12 +196,16 @@ ci:
 
 # Sign-off: every stage from an empty build folder to the GDS and the hand-off views, whose pin orders sign-off compares
 # with the committed ones, then the whole sign-off run and the project's own checks on the routed database
+# SIGNOFF_CHECKS narrows the run to a list of checks (the verdict is then partial), and SIGNOFF_FLAGS adds
+# options such as -j or --record.
+SIGNOFF_CHECKS ?=
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(FLOW) $(CHECKS) $(VIEWS)
 	$(MAKE) --no-print-directory $(FLOW)/final.gds
 	$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
