@@ -111,6 +111,8 @@ The SNR of an antenna is its own signal power over its noise power across the
 whole 2.048 MHz band.
 An absent antenna delivers noise alone, at the power that its signal would
 have had, as a tuner's gain control would leave it.
+A tuner can also start late, and its antennas then deliver such noise alone
+up to the line at which its signal starts.
 The two tuners have different transmitters and bits but the same reference
 phases.
 
@@ -190,8 +192,9 @@ because that is the frame that a case expects.
 Case files
 ----------
 
-``python3 -m model.cases`` writes every case, and
+``python3 -m model.cases`` writes every case but ``frames``, and
 ``python3 -m model.cases NAME`` writes one.
+``frames`` is written only by name, because its chain run takes about 7 minutes.
 The generator builds the samples of a case, runs them through the
 bit-accurate chain and writes what the chain sends as the case's exact
 values, which takes about 10 seconds a case.
@@ -200,8 +203,9 @@ The files are generated, and you should never edit them by hand.
 ``--frame 1`` runs the case on into the next frame and expects the same data
 symbols of that frame instead.
 Use ``--out`` with either, to write to a folder under ``build/``.
-A case of two frames holds 213,601 lines (7.0 MB) and takes 27.3 million
-clk_dsp cycles at the testbench's rate, so it is not committed.
+A case of two frames holds about 214,000 lines (7 MB) and takes about 27
+million clk_dsp cycles at the testbench's rate, so only ``frames`` is
+committed with two frames, for a run outside the main testbench.
 
 Each case is a folder ``tests/cases/NAME/`` with these files.
 
@@ -304,7 +308,8 @@ All four streams are enabled, the SNR is 30 dB and no bit error is allowed.
 The timing in the table is the fractional line at which the phase-reference
 symbol's useful part starts.
 Lines and sizes are those of the files that ``python3 -m model.cases`` writes,
-and the seven cases take 4.1 MB.
+and the seven cases of the main testbench take 4.1 MB.
+``frames`` runs into the second frame and expects its symbols 2 to 4.
 
 .. list-table::
    :header-rows: 1
@@ -357,6 +362,12 @@ and the seven cases take 4.1 MB.
      - +60 ppm, +0.012 carriers, timing 9807.66
      - -60 ppm, -0.009 carriers, timing 9808.2
      - Generated. Sample-clock drift of opposite signs on the two tuners, decoded in the first frame with the drift uncorrected, and a window slip on each tuner when symbol 3 starts.
+   * - ``frames``
+     - 216,165
+     - 7.2 MB
+     - -60 ppm, +0.019 carriers, timing 9808.3
+     - -0.026 carriers, timing 206,415.8, noise alone for the first 196,608 lines
+     - Generated. The transmitters' second frame, which tuner 0 counts as frame 1 and tuner 1 as frame 0, and tuner 0's drift rate learned in tracking. Played only by the extra run ``frames``.
 
 The testbench presents one line every 128 clk_dsp cycles, so a case of 16,993
 lines takes 2.18 million cycles.
@@ -398,6 +409,26 @@ already gives bit errors in symbol 2 of the chain.
 The floating-point receiver, which follows the drift from symbol to symbol,
 finds the phase-reference symbol 0.40 and 0.26 samples from the nearest
 sample on the two tuners and slips each window before symbol 3 as well.
+
+``frames`` holds two frames, because a frame count and a drift rate change
+only at a phase-reference symbol in tracking.
+Tuner 1's antennas carry noise alone for the first 196,608 lines, one frame,
+and its signal starts 6,648 lines before the transmitter's second null, so it
+acquires there from a symbol grid, as the other cases do in their first frame.
+Its frame count starts at 0 on the frame that tuner 0, locked a frame
+earlier, counts as 1, so the headers of the expected symbols carry frame 1 on
+tuner 0 and frame 0 on tuner 1.
+Tuner 0 drifts by -60 ppm, 11.8 samples a frame.
+Its second phase-reference symbol gives streams 0 and 1 their first result in
+tracking, 12 samples late with no correction pending, so the drift rate of
+each takes a step of -1536 (error -192 sixteenths, shifted by the reset value
+of ``LOOP_CFG[7:4]``), which needs bit 9 of the step.
+At +60 ppm the step is +1536, which needs bit 9 as well.
+The case expects three symbols, so that the new rate moves the phase slope at
+the starts of symbols 3, 4 and 5 (in the tail) before the registers are read.
+Tuner 1 learns no rate, because the case ends before its second
+phase-reference symbol.
+The chain's run of the case takes about 7 minutes.
 
 Results
 -------

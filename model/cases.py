@@ -54,6 +54,8 @@ class CaseSpec:
     max_errors: int = 0
     # Expected data symbols, as many as the testbench's run of the case checks
     symbols: int = 2
+    # Transmitter frame whose data symbols are expected
+    frame: int = 0
 
 
 def workload_tuners(lead):
@@ -199,6 +201,40 @@ def case_specs(lead=LEAD_LINES):
     ]
 
 
+# Tuner 1 of the frames case finds no signal for a whole frame, so it locks on
+# the transmitter's second frame and counts it as its frame 0, while tuner 0
+# counts it as frame 1. Tuner 0 drifts, and its phase-reference result in
+# tracking sets the drift rate of streams 0 and 1 from an error of about 12
+# samples, whose rate step needs bit 9.
+FRAMES_DRIFT_PPM = -60.0
+
+
+def frames_spec(lead=LEAD_LINES):
+    return CaseSpec(
+        name="frames",
+        tuners=[
+            Tuner(
+                seed=701,
+                start=start_for(0.3, lead, FRAMES_DRIFT_PPM),
+                frequency_offset=0.019,
+                drift_ppm=FRAMES_DRIFT_PPM,
+                antennas=[Antenna(1.0, -0.6), Antenna(0.9, 1.4)],
+            ),
+            Tuner(
+                seed=702,
+                start=start_for(-0.2, lead),
+                frequency_offset=-0.026,
+                signal_from=dab.FRAME_SAMPLES,
+                antennas=[Antenna(0.95, 2.1), Antenna(1.0, -1.0)],
+            ),
+        ],
+        snr_db=30.0,
+        noise_seed=8,
+        symbols=3,
+        frame=1,
+    )
+
+
 def last_useful_line(tuner, symbol, frame=0):
     end = frame * dab.FRAME_SAMPLES + dab.useful_start(symbol) + dab.FFT_POINTS
     return tuner.line_of(end) - 1
@@ -289,7 +325,7 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", type=Path, default=CASE_FOLDER, help="folder of the case folders")
     parser.add_argument(
-        "--frame", type=int, default=0, help="frame whose data symbols are expected (default 0)"
+        "--frame", type=int, help="frame whose data symbols are expected (default: the case's own)"
     )
     parser.add_argument(
         "--lead",
@@ -299,16 +335,20 @@ def main():
     )
     arguments = parser.parse_args()
 
-    specs = case_specs(arguments.lead)
+    specs = case_specs(arguments.lead) + [frames_spec(arguments.lead)]
     known = {spec.name for spec in specs}
     unknown = set(arguments.names) - known
     if unknown:
         parser.error(f"unknown cases: {', '.join(sorted(unknown))}")
 
+    # Write the frames case only by name, because it takes minutes
     for spec in specs:
+        if spec.name == "frames" and "frames" not in arguments.names:
+            continue
         if arguments.names and spec.name not in arguments.names:
             continue
-        samples, params = generate(spec, arguments.out, arguments.frame)
+        frame = spec.frame if arguments.frame is None else arguments.frame
+        samples, params = generate(spec, arguments.out, frame)
         peak = int(np.max(np.abs(np.concatenate([samples.real, samples.imag]))))
         print(f"{spec.name}: {params[0]} lines, peak sample {peak}")
 

@@ -21,13 +21,16 @@ class Tuner:
     Line n of the output is taken at transmitter time
     start + n * (1 + drift_ppm * 1e-6). The frequency offset counts
     carrier spacings (1 kHz) and applies to the receiver's own sample
-    index, as an offset of the tuner's oscillator would.
+    index, as an offset of the tuner's oscillator would. Lines before
+    signal_from carry noise alone, as from a tuner that has not yet found
+    the ensemble.
     """
 
     seed: int
     start: float
     frequency_offset: float = 0.0
     drift_ppm: float = 0.0
+    signal_from: int = 0
     antennas: list = field(default_factory=lambda: [Antenna(), Antenna()])
 
     def sample_times(self, lines):
@@ -47,11 +50,13 @@ def receive(transmitter, tuner, lines, snr_db, generator):
     """Complex samples of the tuner's two antennas, before quantization.
 
     The noise of each antenna is set from the SNR and that antenna's own
-    signal power over the whole 2.048 MHz band. An absent antenna delivers
-    noise alone, at the power that a present one with the same gain would
-    deliver as signal, as a tuner's gain control would leave it.
+    signal power over the whole 2.048 MHz band. An absent antenna, and every
+    antenna before the tuner's signal starts, delivers noise alone, at the
+    power that a present one with the same gain would deliver as signal, as
+    a tuner's gain control would leave it.
     """
-    baseband = transmitter.baseband(tuner.sample_times(lines))
+    baseband = np.zeros(lines, dtype=complex)
+    baseband[tuner.signal_from :] = transmitter.baseband(tuner.sample_times(lines)[tuner.signal_from :])
     rotation = np.exp(2j * np.pi * tuner.frequency_offset * np.arange(lines) / dab.FFT_POINTS)
     baseband = baseband * rotation
 
@@ -65,5 +70,7 @@ def receive(transmitter, tuner, lines, snr_db, generator):
             signal = np.zeros(lines, dtype=complex)
             noise_power = power
         noise = generator.normal(size=(2, lines)) * np.sqrt(noise_power / 2)
+        if antenna.present and tuner.signal_from > 0:
+            noise[:, : tuner.signal_from] *= np.sqrt(power / noise_power)
         streams.append(signal + noise[0] + 1j * noise[1])
     return streams

@@ -142,3 +142,22 @@ def test_generator_rewrites_committed_files(name, tmp_path):
         cases.CASE_FOLDER / name, tmp_path / name, files, shallow=False
     )
     assert mismatch == [] and missing == []
+
+
+def test_frames_case_counts_the_tuners_a_frame_apart():
+    folder = cases.CASE_FOLDER / "frames"
+    params = casefiles.read_lines(folder / "params.hex", 8)
+    count = params[casefiles.PARAM_SYMBOLS]
+    headers = casefiles.read_lines(folder / "headers.hex", 16)
+    frames = [(word >> 40) & 0xFFF for word in headers]
+    symbols = [(word >> 32) & 0xFF for word in headers]
+    print(f"frames: header frames {frames}, symbols {symbols}")
+    assert frames == [1] * count + [0] * count
+    assert symbols == list(range(cases.FIRST_SYMBOL, cases.FIRST_SYMBOL + count)) * 2
+
+    # Every stream tracks, and the status holds each tuner's own count
+    words = casefiles.read_lines(folder / "registers.hex", 8)
+    status = [words[3 * stream] for stream in range(4)]
+    assert [word & 7 for word in status] == [5] * 4
+    assert [(word >> 16) & 0xFFF for word in status] == [1, 1, 0, 0]
+
