@@ -129,6 +129,8 @@ base, and numbers the expected symbols from there at 75 data symbols a frame.
 The exact comparison holds the frame field to the model's count as well.
 That is stricter than the Interface document, which leaves the first count
 free, and it holds because the block and the model both start the count at 0.
+``frames`` takes each tuner's base from the model's header of its first
+expected symbol instead (see Two-frame run).
 
 The exact comparison runs in every run that plays a case.
 In ``resets`` it stops at the long ``rst_dsp_n`` pulse, after which the
@@ -253,6 +255,51 @@ its value in a netlist with scan chains as well.
 After the pass with ``scan_clk`` pulses it applies the power-on reset again,
 because shift replaces the state of every scanned flop.
 
+Two-frame run
+-------------
+
+``frames`` plays the ``frames`` case, which holds two frames: 216,165 lines,
+or 27.7 million ``clk_dsp`` cycles at the bench's rate.
+That is about ten times the length of every other run, and the netlist and
+mutant checks repeat the main bench's runs many times, so ``frames`` is not
+one of them.
+Sign-off runs it as an extra bench of the same top (``[[extra_bench]]`` in
+``signoff/chennai_ofdm.toml``), which counts in the coverage and mutant
+checks but not in the bench check.
+Start it by hand with ``+test=frames``.
+It took 314 seconds of CPU time (384 seconds on a loaded machine) with
+Verilator.
+
+Tuner 1 of the case finds no ensemble in the first frame and locks on the
+transmitters' second frame, which tuner 0 counts as frame 1 and tuner 1 as
+frame 0 (Reference model document, section Cases).
+Tuner 0 drifts by -60 ppm, and its second phase-reference symbol, the first in
+tracking, sets the drift rate of streams 0 and 1 before the expected symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Drives
+     - Checks
+     - Review cases
+   * - ``sb_ready`` high in 90% of cycles, every stream enabled and both pairs combined
+     - symbols 2 to 4 of each tuner whole, combined and exact, with their headers, frame field included (frame 1 on tuner 0, frame 0 on tuner 1), at least one symbol of an earlier frame from tuner 0 and none from tuner 1, every stream in state 5, and ``STREAM_STATUS``, ``STREAM_FREQ`` and ``STREAM_TIMING`` of every stream equal to the model's
+     - O3
+
+The scoreboard numbers the expected symbols of a tuner from the frame of the
+model's header for its first expected symbol, and not from the first header
+that arrives.
+A symbol of an earlier frame is held to framing only, because the case has no
+exact values for it, and tuner 0 sends the 75 data symbols of its first frame
+this way.
+Any other symbol outside the expected ones fails, as in every run, so a header
+whose frame field differs from the model's either fails as unexpected or
+leaves its expected symbol missing.
+Before the samples start, the run also fails a case whose model headers give
+both tuners the same frame, or whose first header of a tuner is not of the
+first expected symbol.
+
 Checks seen failing
 -------------------
 
@@ -370,9 +417,10 @@ Limits
   Its pulse count is left to the controller's own netlist simulation.
   ``scan_out`` is tied low in the RTL and stitched later, so the bench does not
   check it.
-* The cases expect symbols 2 to 4 at most of one frame, so the runs do not see
-  a frame boundary, the frame count advancing, or the three-frame bound on
-  acquisition.
+* The main bench's cases expect symbols 2 to 4 at most of one frame, so its
+  runs do not see a frame boundary or the frame count advancing.
+  Only ``frames`` does, and it sees one boundary on tuner 0.
+  No run reaches the three-frame bound on acquisition.
 * The first symbol after a datapath reset needs a new acquisition, which the
   ``traffic`` case is too short to reach, so ``resets`` holds the packets after
   ``rst_dsp_n`` to framing only.
