@@ -16,6 +16,22 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The frames run plays two frames (216,165 lines, 27.7 million clk_dsp cycles), far longer than the main bench's runs.
+# Two faults need a second frame: a header's frame field taken from the other tuner, because both tuners count
+# frame 0 from their first lock, and a bit of the drift rate step, which only a phase-reference result in tracking uses.
+[[extra_bench]]
+top = "chennai_ofdm_tb"
+files = [
+  "tb/ofdm_tb_clocks.sv",
+  "tb/ofdm_tb_regport.sv",
+  "tb/ofdm_tb_samples.sv",
+  "tb/ofdm_tb_link.sv",
+  "tb/ofdm_tb_scoreboard.sv",
+  "tb/ofdm_tb_passthru.sv",
+  "tb/chennai_ofdm_tb.sv",
+]
+plusargs = ["+test=frames"]
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/final.def"
