@@ -368,6 +368,23 @@ The ``STREAM_FREQ`` comparison was seen to fail in ``workload`` on a copy of
 the case with stream 2's word in ``registers.hex`` raised by 2, where the run
 reports that stream 2 reads -156 and the model holds -154.
 
+The checks of ``frames`` were seen to fail on copies of its case under
+``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of ``frames``
+     - First failure
+   * - frame field of tuner 0's second header set to 0
+     - tuner 0 expected symbol 1 header ``0xa000010300000009``, the model gives ``0xa000000300000009`` apart from cut
+   * - frame field of tuner 1's headers set to 1
+     - the case gives both tuners frame 1, then tuner 1's three symbols missing and sent as symbols of an earlier frame
+   * - symbol index of tuner 0's first header set to 3
+     - tuner 0 model header ``0xa000010300000001`` is not of the first expected symbol 2
+   * - streams 0 and 1 replaced by noise for the first frame, and tuner 0's headers set to frame 0
+     - the case gives both tuners frame 0, 13 soft values off the model, tuner 0 sent no symbol of an earlier frame, and every register of streams 0 and 1 off the model (``STREAM_TIMING`` of stream 0 reads ``0xfffe0060``, the model holds ``0x000c0f85``)
+
 The checks of the long stall were seen to fail on a copy of the bench under
 ``build/`` whose stall lasted 100,000 cycles, less than a symbol.
 The run then reports both tuners' second symbols as sent and their third
@@ -445,12 +462,9 @@ Limits
 Surviving faults
 ~~~~~~~~~~~~~~~~
 
-These faults of the sign-off mutant check pass every run.
+These faults of the sign-off mutant check pass every run of the main bench.
+``frames`` was not run with them.
 
-* The frame field of a header taken from the other tuner.
-  Both tuners count frame 0 in the first frame, so the field is the same, and
-  the counts differ only after a phase-reference symbol that one tuner alone
-  sees, more than a frame (196,608 samples) into a case.
 * Tuner 1's ``finish`` raised by the last dropped product of any stream.
   Products are dropped only when a capture deadline meets a symbol whose
   products are still being written, and at the fastest sample rate the
@@ -473,15 +487,49 @@ These faults of the sign-off mutant check pass every run.
   A trial case with combining off and the four useful parts ending 20 lines
   apart in descending stream order passed on the RTL with this fault, with the
   same 772 link words as on the unchanged RTL.
-* Bit 9 of the drift rate step cleared.
-  The rate is learned from a phase-reference result in tracking, which comes
-  a frame after acquisition.
 * Tuner 1 taking the first stream's products as finished at once.
   A combined symbol still waits for the second stream's last product, which
   comes later, and no case has tuner 1 send a symbol alone before its first
   stream's products are all written, whose readout would then start too early.
 * Stream 0's pending lock held set.
   The lock is read only when the next frame's phase-reference symbol starts.
+
+Two faults that pass every run of the main bench are caught by ``frames``,
+because they need a second frame.
+The header's frame field taken from the other tuner shows only once the two
+tuners' frame counts differ, and bit 9 of the drift rate step only in a
+phase-reference result in tracking, a frame after acquisition.
+``frames`` was run on the mutant check's netlist (mutant numbers of its
+``mutants.csv``), built from the check's command files with the current bench
+files, on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Verdict
+     - First failure
+     - CPU time
+   * - 1
+     - ``tuner`` inverted in ``frame[12*tuner +: 12]`` of the header
+     - caught, 10 failures
+     - tuner 1 sent frame 1 symbol 2, which the case does not expect, and tuner 0's expected symbols arrive as frame 0
+     - 1,836 s
+   * - 24
+     - ``result_rate_step[9]`` stuck at 0
+     - caught, 2 failures
+     - stream 0 ``STREAM_TIMING`` reads ``0x000c0f86``, the model holds ``0x000c0f85`` (stream 1 the same), with every soft value still exact
+     - 1,775 s
+   * - 150
+     - none
+     - passes
+     -
+     - 766 s
+
+With the rate step fault the phase slope of streams 0 and 1 ends one
+sixteenth of a sample off when the registers are read, and no soft value of
+the case changes, so only the exact ``STREAM_TIMING`` comparison catches it.
 
 ``backpressure`` was also run on the mutant check's netlist with tuner 1's
 ``finish`` raised by dropped products, with tuner 1 taking the first stream's
