@@ -269,6 +269,10 @@ checks but not in the bench check.
 Start it by hand with ``+test=frames``.
 It took 314 seconds of CPU time (384 seconds on a loaded machine) with
 Verilator.
+With it, sign-off's coverage check (``--only lock,design,bench,coverage``)
+reached 94.2% of the RTL's lines and 93.8% of its branches, against 94.1% and
+93.1% from the main bench alone.
+On the mutant check's netlist the run takes 13 to 31 minutes of CPU time.
 
 Tuner 1 of the case finds no ensemble in the first frame and locks on the
 transmitters' second frame, which tuner 0 counts as frame 1 and tuner 1 as
