@@ -254,6 +254,10 @@ The bench enters shift without ``scan_clk`` pulses, so that ``TEST_CTRL`` keeps
 its value in a netlist with scan chains as well.
 After the pass with ``scan_clk`` pulses it applies the power-on reset again,
 because shift replaces the state of every scanned flop.
+On a netlist with scan chains the outputs then carry scan data, so the register
+port and link monitors pause from the first ``scan_clk`` pulse until the resets
+have ended, and the bench asserts the resets while ``test_mode`` still makes
+each domain follow its pin.
 
 Two-frame run
 -------------
@@ -544,15 +548,19 @@ It passes with each of them, as it does with no fault.
 Project checks
 --------------
 
-Four checks of the block are not made by the sign-off command, so the project
-makes them with its own benches and scripts.
+Six checks of the block are not made by the sign-off command, so the project
+makes them with its own benches and scripts, on the routed database.
 ``make checks`` runs all of them (add ``-k`` to see every verdict), and
 ``make checks-bad`` runs each one on a broken copy of its input, where it must
 fail.
 Every target prints its progress and ends with one line that says ``PASS`` or
 ``FAIL``, and it fails when an input is missing or a tool stops with an error.
-The targets build the netlists that they need through the flow, write under
-``build/checks/`` and use two threads.
+The targets read the flow's databases as they stand and never start the flow,
+write under ``build/checks/`` and use two threads.
+The netlist checks read ``build/checks/final/12_route.v``, which
+``scripts/write_scan_netlist.tcl`` writes from ``build/flow/12_route.odb`` with
+``scan_out`` on the ports and without taps, fillers and decaps.
+``make signoff`` runs them after the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -566,15 +574,24 @@ The targets build the netlists that they need through the flow, write under
    * - ``xprop-netlist``
      - the synthesized netlist, ``build/flow/1_synth.v``
      - the same
+   * - ``xprop-final``
+     - the routed netlist
+     - the same
    * - ``scan-shift``
-     - the netlist of the placed database, ``build/flow/7_place.odb``
+     - the routed netlist
      - every chain shifts a pattern with its own length and polarity
    * - ``occ-netlist``
-     - both clock controllers, taken from the synthesized netlist
+     - both clock controllers, taken from the routed netlist
      - the controller testbench passes on each
    * - ``slvt-share``
-     - the placed netlist, ``build/flow/7_place.v``
+     - the routed netlist
      - at most 32% of the cells are SLVT
+   * - ``check-floorplan-final``
+     - the routed database
+     - utilization, keep-outs, pin sides, macro orientation, chains and routing layers meet their targets
+   * - ``clock-report-final``
+     - the routed database
+     - skew at most 80 ps in each fast domain and insertion at most 350 ps, in functional and capture modes at SS and FF
 
 The simulations run in four states with the kit's cell models, which
 ``tests/unit/infra/cells.sh`` writes for all three threshold flavors, and with
@@ -590,12 +607,15 @@ It applies all three resets for 20 ``clk_reg`` cycles and starts checking
 10 ``clk_reg`` cycles after they are released.
 From then on it samples the outputs at the falling edge of every clock:
 
-* ``sb_valid``, ``sb_first``, ``reg_ack`` and every bit of ``scan_out`` must be 0 or 1,
+* ``sb_valid``, ``sb_first`` and ``reg_ack`` must be 0 or 1,
 * ``sb_data`` must be known while ``sb_valid`` is high,
 * ``reg_rdata`` must be known while ``reg_ack`` is high on a read.
 
 Read data is not checked on a write, because a write to a table entry returns
 the entry's old content, which no reset defines.
+``scan_out`` is not checked, because it is test data: it shows the last flop of
+each chain, and six chains of the routed netlist end on datapath flops that no
+reset defines.
 The bench reads ``ID``, every configuration and status register, an unused
 address and ``TEST_CTRL``, writes the two configuration registers, and writes
 and reads back one ``TWIDDLE`` entry and one ``DEINT`` entry.
@@ -609,7 +629,7 @@ samples of each output.
 Scan shift
 ~~~~~~~~~~
 
-``scripts/write_scan_netlist.tcl`` writes the netlist of the placed database
+``scripts/write_scan_netlist.tcl`` writes the netlist of the routed database
 with ``scan_out`` on the ports, which the netlist for the equivalence check
 leaves out.
 ``scripts/scan_chains.tcl`` then traces every chain from ``scan_in[i]`` through
@@ -647,8 +667,8 @@ The walk fails if the controller reads any port other than its PLL clock,
 functional clock before and after test mode, the shift pulses, and exactly two
 PLL pulses a capture when enabled and none when disabled.
 A run passes on ``BENCH PASS`` with no ``FAIL`` line.
-``make occ-netlist OCC_NETLIST=build/checks/scan/scan.v`` runs the same check
-on the placed netlist.
+``make occ-netlist OCC_NETLIST=build/flow/1_synth.v`` runs the same check on
+the synthesized netlist.
 
 SLVT share
 ~~~~~~~~~~
@@ -673,15 +693,24 @@ in ``build/checks/bad/``.
    * - ``xprop-bad``
      - ``ofdm_regs.sv`` without the reset of ``reg_ack``
      - ``reg_ack`` unknown from the release of the resets to the first access
+   * - ``xprop-final-bad``
+     - the routed netlist with the data input of the ``reg_ack`` flop tied to x
+     - ``reg_ack`` unknown
    * - ``scan-shift-bad``
-     - the scan netlist with the second scan input of chain 5 tied low
-     - chain 5 fails with about half of its bits wrong, and the other 15 pass
+     - the routed netlist with chain 5 cut at its second flop, behind the port buffer
+     - chain 5 fails with 107 bits wrong, and the other 15 pass
    * - ``occ-bad``
      - the ``clk_dsp`` controller with its gate enable tied high
      - 55 PLL pulses in a capture instead of 2, and pulses with the enable low
    * - ``slvt-share-bad``
-     - the placed netlist with every RVT cell turned into SLVT
-     - 85.0% SLVT cells
+     - the routed netlist with every RVT cell turned into SLVT
+     - 88.8% SLVT cells
+   * - ``check-floorplan-final-bad``
+     - a copy of the routed database with a turned macro, a pin on the wrong edge and a signal wire on M8
+     - fails on the orientation, the halos, the pin sides and the routing layers
+   * - ``clock-report-bad``
+     - the routed database judged against a skew bound of 10 ps
+     - 8 misses
 
 Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -690,5 +719,5 @@ Limits of the checks
   are seen only as far as they reach the ports while every stream is disabled.
 * The scan shift checks the chains' wiring and polarity, not the capture of
   functional data, which is left to test pattern generation.
-* The controllers are checked from the synthesized netlist, without the clock
-  tree, whose buffers come after the mux.
+* The controllers are checked from the routed netlist as a zero-delay
+  simulation, so the clock tree's buffers after the mux add no delay.
