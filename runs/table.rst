@@ -118,3 +118,13 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); none beyond stock blocks in the deck
      - 9,086
      - second_signoff.rst
+   * - Release 1.0 sign-off from a clean checkout, every check but gate-level simulation
+     - GDS and hand-off views
+     - 59,823
+     - +29.3 (extracted)
+     - 0
+     - +1.1 (func, FF)
+     - the same global route as the second whole run, 61 entries in its congestion report
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,086
+     - release_signoff.rst
