@@ -6,9 +6,10 @@ It takes four sample streams from the digital front end on its north edge, and s
 The SoC's 2x300-bit fabric link between the audio DSP cluster and the memory controller crosses it from west to east, so its west and east neighbours connect straight through it.
 
 The figures below come from two runs on the same routed layout.
-Power, IR drop and the sign-off slack are those of the second whole sign-off run, in which every check but the gate-level simulation and the mutants passed, so the block is not signed off yet.
+Power, IR drop and the sign-off slack are those of the second whole sign-off run, and the release sign-off run, which rebuilt the same layout from a clean checkout for release 1.0, gave the same figures.
+In both, every check but the gate-level simulation and the mutants passed, so the block is not signed off.
 Clock, port and model figures are those of the views run, which wrote the views and read them back.
-Their records under ``runs/`` are titled Second whole sign-off run and Hand-off views and their load.
+Their records under ``runs/`` are titled Second whole sign-off run, Release sign-off run and Hand-off views and their load.
 Figures that rest on the SRAMs' timing or power views, which are typical only, are estimates.
 
 Views
