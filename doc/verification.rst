@@ -470,8 +470,11 @@ Limits
 Surviving faults
 ~~~~~~~~~~~~~~~~
 
-These faults of the sign-off mutant check pass every run of the main bench.
-``frames`` was not run with them.
+These faults of the sign-off mutant check pass every run of the main bench and
+``frames`` too, in the mutant check of ``.ci/run`` on a clean checkout of
+commit 339613f, which caught 27 of 30 (90%) and 17 of 20 in control logic
+(85%).
+At a release only the main bench counts, and it catches 25 of 30 (83%).
 
 * Tuner 1's ``finish`` raised by the last dropped product of any stream.
   Products are dropped only when a capture deadline meets a symbol whose

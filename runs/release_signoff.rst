@@ -101,7 +101,20 @@ Mutants after the run
 ---------------------
 
 The two faults that need a second frame survived this run, because commit 464ee82 had no two-frame case.
-The ``frames`` run, an extra bench of the mutant and coverage checks (Verification document, section Two-frame run), came in the next commits, and the mutant check of the CI run on the commit that removed its pending row is recorded below.
+The ``frames`` run, an extra bench of the mutant and coverage checks (Verification document, section Two-frame run), came in the next commits.
+``.ci/run`` on a clean checkout of commit 339613f, which also removed the mutant check's pending row, passed all eight steps in about two hours, the mutant check alone taking 115 minutes with ten jobs:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 6898 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   all: 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   ci: mutants passed in 6901 s
+   8 passed, 0 failed
+
+The survivors are mutants 2, 4 and 16 of the whole draw and 93, 96 and 104 of the control draw, each listed with its reason in the Verification document.
+At a release only the main bench counts, and it catches 25 of 30, so the release bars would still fail on the mutants.
 
 Not run or not judged
 ---------------------
