@@ -159,4 +159,19 @@ Decision
 --------
 
 With the shortened bench the check needs about 61,000 processor seconds (four starts of 4,100 and 11,200 seconds), or about 17 processor hours, and its longest run, about 30 minutes on the final netlist, lies within the 40-minute time-out that patience 6 gives.
-The check was therefore run as sign-off runs it, with twelve jobs; its result follows.
+The check was therefore run as sign-off runs it, with twelve jobs:
+
+.. code-block:: sh
+
+   signoff run signoff/chennai_ofdm.toml --only gatesim -j 12
+
+Result
+------
+
+It passed, 80 of 80 netlist runs, in 108 minutes on commit 6e0282e, whose netlists are those of the release run and whose bench adds only the two-frame run, which this check does not play.
+Its only failure was the pending row itself, which nothing failed under any more, and the row is gone:
+
+.. code-block:: text
+
+   FAIL  gatesim      20 of 21 items passed, 6475 s
+           fail pending/*: nothing fails under the pending row chennai_ofdm:gatesim: remove the row

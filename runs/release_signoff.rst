@@ -119,6 +119,6 @@ At a release only the main bench counts, and it catches 25 of 30, so the release
 Not run or not judged
 ---------------------
 
-* gatesim: not run (see above).
+* gatesim: not run here; it passed afterwards in a run of its own on the same netlists and bench (Gate-level simulation time record).
 * The release bars (``--release``) were not applied, because the gate-level simulation is pending.
 * lock: N/A in a clean checkout; the CI run compares it.
