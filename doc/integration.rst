@@ -5,11 +5,12 @@ Integration notes
 It takes four sample streams from the digital front end on its north edge, and sends soft bits and serves the register port on its south edge.
 The SoC's 2x300-bit fabric link between the audio DSP cluster and the memory controller crosses it from west to east, so its west and east neighbours connect straight through it.
 
-The figures below come from two runs on the same routed layout.
+The figures below come from runs on the same routed layout.
 Power, IR drop and the sign-off slack are those of the second whole sign-off run, and the release sign-off run, which rebuilt the same layout from a clean checkout for release 1.0, gave the same figures.
-In both, every check but the gate-level simulation and the mutants passed, so the block is not signed off.
+The whole sign-off run, which rebuilt the layout once more from an empty build folder at a later commit with the same RTL, constraints and flow, ran every check, the gate-level simulation and the mutants included, gave the same figures again, and ended in ``SIGNOFF PASS``: the block is signed off.
+The sign-off command's release bars were not applied; under them the mutant check would count the main bench alone and miss its bar (25 of 30).
 Clock, port and model figures are those of the views run, which wrote the views and read them back.
-Their records under ``runs/`` are titled Second whole sign-off run, Release sign-off run and Hand-off views and their load.
+Their records under ``runs/`` are titled Second whole sign-off run, Release sign-off run, Whole sign-off run and Hand-off views and their load.
 Figures that rest on the SRAMs' timing or power views, which are typical only, are estimates.
 
 Views

@@ -193,5 +193,5 @@ Open and unchecked
   Sign-off's own extraction of the same layout gave +1.1 ps and +29.3 ps in the second whole run, and sign-off is the judge.
   An SoC team that times the block with the hand-off SPEF will see the -0.2 ps.
 * The ten SRAM cells are empty in the GDS, because the kit has no layout for them.
-* ``make signoff`` does not run ``make views``, so the rebuilt check of a whole run from an empty build folder finds no built pin orders and fails.
+* ``make signoff`` did not run ``make views`` at the time of this run, so the rebuilt check of a whole run from an empty build folder found no built pin orders and failed; it builds the views ahead of the sign-off run since, and the rebuilt check passed in the Whole sign-off run.
 * The model was read only by the layout tool, in the wrapper above, and not at an SoC level.
