@@ -473,7 +473,8 @@ Surviving faults
 These faults of the sign-off mutant check pass every run of the main bench and
 ``frames`` too, in the mutant check of ``.ci/run`` on a clean checkout of
 commit 339613f, which caught 27 of 30 (90%) and 17 of 20 in control logic
-(85%).
+(85%), and again in the whole sign-off run of commit 3219ead, with the same
+figures and the same survivors.
 At a release only the main bench counts, and it catches 25 of 30 (83%).
 
 * Tuner 1's ``finish`` raised by the last dropped product of any stream.
