@@ -192,6 +192,10 @@ Open and unchecked
 * With the layout tool's extraction, which the hand-off SPEF holds, functional hold at FF is -0.2 ps from ``pt_ew_in[14]`` to ``u_passthru.ew_stage[14]`` and setup at SS is +16.3 ps.
   Sign-off's own extraction of the same layout gave +1.1 ps and +29.3 ps in the second whole run, and sign-off is the judge.
   An SoC team that times the block with the hand-off SPEF will see the -0.2 ps.
+  Two causes were tried on the database of the Whole sign-off run, and neither moved the figure.
+  Via resistance: the technology LEF gives the cuts none, and sign-off's extraction sets them from the kit's RC values (17.2 ohm for V1 to V3); setting the same values before the layout tool's extraction left the SPEF byte for byte the same, because that extraction already prices each via (17.1 ohm on ``pt_ew_in[14]``).
+  Coupling: the hand-off SPEF holds 1,071,062 coupling and 738,034 grounded capacitors, sign-off's 1,643,698 and 615,069; the layout tool's option that lists couplings by pairs of nets cut them to 384,352 and left every port slack of ``make views-load`` the same.
+  The difference lies in the two extraction engines' capacitance: on ``pt_ew_in[14]`` the hand-off SPEF has 0.655 fF and no coupling, sign-off's 0.560 fF with ten couplings.
 * The ten SRAM cells are empty in the GDS, because the kit has no layout for them.
 * ``make signoff`` did not run ``make views`` at the time of this run, so the rebuilt check of a whole run from an empty build folder found no built pin orders and failed; it builds the views ahead of the sign-off run since, and the rebuilt check passed in the Whole sign-off run.
 * The model was read only by the layout tool, in the wrapper above, and not at an SoC level.
