@@ -325,7 +325,7 @@ and the seven cases of the main testbench take 4.1 MB.
      - 598 kB
      - +0.031 carriers, timing 9808.3
      - -0.024 carriers, timing 9808.3
-     - Generated. Both tuners aligned and combined, small fractional offsets. The testbench measures ``symbol_cycles`` on it.
+     - Generated. Both tuners aligned and combined, small fractional offsets, every antenna at half gain (the nominal carrier level), so that every soft value lies between 3 and 6. The testbench measures ``symbol_cycles`` on it.
    * - ``traffic``
      - 19,545
      - 695 kB
@@ -379,8 +379,13 @@ At the DAB rate of 512 cycles a sample the same gap would be 117 samples.
 At full level the products of the demapper are far above the soft-value
 limit, so nearly every soft value is 7 or -7 and a small arithmetic error goes
 unseen.
-Tuner 0 of ``low_level`` has antenna gains of 0.5 and 0.4, which divides the
-products by about four and puts its soft values between 3 and 5.
+A carrier of about 43 lies 6 dB above the Demapper document's nominal level of
+21, which an antenna gain of 0.5 gives (``NOMINAL_GAIN`` of the generator).
+``workload`` has every antenna at that gain, and tuner 0 of ``low_level`` has
+gains of 0.5 and 0.4; both divide the products by about four and put the soft
+values between 3 and 6.
+``python3 -m model.cases NAME --gain G --out DIR`` writes a trial copy of a case
+with every antenna's gain multiplied by G.
 The timing of 0.5 on both tuners puts the peak of every phase-reference
 response between two samples of nearly equal power.
 Tuner 1's antenna phases (-1.597 and 0.303 rad) were chosen with the chain so
@@ -449,7 +454,7 @@ The floating-point receiver gives these results on the committed cases.
      - Tuner 1 errors, margin
      - Notes
    * - ``workload``
-     - 0 and 0, 40.9 and 40.7 degrees
+     - 0 and 0, 40.8 and 40.8 degrees
      - 0 and 0, 40.7 and 41.3 degrees
      -
    * - ``traffic``

@@ -146,10 +146,45 @@ hold once the case has ended.
 ``antenna`` leaves out stream 3, which it disables, and ``table_collision``
 leaves out tuner 1's ``STREAM_FREQ`` (see Limits).
 
-Most soft values of the cases lie at the limit of 7, so a one-step error in the
-transform or the demapper shows only where a value falls below it.
-Tuner 0 of ``low_level`` arrives at half level, which keeps its soft values
-between 3 and 5.
+A one-step error in the transform or the demapper shows only where a soft value
+lies below the limit of 7.
+At antenna gain 1 the model's carriers lie 6 dB above the nominal level of the
+Demapper document, and nearly every soft value of a combined pair saturates.
+``workload`` therefore plays both tuners at the nominal level (gain 0.5), where
+every soft value lies between 3 and 6, and tuner 0 of ``low_level`` does too.
+The scoreboard prints, for each tuner, how many of the values that it compared
+exactly lie at the limit; in the bench run of the commit that made this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tuner 0 at the limit
+     - Tuner 1 at the limit
+   * - ``workload``
+     - 0 of 6,144
+     - 0 of 6,144
+   * - ``table_collision``
+     - 0 of 6,144
+     - 6,144 of 6,144
+   * - ``acquisition``
+     - 3,072 of 3,072
+     - none sent
+   * - ``resets``
+     - 6,144 of 6,144
+     - 4,608 of 4,608
+   * - ``backpressure``
+     - 4,000 of 4,000
+     - 3,072 of 3,072
+   * - ``antenna``
+     - 6,144 of 6,144
+     - 3,072 of 3,072
+   * - ``tuner_offset``
+     - 3,072 of 3,072
+     - 3,072 of 3,072
+   * - ``drift``
+     - 6,133 of 6,144
+     - 6,138 of 6,144
 
 Runs
 ----
@@ -190,8 +225,8 @@ is the fastest rate that the block accepts.
      - L2, L3
    * - ``workload``
      - ``workload``
-     - all four streams aligned, ``sb_ready`` always high
-     - every expected symbol of both tuners combined and without bit errors, ``LINK_STATUS`` at 0, every stream tracking, and ``FIGURE symbol_cycles``
+     - all four streams aligned at the nominal level, ``sb_ready`` always high
+     - every expected symbol of both tuners combined and without bit errors, every soft value inside the limit and exact, ``LINK_STATUS`` at 0, every stream tracking, and ``FIGURE symbol_cycles``
      - O1
    * - ``acquisition``
      - ``acquisition``
@@ -461,11 +496,15 @@ Limits
   Stream 2 then reads 98 where the model holds 90, so the run leaves out
   tuner 1's word.
   Every other run matches the model's word on every stream it reads.
-* With both tuners of ``workload`` at half level, 286 soft values of tuner 1's
-  second symbol differed from the model by one step, so ``low_level`` keeps
-  tuner 1 at full level, where its soft values lie at the limit.
-  This was seen while the model still took an angle from every symbol, and it
-  has not been tried since.
+* Tuner 1 of ``low_level`` stays at full level, where its soft values lie at
+  the limit, because its level and phases put stream 2's two phase-reference
+  peak samples on either side of 1280, a boundary of the peak search's byte
+  products.
+  The one-step difference that first kept it there (286 soft values of tuner
+  1's second symbol with both tuners of ``workload`` at half level) was a
+  fault of the model before commit b0d66b5, whose frequency words for tuner
+  1 differed from the block's; the current model and the RTL agree on every
+  value at half and at nominal level (``runs/soft_levels.rst``).
 
 Surviving faults
 ~~~~~~~~~~~~~~~~

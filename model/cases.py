@@ -58,19 +58,27 @@ class CaseSpec:
     frame: int = 0
 
 
-def workload_tuners(lead):
+# Antenna gain of the nominal carrier level
+# At gain 1 a carrier leaves the transform at about 43 (the amplitude of 13
+# times the front end's 2G), 6 dB above the Demapper document's nominal 21,
+# where most soft values saturate at 7. At half gain a combined pair gives
+# soft values of about 4 to 5, so the exact comparison sees one-step errors.
+NOMINAL_GAIN = 0.5
+
+
+def workload_tuners(lead, level=1.0):
     return [
         Tuner(
             seed=101,
             start=start_for(0.3, lead),
             frequency_offset=0.031,
-            antennas=[Antenna(1.0, 0.4), Antenna(0.85, -1.9)],
+            antennas=[Antenna(1.0 * level, 0.4), Antenna(0.85 * level, -1.9)],
         ),
         Tuner(
             seed=102,
             start=start_for(0.3, lead),
             frequency_offset=-0.024,
-            antennas=[Antenna(0.9, 2.2), Antenna(1.0, 0.9)],
+            antennas=[Antenna(0.9 * level, 2.2), Antenna(1.0 * level, 0.9)],
         ),
     ]
 
@@ -79,7 +87,7 @@ def case_specs(lead=LEAD_LINES):
     return [
         CaseSpec(
             name="workload",
-            tuners=workload_tuners(lead),
+            tuners=workload_tuners(lead, NOMINAL_GAIN),
             snr_db=30.0,
             noise_seed=1,
         ),
@@ -333,9 +341,19 @@ def main():
         default=LEAD_LINES,
         help=f"lines ahead of the earlier tuner's null (default {LEAD_LINES})",
     )
+    parser.add_argument(
+        "--gain",
+        type=float,
+        default=1.0,
+        help="multiply every antenna's gain, for trial cases written with --out (default 1)",
+    )
     arguments = parser.parse_args()
 
     specs = case_specs(arguments.lead) + [frames_spec(arguments.lead)]
+    for spec in specs:
+        for tuner in spec.tuners:
+            for antenna in tuner.antennas:
+                antenna.gain *= arguments.gain
     known = {spec.name for spec in specs}
     unknown = set(arguments.names) - known
     if unknown:

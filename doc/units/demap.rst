@@ -131,8 +131,10 @@ Carrier *j* of stream *s* is in word ``128*(s%2) + j/12`` at slot ``j%12``.
      - zero
 
 The stored carrier is ``V = min(511, max(-511, Y))`` for each part.
-The nominal carrier level on the transform's output is about 21: the reference
-model's carrier amplitude of 13 times the rotator's gain of 1.647.
+The nominal carrier level on the transform's output is about 21.
+The reference model's carrier amplitude of 13 leaves the front end's rotator
+multiplied by ``2*G`` (3.29), so a model antenna at gain 1 gives about 43, 6 dB
+above nominal, and one at gain 0.5 gives the nominal level.
 The limit leaves 27 dB of headroom above it, and its symmetry lets every later
 negation fit.
 A whole word is read and written at a time.

@@ -20,11 +20,16 @@ def decoded():
     return results
 
 
+SPECS = {spec.name: spec for spec in cases.case_specs()}
+
+
 @pytest.mark.parametrize("name", NAMES)
 def test_case_files_are_well_formed(name):
     case = casefiles.read_case(cases.CASE_FOLDER / name)
     peak = np.max(np.abs(np.concatenate([case.samples.real, case.samples.imag])))
-    assert 1024 <= peak < 2048
+    # The peak follows the strongest antenna, about 1,400 at gain 1
+    gain = max(antenna.gain for tuner in SPECS[name].tuners for antenna in tuner.antennas)
+    assert 1024 * gain <= peak < 2048
     assert case.twiddle == tables.twiddle_words()
     assert case.deint == tables.deint_words()
     assert case.params[casefiles.PARAM_STREAM_MASK] == 0xF
