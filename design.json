@@ -108,6 +108,7 @@
       "+test=backpressure",
       "+test=table_collision",
       "+test=antenna",
+      "+test=stream_off",
       "+test=tuner_offset",
       "+test=drift",
       "+test=controllers",

@@ -338,6 +338,12 @@ and the seven cases of the main testbench take 4.1 MB.
      - +0.018 carriers, timing 9807.6
      - +3.27 carriers, timing 9809.4
      - Generated. Tuner 1 has an integer offset of 3 carriers and a fraction, and must send nothing in this frame, while tuner 0 decodes.
+   * - ``stream_off``
+     - 17,087
+     - 564 kB
+     - +0.018 carriers, timing 9807.6
+     - +3.27 carriers, timing 9902.6
+     - Generated. The tuners of ``acquisition``, tuner 1 95 lines later, two data symbols. Tuner 1's phase-reference transforms are requested while tuner 0's first one runs; the bench disables stream 3 just after its request.
    * - ``antenna_absent``
      - 16,993
      - 598 kB
@@ -465,6 +471,10 @@ The floating-point receiver gives these results on the committed cases.
      - 0, 41.9 degrees
      - 0, 40.1 degrees
      - integer offset 3 found on streams 2 and 3
+   * - ``stream_off``
+     - 0 and 0, 41.5 and 40.8 degrees
+     - 0 and 0, 40.8 and 40.9 degrees
+     - integer offset 3 found on streams 2 and 3
    * - ``antenna_absent``
      - 0 and 0, 40.2 and 39.9 degrees
      - 0 and 0, 40.9 and 41.4 degrees
@@ -508,6 +518,9 @@ with these results for the expected symbols of the first frame.
      - combined, 0, 0 and 0 errors
    * - ``acquisition``
      - combined, 0 errors
+     - nothing sent, offset 3 reported on streams 2 and 3
+   * - ``stream_off``
+     - combined, 0 and 0 errors, slip in symbol 3
      - nothing sent, offset 3 reported on streams 2 and 3
    * - ``antenna_absent``
      - stream 0 alone, 0 and 0 errors, no phase-reference result on stream 1

@@ -68,8 +68,9 @@ generator wrote with ``--out``.
 
 ``regmap`` and ``controllers`` finish in about a second.
 Every other run plays a case and took 26 to 36 seconds of CPU time with
-Verilator on this machine, six runs at a time, and the ten runs took 243
-seconds together in sign-off's bench check (run record Bench length).
+Verilator on this machine, six runs at a time; the ten runs took 243 seconds
+together in sign-off's bench check (run record Bench length), and the eleven
+with ``stream_off`` 227 seconds on a machine shared with other simulations.
 The sample driver prints the line and the ``clk_dsp`` cycle every 1024 lines,
 so that a slow netlist run shows how far it got.
 
@@ -179,6 +180,9 @@ exactly lie at the limit; in the bench run of the commit that made this change:
    * - ``antenna``
      - 6,144 of 6,144
      - 3,072 of 3,072
+   * - ``stream_off``
+     - 6,144 of 6,144
+     - none sent
    * - ``tuner_offset``
      - 3,072 of 3,072
      - 3,072 of 3,072
@@ -253,6 +257,11 @@ is the fastest rate that the block accepts.
      - stream 1 carries noise alone throughout, stream 3 is replaced by noise from the guard of the second expected symbol on, and its enable is cleared 30,000 ``clk_dsp`` cycles after that symbol's useful part ends
      - one packet per tuner and symbol, tuner 0 sent from stream 0 alone, tuner 1 combined on its first symbol and its second sent from stream 2 alone, stream 3 in state 0, soft bits correct
      - L4, S1, S5
+   * - ``stream_off``
+     - ``stream_off``
+     - tuner 1 95 lines behind tuner 0 and 3.27 carrier spacings off, so that streams 2 and 3 ask for their phase-reference transforms while tuner 0's first one runs; stream 3's enable cleared about 300 ``clk_dsp`` cycles after its request, before that transform ends
+     - tuner 0's two symbols combined and exact, tuner 1 silent, stream 3 in state 0, and ``STREAM_STATUS``, ``STREAM_FREQ`` and ``STREAM_TIMING`` of streams 0 to 2 equal to the model's, which keeps stream 3's transform in the schedule: the engine's queue takes a request at once while it holds fewer than six, so the disabled stream's transform still runs and stream 2's integer-offset result, which sets its frequency word, comes when the model says
+     -
    * - ``tuner_offset``
      - ``tuner_offset``
      - tuner 1's symbols 469 lines (60,032 ``clk_dsp`` cycles) behind tuner 0's
@@ -509,35 +518,35 @@ Limits
 Surviving faults
 ~~~~~~~~~~~~~~~~
 
-These faults of the sign-off mutant check pass every run of the main bench and
-``frames`` too, in the mutant check of ``.ci/run`` on a clean checkout of
-commit 339613f, which caught 27 of 30 (90%) and 17 of 20 in control logic
-(85%), and again in the whole sign-off run of commit 3219ead, with the same
-figures and the same survivors.
-At a release only the main bench counts, and it catches 25 of 30 (83%).
+In the mutant check of ``.ci/run`` on commit 339613f and in the whole
+sign-off run of commit 3219ead the benches caught 27 of 30 (90%) and 17 of 20
+in control logic (85%), and the main bench alone 25 of 30 (83%), which is what
+counts at a release.
+The run ``stream_off`` was then added for the forward queue fault below
+(run record Surviving faults at a release, which gives every attempt on the
+survivors with what it reached).
+With the forward queue fault (mutant 16, ``queue_count < 2`` in place of six)
+``stream_off`` fails on the mutant check's own netlist of the whole sign-off run,
+rebuilt with the current bench (``stream 2 STREAM_FREQ reads 26403, the model
+holds 26543``), and passes with no fault.
+These faults pass every run of the main bench and ``frames``:
 
 * Tuner 1's ``finish`` raised by the last dropped product of any stream.
-  Products are dropped only when a capture deadline meets a symbol whose
-  products are still being written, and at the fastest sample rate the
-  schedule leaves more than 10,000 cycles between the last product and the
-  deadline.
-  A link stall does not reach it either, because it holds back only the
-  readout and never the transform or the parking writes, so the symbols that
-  ``backpressure`` abandons have all their products written.
+  A tuner reads ``finish`` only in FIRST, SECOND and DROP, while a symbol of
+  its own still has products to write or drop, and the demapper takes no
+  carrier of the next symbol until every product of the current one has gone.
+  When a tuner-0 stream's last product is dropped, tuner 1 is therefore idle,
+  waiting or sending, and the fault changes no output under any input after a
+  reset.
+  Products are dropped at all only when a capture deadline meets a symbol
+  whose products are still being written; at the fastest sample rate the
+  schedule leaves at least 11,910 cycles between the last product and the
+  deadline (four transforms back to back), and a link stall holds back only
+  the readout, never the transform or the parking writes.
 * The address that stream 2's loop controller gives the front end, at 2
   instead of 0 while the stream is disabled.
   The address is used only with an action, and the action is none in the
   same cycles, so the fault cannot be seen.
-* The forward queue of the transform engine taking a request only below two
-  entries instead of six.
-  A request then waits in the loop controller's request register, and the
-  requests behind it wait in stream order.
-  Two forward transforms change places only when the register is full and two
-  more streams wait, which needs five transforms outstanding at once, and four
-  streams never ask for that many.
-  A trial case with combining off and the four useful parts ending 20 lines
-  apart in descending stream order passed on the RTL with this fault, with the
-  same 772 link words as on the unchanged RTL.
 * Tuner 1 taking the first stream's products as finished at once.
   A combined symbol still waits for the second stream's last product, which
   comes later, and no case has tuner 1 send a symbol alone before its first

@@ -23,6 +23,9 @@ TUNER_DELAY_CYCLES = 60000
 TUNER_DELAY_LINES = round(TUNER_DELAY_CYCLES / BENCH_CYCLES_PER_LINE)
 
 
+# Lag of tuner 1 in the stream_off case
+STREAM_OFF_LAG_LINES = 95
+
 # Lines ahead of the earlier tuner's null
 # A stream acquires in the first frame only from a symbol grid. Its delay line
 # gives the first grid after a warm-up of one symbol and an epoch of 4096
@@ -121,6 +124,31 @@ def case_specs(lead=LEAD_LINES):
             expected_tuners=0b01,
             combined_tuners=0b01,
             symbols=1,
+        ),
+        # The acquisition case's tuners with tuner 1 95 lines later, so that
+        # its phase-reference transforms are requested while tuner 0's first
+        # one runs. The stream_off run disables stream 3 while its request
+        # still waits in the loop controller.
+        CaseSpec(
+            name="stream_off",
+            tuners=[
+                Tuner(
+                    seed=201,
+                    start=start_for(-0.4, lead),
+                    frequency_offset=0.018,
+                    antennas=[Antenna(0.95, -0.7), Antenna(1.0, 1.3)],
+                ),
+                Tuner(
+                    seed=202,
+                    start=start_for(-0.4 + STREAM_OFF_LAG_LINES, lead),
+                    frequency_offset=3.27,
+                    antennas=[Antenna(1.0, 0.2), Antenna(0.8, -2.6)],
+                ),
+            ],
+            snr_db=30.0,
+            noise_seed=2,
+            expected_tuners=0b01,
+            combined_tuners=0b01,
         ),
         CaseSpec(
             name="antenna_absent",
