@@ -8,7 +8,7 @@ chennai_ofdm,exceptions,48
 chennai_ofdm,hold_slack_ns,0.001128
 chennai_ofdm,max_delays_ns,18.5
 chennai_ofdm,period_ns,0.953674
-chennai_ofdm,power_mw,127.022
+chennai_ofdm,power_mw,127.016
 chennai_ofdm,setup_slack_ns,0.029331
 chennai_ofdm,synth_cells,50974
 chennai_ofdm,timed_endpoints,88172
