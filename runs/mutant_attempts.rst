@@ -100,4 +100,5 @@ Results
 
 The mutant check's own netlist of the whole sign-off run of commit 3219ead (``mutated.v``, all faults behind ``+signoff_mutant``) was compiled again with the bench of this change, from the check's command files, and ``stream_off`` run on it with Verilator: with fault 16 it fails on stream 2's ``STREAM_FREQ`` (26,403 against the model's 26,543), and with no fault it passes.
 Sign-off's bench check passes all eleven runs (``signoff run signoff/chennai_ofdm.toml --only lock,design,bench,coverage -j 6``).
-The main bench is therefore expected to catch 26 of 30 at a release; the release run of the mutant check gives the figure.
+The release 1.1 sign-off run of commit 94e7f97 (``--release``, main bench alone) then caught 26 of 30 (86.7%, bar 85%) and 17 of 20 in control logic, with fault 16 caught by ``test=stream_off``; its survivors are 1, 2, 4 and 24 (Release 1.1 sign-off run record).
+No attempt on faults 2 and 4 caught them, and faults 1 and 24 stay with the two-frame run.

@@ -138,3 +138,13 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); none beyond stock blocks in the deck
      - 9,086
      - whole_signoff.rst
+   * - Release 1.1 sign-off from a clean checkout under the release bars (``--release``): ``SIGNOFF PASS``
+     - GDS and hand-off views
+     - 59,823
+     - +29.3 (extracted)
+     - 0
+     - +1.1 (func, FF)
+     - the same global route as the second whole run
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,086
+     - release11_signoff.rst
