@@ -8,9 +8,9 @@ The SoC's 2x300-bit fabric link between the audio DSP cluster and the memory con
 The figures below come from runs on the same routed layout.
 Power, IR drop and the sign-off slack are those of the second whole sign-off run, and the release sign-off run, which rebuilt the same layout from a clean checkout for release 1.0, gave the same figures.
 The whole sign-off run, which rebuilt the layout once more from an empty build folder at a later commit with the same RTL, constraints and flow, ran every check, the gate-level simulation and the mutants included, gave the same figures again, and ended in ``SIGNOFF PASS``: the block is signed off.
-The sign-off command's release bars were not applied; under them the mutant check would count the main bench alone and miss its bar (25 of 30).
+The release 1.1 sign-off run rebuilt the same layout again from a clean checkout and an empty build folder, ran every check under the sign-off command's release bars, where the mutant check counts the main bench alone (26 of 30), gave the same layout, timing, power and IR figures, and ended in ``SIGNOFF PASS``.
 Clock, port and model figures are those of the views run, which wrote the views and read them back.
-Their records under ``runs/`` are titled Second whole sign-off run, Release sign-off run, Whole sign-off run and Hand-off views and their load.
+Their records under ``runs/`` are titled Second whole sign-off run, Release sign-off run, Whole sign-off run, Release 1.1 sign-off run and Hand-off views and their load.
 Figures that rest on the SRAMs' timing or power views, which are typical only, are estimates.
 
 Views
