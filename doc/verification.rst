@@ -70,7 +70,8 @@ generator wrote with ``--out``.
 Every other run plays a case and took 26 to 36 seconds of CPU time with
 Verilator on this machine, six runs at a time; the ten runs took 243 seconds
 together in sign-off's bench check (run record Bench length), and the eleven
-with ``stream_off`` 227 seconds on a machine shared with other simulations.
+with ``stream_off`` 227 seconds on a machine shared with other simulations,
+and 173 seconds in the release 1.1 sign-off run (``runs/release11_signoff.rst``).
 The sample driver prints the line and the ``clk_dsp`` cycle every 1024 lines,
 so that a slow netlist run shows how far it got.
 

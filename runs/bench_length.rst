@@ -124,3 +124,9 @@ Open
 * The long stall was also run on the mutant check's netlist with four surviving faults (tuner 1's ``finish`` raised by any dropped product, tuner 1's first stream taken as finished at once, stream 0's pending lock held set, and stream 3's loop event held set in its phase-slope update), and it passes with each of them.
   A link stall holds back only the readout, so no product is dropped, and the first fault needs a transform that runs past its stream's deadline, which no input at a supported sample rate gives.
 * The gate-level simulation and the mutant check were not run on the new bench.
+
+Later runs
+----------
+
+* With the run ``stream_off`` the main bench has eleven runs.
+  Sign-off's bench check gave 173 s for them in the release 1.1 sign-off run of commit 94e7f97, beside the rest of that run (Release 1.1 sign-off run record), which also ran the gate-level simulation and the mutant check on this bench and passed both.
