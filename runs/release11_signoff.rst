@@ -157,6 +157,12 @@ The RTL, the constraints and the flow are those of release 1.0, so the layout is
      - 2 hours 56 minutes
      - 2 hours 6 minutes
 
+CI time of the release commit
+-----------------------------
+
+``.ci/run`` on a clean checkout of commit 94e7f97 with an empty ``HOME``, started by hand after this run on a machine running nothing else, passed all eight steps in 59 minutes (14:35 to 15:35 UTC).
+The steps beside the mutant check took 14 minutes (bench 300 s, placement flow 43 s, early sign-off 461 s); the mutant check took 59 minutes with ten jobs and caught 28 of 30 with the two-frame run, 26 of 30 by the main bench alone, and 17 of 20 in control logic.
+
 Open
 ----
 
