@@ -532,7 +532,8 @@ rebuilt with the current bench (``stream 2 STREAM_FREQ reads 26403, the model
 holds 26543``), and passes with no fault.
 In the release 1.1 sign-off run of commit 94e7f97, under the release bars, the
 main bench alone caught 26 of 30 (87%) and 17 of 20 in control logic (85%),
-fault 16 by ``stream_off`` (``runs/release11_signoff.rst``).
+fault 16 by ``stream_off`` (``runs/release11_signoff.rst``); the mutant check
+of ``.ci/run`` on the same commit, with ``frames``, caught 28 of 30.
 These faults pass every run of the main bench and ``frames``:
 
 * Tuner 1's ``finish`` raised by the last dropped product of any stream.
