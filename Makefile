@@ -213,3 +213,4 @@ clean:
 	rm -rf $(FLOW)
 include tests/checks.mk
 include views.mk
+include eco/eco.mk
