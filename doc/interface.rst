@@ -152,9 +152,12 @@ Header word:
    * - 31:8
      - reserved
      - 0
-   * - 7:4
+   * - 7
      - reserved
      - 0
+   * - 6:4
+     - scale
+     - the tuner's soft-bit scale with which the symbol was quantized, two's complement (see ``SOFT_SCALE``)
    * - 3
      - slip
      - the window of a stream of this symbol slipped
@@ -277,8 +280,8 @@ Addresses count 32-bit words.
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x0FD0_0100``
-     - block identifier and revision
+     - ``0x0FD0_0101``
+     - [31:16] block identifier ``0x0FD0``, [15:0] revision
    * - ``0x0001``
      - ``CTRL``
      - RW
@@ -299,6 +302,11 @@ Addresses count 32-bit words.
      - RO
      - 0
      - [15:0] symbols cut for link stall, saturating
+   * - ``0x0005``
+     - ``SOFT_SCALE``
+     - RW
+     - 0
+     - [2:0] soft-bit scale of tuner 0, [6:4] of tuner 1, each two's complement from -4 to +3
    * - ``0x0010`` + *s*
      - ``STREAM_STATUS``
      - RO
@@ -354,6 +362,26 @@ The symbol index and frame count are those of the stream's last useful part.
      - not used
 
 ``LINK_STATUS`` saturates at 65535 and is cleared only by the ``clk_dsp`` reset.
+The revision is ``0x0100`` in releases 1.0 and 1.1 and ``0x0101`` from release 1.2, which added ``SOFT_SCALE``.
+
+Soft-bit scale
+~~~~~~~~~~~~~~
+
+Each tuner has a soft-bit scale *k*, set in ``SOFT_SCALE``, which multiplies the gain of its soft values by 2\ :sup:`k` (6.02\ *k* dB).
+The reset value 0 gives the scale of releases 1.0 and 1.1, so the block's output is unchanged until software writes the register.
+The Demapper document gives the rounding and how you choose *k* from the tuner's level.
+
+A tuner's symbol is quantized whole with one value of its field.
+That value is the one the field holds in the ``clk_dsp`` cycle in which the demapper starts to read the symbol's products out of the capture memory, which comes just before its header enters the FIFO.
+The header's scale field carries the value, so you can tell from the link which symbols took the new setting.
+A write takes effect in ``clk_dsp`` before ``reg_ack`` rises, and the first symbol of the tuner quantized with the new value is the first whose readout starts after that.
+A write made while a symbol of the tuner is being read out, that is after its header has entered the FIFO, therefore applies from the tuner's next symbol, and a write made before a symbol's readout starts applies to that symbol.
+A write never changes a symbol whose readout has started.
+The other tuner's symbols keep its own field's value.
+
+A reset of ``clk_dsp`` returns both fields to 0, as it does every register that it clears.
+A reset of ``clk_reg`` or of ``clk_noc`` alone leaves them unchanged.
+A write that meets a ``clk_dsp`` reset may be lost, as for ``CTRL``, so write the register again after the reset ends.
 Software normally sets ``CTRL`` last, after the tables and the loop settings.
 ``NULL_CFG`` and ``LOOP_CFG`` may be changed at any time, and a change takes effect at each stream's next null-detector block or loop update.
 

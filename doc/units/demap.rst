@@ -156,22 +156,67 @@ demapper forms
    P_im = L_im*V_re - L_re*V_im
    E    = min(2047, max(-2047, P >>> 3))
    S    = E_a + E_b   or   S = E_a    (combined or one antenna)
-   soft = min(7, max(-7, (S + 8) >>> 4))
+   soft = min(7, max(-7, (S + 2**(3-k)) >>> (4-k)))
 
 for each part, all in two's complement with arithmetic shifts.
 The real part gives the first bit of the carrier and the imaginary part the
 second, and a positive value means bit 0.
-The overall scale is ``P/128``.
-At the nominal carrier level of 21, a single antenna gives soft values of about
-2.4 and a combined pair about 5, and a carrier 4 dB above nominal saturates the
-soft value of one antenna.
-The block has no gain control, so if your tuner's level differs much from
-nominal, the soft values take another scale.
-The limit on ``E`` lies 18 times beyond the largest soft value, so it only
-changes a result when both antennas are very strong and disagree.
+Here *k* is the tuner's soft-bit scale from ``SOFT_SCALE`` (Interface
+document, section Soft-bit scale), from -4 to +3, and the overall scale is
+``P*2**k/128``.
+At *k* = 0, the reset value, the rounding is ``(S + 8) >>> 4`` as in releases
+1.0 and 1.1.
+At the nominal carrier level of 21 and *k* = 0, a single antenna gives soft
+values of about 2.4 and a combined pair about 5, and a carrier 4 dB above
+nominal saturates the soft value of one antenna.
+The product holds the carrier twice, so a tuner level *D* dB above nominal
+raises the soft values by 2\ *D* dB, and one step of *k* (6 dB) makes up for
+3 dB of level.
+Choose *k* from the tuner's level as in the table below, which brings the soft
+values back to within 3 dB of the nominal case.
+A combined pair gives about twice the values of one antenna at the same *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tuner level against nominal
+     - *k*
+     - Soft values of one antenna at that level and *k*
+   * - below -7.5 dB
+     - +3
+     - 1.7 to 3.4 down to -10.5 dB, less below
+   * - -7.5 to -4.5 dB
+     - +2
+     - 1.7 to 3.4
+   * - -4.5 to -1.5 dB
+     - +1
+     - 1.7 to 3.4
+   * - -1.5 to +1.5 dB
+     - 0
+     - 1.7 to 3.4
+   * - +1.5 to +4.5 dB
+     - -1
+     - 1.7 to 3.4
+   * - +4.5 to +7.5 dB
+     - -2
+     - 1.7 to 3.4
+   * - +7.5 to +10.5 dB
+     - -3
+     - 1.7 to 3.4
+   * - above +10.5 dB
+     - -4
+     - 1.7 to 3.4 up to +13.5 dB, more above
+The limit on ``E`` lies 18 times beyond the largest soft value at *k* = 0 and
+just beyond it at *k* = -4, so it only changes a result when both antennas are
+very strong and disagree.
 The limit on ``L``, 40 dB above nominal, changes a result only when the
 previous carrier was below 8, since ``E`` is limited otherwise.
 The multiply takes two pipeline stages and the quantizer two more.
+The quantizer shifts the sum left by *k* + 4 and rounds at bit 8, which gives
+the same value as the formula above, so every setting takes the same two
+stages.
+The readout takes the tuner's *k* as it starts a packet and keeps it to the
+packet's end, and the header carries it in bits [6:4].
 
 Deinterleaver table
 -------------------
