@@ -31,7 +31,12 @@ $(ECO)/design.json: design.json eco/design.py $(ECO_SRC)/done
 eco-design: $(ECO)/design.json
 
 # Synthesis of the patched RTL with the release's script and settings
-$(ECO)/1_synth.v: $(ECO_SRC)/done $(STAMPS)/synth
+ECO_SYNTH_INPUTS = $(ECO_STAMPS)/sources constraints/func.sdc tools/synth.tcl
+$(ECO_STAMPS)/synth: $(ECO_SRC)/done FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_SYNTH_INPUTS); echo '$(FFT_BUTTERFLIES) $(DONT_USE) $(SLOW_LIBS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco synthesis: inputs changed"; fi
+$(ECO)/1_synth.v: $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO)/logs
 	@echo "eco synthesis: $(words $(ECO_RTL_FILES)) patched files, FFT_BUTTERFLIES=$(FFT_BUTTERFLIES)"
 	rm -rf $(ECO)/synth_stages
