@@ -194,19 +194,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: every stage from an empty build folder to the GDS and the hand-off views, whose pin orders sign-off compares
-# with the committed ones, then the whole sign-off run and the project's own checks on the routed database
+# Sign-off: every stage from an empty build folder to release 1.1's GDS and views, the ECO stage on that routed database
+# and the ECO's views, whose pin orders sign-off compares with the committed ones, then for each of the two the whole
+# sign-off run and the project's own checks on its routed database
 # SIGNOFF_CHECKS narrows the run to a list of checks (the verdict is then partial), and SIGNOFF_FLAGS adds
 # options such as -j or --record.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(FLOW) $(CHECKS) $(VIEWS)
+	rm -rf $(FLOW) $(CHECKS) $(VIEWS) $(ECO)
 	$(MAKE) --no-print-directory $(FLOW)/final.gds
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-design eco-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS)) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run signoff/$(TOP)_eco.toml $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS)) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 clean:

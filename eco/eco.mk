@@ -46,3 +46,12 @@ $(ECO)/1_synth.v: $(ECO_STAMPS)/synth
 	$(SYNTH) > $(ECO)/logs/1_synth.log 2>&1 || { tail -30 $(ECO)/logs/1_synth.log; exit 1; }
 	mv $@.tmp $@
 eco-synth: $(ECO)/1_synth.v
+
+# Hand-off views and project checks on the ECO's routed database, each in folders of their own
+.PHONY: eco-views eco-checks
+eco-views:
+	@$(MAKE) --no-print-directory views VIEWS=$(ECO)/views VIEWS_DB=$(ECO_FINAL_DB) FLOW_GDS=$(ECO)/final.gds
+
+eco-checks:
+	@$(MAKE) --no-print-directory -k checks FINAL_DB=$(ECO_FINAL_DB) CHECKS=$(ECO)/checks VIEWS=$(ECO)/views \
+	  XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO)/1_synth.v
