@@ -170,7 +170,7 @@ mutants:
 # Every demodulating run of a mutant takes about three minutes, so the mutant
 # check starts first and runs beside the other steps, which share the rest of
 # the cores.
-CI_STEPS = bench place timing equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = bench eco-bench place timing equivalence early check-floorplan check-floorplan-bad
 CI_LOG = build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)

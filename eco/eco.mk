@@ -55,3 +55,8 @@ eco-views:
 eco-checks:
 	@$(MAKE) --no-print-directory -k checks FINAL_DB=$(ECO_FINAL_DB) CHECKS=$(ECO)/checks VIEWS=$(ECO)/views \
 	  XPROP_RTL="$(ECO_RTL_FILES)" XPROP_NETLIST=$(ECO)/1_synth.v
+
+# Lock, design description and bench of the patched copy, for continuous integration
+.PHONY: eco-bench
+eco-bench: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
