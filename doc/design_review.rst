@@ -214,3 +214,49 @@ These findings come from work on the implementation after the plan was fixed.
      - low
      - No fix. It needs a stream's next symbol within about 107,000 cycles of its phase-reference handover, while the frame gives at least 274,000 at the fastest sample rate.
      - the demapper unit test (schedule case); not reachable from the ports
+
+Soft-bit scale change
+---------------------
+
+The change that adds ``SOFT_SCALE`` was reviewed from the requirements, the plan, the change's text in the Interface and Demapper documents and its RTL patch, by working writes in mid-symbol on each tuner, each domain's reset, the ends of the range, the quantizer's timing and the level table through them.
+Every soft value of the patch was compared with the formula for each *k* from -4 to +3 and each sum from -4,094 to +4,094, with no difference, no overflow and no -8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - The quantizer now puts a three-level shift, whose selects each drive about 40 inputs, and a 13-bit incrementer between ``sum_re`` and ``pack``. The review estimated the path at 650 to 730 ps against about 730 ps of logic time at SS, where release 1.1's quantizer had about 270 ps to spare.
+     - high
+     - Measured on the ECO's routed database rather than pipelined ahead of it, since a further stage would move the readout's timing. The result and, if needed, the repair are in the ECO's run record.
+     - the ECO configuration's ``slack`` and ``electrical`` checks at SS and FF
+   * - S2
+     - At *k* = -4 a combined pair with ``E`` of 4,000 (limited to 2,047) and -1,000 gives 4, where the unlimited sum gives 7, though -1,000 is an ordinary value at that scale. The Demapper document said that the limit on ``E`` only matters when both antennas are very strong.
+     - low
+     - The Demapper document now says that the limit reaches one antenna's saturation point at *k* = -4 and gives this case.
+     - ``+test=soft_scale`` (exact comparison with the model, which limits ``E`` the same way)
+   * - S3
+     - Each antenna's product is rounded down to ``E`` before the sum, so a combined value leans negative: about 0.023 of a step at *k* = 0 and 0.18 at *k* = 3, where 18% of values move one step down.
+     - low
+     - Documented in the Demapper document. Parking three more fraction bits would remove it, but it would change the capture word and the parking path, which this change leaves as released.
+     - ``+test=soft_scale`` (exact comparison with the model)
+   * - S4
+     - The Demapper document's port and header tables had no ``cfg_scale`` input and no scale field, so a unit testbench written from it would leave the input undriven.
+     - low
+     - Both rows added.
+     - the Demapper document
+   * - S5
+     - If the header could enter the FIFO in the cycle that starts the packet, it would carry the previous packet's scale.
+     - none
+     - No fault: the header is written once ``busy`` is set, at least one cycle after the start, when the packet's scale is already held. The Demapper document now says so.
+     - ``+test=soft_scale`` (headers of both tuners at different scales)
+   * - S6
+     - If a packet could start while the last positions of the previous one were still being read and summed, those positions would take the next packet's scale.
+     - none
+     - No fault: a packet starts only with no read outstanding, no full pack word and the previous packet finished, which follows its last word into the FIFO. The Demapper document now says so.
+     - ``+test=soft_scale`` (mid-symbol writes with exact comparison of the last words)

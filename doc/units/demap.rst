@@ -28,6 +28,10 @@ Ports
      - in
      - 32
      - ``CTRL``, whose bit 4 allows combining
+   * - ``cfg_scale``
+     - in
+     - 32
+     - ``SOFT_SCALE``, the soft-bit scale of tuner 0 in bits [2:0] and of tuner 1 in bits [6:4]
    * - ``fo_valid``, ``fo_ready``
      - in, out
      - 1 each
@@ -167,7 +171,7 @@ document, section Soft-bit scale), from -4 to +3, and the overall scale is
 At *k* = 0, the reset value, the rounding is ``(S + 8) >>> 4`` as in releases
 1.0 and 1.1.
 At the nominal carrier level of 21 and *k* = 0, a single antenna gives soft
-values of about 2.4 and a combined pair about 5, and a carrier 4 dB above
+values of about 2.4 and a combined pair about 5, and a carrier 4.3 dB above
 nominal saturates the soft value of one antenna.
 The product holds the carrier twice, so a tuner level *D* dB above nominal
 raises the soft values by 2\ *D* dB, and one step of *k* (6 dB) makes up for
@@ -206,9 +210,15 @@ A combined pair gives about twice the values of one antenna at the same *k*.
    * - above +10.5 dB
      - -4
      - 1.7 to 3.4 up to +13.5 dB, more above
-The limit on ``E`` lies 18 times beyond the largest soft value at *k* = 0 and
-just beyond it at *k* = -4, so it only changes a result when both antennas are
-very strong and disagree.
+The limit on ``E`` lies 18 times beyond the largest soft value at *k* = 0, so
+there it only changes a result when both antennas are very strong and disagree.
+It moves closer as *k* falls and reaches one antenna's saturation point at
+*k* = -4, where a combined result changes whenever one antenna is beyond the
+limit and the other disagrees (``E`` of 4000 and -1000 gives 4 in place of 7).
+Because each antenna's product is rounded down to ``E`` before the sum, a
+combined value leans towards negative by about 0.023 of a step at *k* = 0, and
+the lean doubles with each step of *k* above 0 (0.18 of a step at *k* = 3).
+A single antenna's value is rounded exactly at every *k*.
 The limit on ``L``, 40 dB above nominal, changes a result only when the
 previous carrier was below 8, since ``E`` is limited otherwise.
 The multiply takes two pipeline stages and the quantizer two more.
@@ -341,8 +351,14 @@ word to the FIFO.
      - stream bit 0 of the sending stream when alone, 0 when combined
    * - combined
      - 1 when both antennas were summed
+   * - scale
+     - the tuner's *k* from ``cfg_scale``, taken as the readout starts the packet
 
 When both tuners have a packet ready, tuner 0 goes first.
+The header enters the FIFO at least one cycle after the readout starts, so it
+always carries the packet's own *k*.
+The next packet starts only once every position of the current one has been
+quantized, so a packet never mixes two values of *k*.
 
 Abandoned symbols
 -----------------
