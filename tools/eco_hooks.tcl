@@ -1,0 +1,20 @@
+# Layout tool hooks of the engineering change
+
+# Bring a changed netlist into the design, keeping every cell that still serves
+# The tool pairs registers, blocks and ports by name, proves the rest by function, and
+# places new cells near their logic without legalizing them.
+proc take_netlist {reference} {
+  update_netlist $reference
+}
+
+# Count opens, dead ends and rings of the routed wires
+proc wiring_faults {} {
+  check_wiring
+}
+
+# Raise hold to a margin on the routed wires, then route and extract again
+# Only ends under the margin are padded, and a round that loses slack is taken back.
+proc repair_routed_hold {margin rules} {
+  repair_routed_timing -hold_margin $margin -skip_design -rounds 2 -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $rules] -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
