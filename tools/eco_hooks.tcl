@@ -18,3 +18,8 @@ proc repair_routed_hold {margin rules} {
   repair_routed_timing -hold_margin $margin -skip_design -rounds 2 -hold_args {-hold_missed_only} \
     -extract_args [list -ext_model_file $rules] -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
 }
+
+# Extract the routed wires and hand them straight to the timer
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
