@@ -59,6 +59,8 @@ class CaseSpec:
     symbols: int = 2
     # Transmitter frame whose data symbols are expected
     frame: int = 0
+    # Soft-bit scale of each expected symbol of each tuner, or None for 0 throughout
+    scales: tuple = None
 
 
 # Antenna gain of the nominal carrier level
@@ -303,7 +305,18 @@ def build(spec, frame=0):
     return np.stack(streams, axis=1), params, expected
 
 
-def exact_values(samples, params, twiddle, deint, report=print):
+def symbol_scales(scales, first):
+    """Scale functions of the chain from each tuner's scales of the expected symbols, 0 elsewhere."""
+    if scales is None:
+        return (0, 0)
+
+    def tuner_scale(values):
+        return lambda frame, symbol: values[symbol - first] if 0 <= symbol - first < len(values) else 0
+
+    return tuple(tuner_scale(values) for values in scales)
+
+
+def exact_values(samples, params, twiddle, deint, report=print, scales=None):
     """Data words of each tuner, the headers of its expected symbols and the stream registers.
 
     A tuner that the case does not expect gets zeros. The cut flag stays
@@ -311,13 +324,13 @@ def exact_values(samples, params, twiddle, deint, report=print):
     STREAM_FREQ and STREAM_TIMING of each stream in turn, as the loops hold
     them once the case has ended.
     """
-    mask = params[casefiles.PARAM_STREAM_MASK]
-    enabled = tuple(stream for stream in range(casefiles.STREAMS) if mask >> stream & 1)
-    receive_chain = chain.Chain(twiddle, deint, enabled)
-    receive_chain.run(np.rint(samples), report)
-
     count = params[casefiles.PARAM_SYMBOLS]
     first = params[casefiles.PARAM_FIRST_SYMBOL]
+    mask = params[casefiles.PARAM_STREAM_MASK]
+    enabled = tuple(stream for stream in range(casefiles.STREAMS) if mask >> stream & 1)
+    receive_chain = chain.Chain(twiddle, deint, enabled, symbol_scales(scales, first))
+    receive_chain.run(np.rint(samples), report)
+
     soft = []
     headers = []
     for tuner in range(2):
@@ -334,10 +347,13 @@ def exact_values(samples, params, twiddle, deint, report=print):
             if not keys:
                 raise ValueError(f"the chain sends no symbol {symbol} on tuner {tuner}")
             frame = keys[-1][0]
-            soft_real, soft_imag, combined, slip, antenna = sent[keys[-1]]
-            report(f"tuner {tuner} frame {frame} symbol {symbol}: combined {combined}, slip {slip}, antenna {antenna}")
+            soft_real, soft_imag, combined, slip, antenna, scale = sent[keys[-1]]
+            report(
+                f"tuner {tuner} frame {frame} symbol {symbol}: combined {combined}, slip {slip}, antenna {antenna}, "
+                f"scale {scale}"
+            )
             words.extend(casefiles.pack_soft(soft_real, soft_imag))
-            headers.append(demap.header(tuner, frame, symbol, int(slip), 0, antenna, int(combined)))
+            headers.append(demap.header(tuner, frame, symbol, int(slip), 0, antenna, int(combined), scale))
         soft.append(words)
 
     registers = []
@@ -346,12 +362,44 @@ def exact_values(samples, params, twiddle, deint, report=print):
     return soft, headers, registers
 
 
+def sign_misses(words, bits):
+    """Soft values of one symbol's data words that are 0 or of the wrong sign for the bits sent."""
+    count = 0
+    for word, value in enumerate(words):
+        for part in range(8):
+            position = 8 * word + part
+            for shift, bit in ((8 * part + 4, bits[position]), (8 * part, bits[position + dab.CARRIERS])):
+                soft = (value >> shift) & 0xF
+                soft = soft - 16 if soft >= 8 else soft
+                count += soft >= 0 if bit else soft <= 0
+    return count
+
+
+def allowed_misses(soft, expected):
+    """Most sign misses of any expected symbol, with its tuner and symbol number."""
+    worst = (0, 0, 0)
+    for tuner, symbols in enumerate(expected):
+        for number, bits in enumerate(symbols):
+            words = soft[tuner][number * casefiles.WORDS_PER_SYMBOL : (number + 1) * casefiles.WORDS_PER_SYMBOL]
+            worst = max(worst, (sign_misses(words, bits), tuner, number))
+    return worst
+
+
 def generate(spec, out, frame=0, report=print):
     """Build a case, run the chain on it and write every file."""
     samples, params, expected = build(spec, frame)
     twiddle = tables.twiddle_words()
     deint = tables.deint_words()
-    exact = exact_values(samples, params, twiddle, deint, lambda text: report(f"{spec.name}: {text}"))
+    exact = exact_values(
+        samples, params, twiddle, deint, lambda text: report(f"{spec.name}: {text}"), spec.scales
+    )
+
+    # Allow the values that a low scale rounds to 0, which the sign check counts as wrong
+    if spec.scales is not None:
+        misses, tuner, number = allowed_misses(exact[0], expected)
+        report(f"{spec.name}: at most {misses} soft values at 0 or of the wrong sign, tuner {tuner} symbol {number}")
+        params[casefiles.PARAM_MAX_ERRORS] = max(params[casefiles.PARAM_MAX_ERRORS], misses)
+
     casefiles.write_case(out / spec.name, samples, params, expected, twiddle, deint, exact)
     return samples, params
 
@@ -375,6 +423,13 @@ def main():
         default=1.0,
         help="multiply every antenna's gain, for trial cases written with --out (default 1)",
     )
+    parser.add_argument(
+        "--scales",
+        nargs=2,
+        type=int,
+        metavar=("K0", "K1"),
+        help="soft-bit scale of every expected symbol of tuner 0 and tuner 1, for trial cases written with --out",
+    )
     arguments = parser.parse_args()
 
     specs = case_specs(arguments.lead) + [frames_spec(arguments.lead)]
@@ -382,6 +437,8 @@ def main():
         for tuner in spec.tuners:
             for antenna in tuner.antennas:
                 antenna.gain *= arguments.gain
+        if arguments.scales is not None:
+            spec.scales = tuple((scale,) * spec.symbols for scale in arguments.scales)
     known = {spec.name for spec in specs}
     unknown = set(arguments.names) - known
     if unknown:

@@ -65,9 +65,13 @@ class Chain:
     serves the lowest pending stream and finishes it before the next, and
     its inverse transform queues behind the forward transforms requested
     during the search.
+
+    Each tuner's soft-bit scale is a number from -4 to 3, or a function
+    that gives it from a packet's frame and symbol, as SOFT_SCALE holds it
+    when the packet's readout starts.
     """
 
-    def __init__(self, twiddle, deint, enabled=(0, 1, 2, 3)):
+    def __init__(self, twiddle, deint, enabled=(0, 1, 2, 3), scales=(0, 0)):
         self.table = twiddle
         entries = []
         for word in deint[: dab.CARRIERS // 8]:
@@ -76,6 +80,7 @@ class Chain:
         self.phases = (self.entries >> 11) & 3
         self.streams = [Stream(index) for index in range(4)]
         self.enabled = [self.streams[index] for index in enabled]
+        self.scales = tuple(scales)
         for stream in self.streams:
             stream.loop.enable(stream in self.enabled)
         self.events = []
@@ -189,8 +194,12 @@ class Chain:
         while self.events:
             heapq.heappop(self.events)[2]()
 
+    def scale(self, tuner, frame, symbol):
+        scale = self.scales[tuner]
+        return scale(frame, symbol) if callable(scale) else scale
+
     def soft_bits(self, tuner):
-        """Soft values, combining, slip and antenna for each (frame, symbol) that the tuner sent.
+        """Soft values, combining, slip, antenna and scale for each (frame, symbol) that the tuner sent.
 
         The antenna is the stream within the pair that sent a symbol alone,
         and 0 on a combined symbol, as in the header.
@@ -209,7 +218,15 @@ class Chain:
             slip = any(slip for _, slip in parts)
             combined = len(parts) == 2
             antenna = 0 if combined else senders[0].index & 1
-            symbols[key] = (demap.soft(total_real), demap.soft(total_imag), combined, slip, antenna)
+            scale = self.scale(tuner, *key)
+            symbols[key] = (
+                demap.soft(total_real, scale),
+                demap.soft(total_imag, scale),
+                combined,
+                slip,
+                antenna,
+                scale,
+            )
         return symbols
 
 
@@ -224,20 +241,22 @@ class TunerResult:
     packets: list
 
 
-def check_case(folder, report=print):
+def check_case(folder, report=print, scales=(0, 0)):
     """Chain results of a case and the ways in which they differ from its params."""
     case = casefiles.read_case(folder)
-    results = check(case.samples, case.twiddle, case.deint, case.expected, case.first_symbol, report)
+    results = check(case.samples, case.twiddle, case.deint, case.expected, case.first_symbol, report, scales=scales)
     return results, verdict(results, case.params)
 
 
-def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled=(0, 1, 2, 3), frame=None):
+def check(
+    samples, twiddle, deint, expected, first_symbol, report=print, enabled=(0, 1, 2, 3), frame=None, scales=(0, 0)
+):
     """Bit errors per tuner and expected symbol (None where not sent), with combining and slips.
 
     A symbol is taken from the given frame count, or else from the last frame
     that has it, which is the frame that a case expects.
     """
-    chain = Chain(twiddle, deint, enabled)
+    chain = Chain(twiddle, deint, enabled, scales)
     chain.run(samples, report)
     results = []
     for tuner in range(2):
@@ -252,7 +271,7 @@ def check(samples, twiddle, deint, expected, first_symbol, report=print, enabled
             if not found:
                 result.errors.append((symbol, None))
                 continue
-            soft_real, soft_imag, combined, slip, _ = found[-1]
+            soft_real, soft_imag, combined, slip, _, _ = found[-1]
             level = np.mean(np.abs(np.concatenate([soft_real, soft_imag])))
             report(
                 f"tuner {tuner} symbol {symbol}: combined {combined}, slip {slip}, "
@@ -290,11 +309,19 @@ def verdict(results, params):
 def main():
     parser = argparse.ArgumentParser(description="Run test cases through the bit-accurate chain.")
     parser.add_argument("folders", nargs="+", help="case folders")
+    parser.add_argument(
+        "--scales",
+        nargs=2,
+        type=int,
+        default=(0, 0),
+        metavar=("K0", "K1"),
+        help="soft-bit scale of tuner 0 and tuner 1, -4 to 3 (default 0 0)",
+    )
     arguments = parser.parse_args()
     failed = False
     for folder in arguments.folders:
         print(f"{folder}:")
-        _, faults = check_case(folder)
+        _, faults = check_case(folder, scales=arguments.scales)
         for fault in faults:
             print(f"{folder}: FAIL: {fault}")
         print(f"{folder}: {'FAIL' if faults else 'PASS'}")

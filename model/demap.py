@@ -107,8 +107,17 @@ def product(y_re, y_im, v_re, v_im):
     return np.clip(p_re >> PRODUCT_SHIFT, -limit, limit), np.clip(p_im >> PRODUCT_SHIFT, -limit, limit)
 
 
-def soft(value):
-    return np.clip((np.asarray(value, dtype=np.int64) + 8) >> 4, -7, 7)
+# Soft-bit scale of a tuner, a gain of 2**k against the fixed scale of release 1.1
+SCALE_MIN = -4
+SCALE_MAX = 3
+
+
+def soft(value, scale=0):
+    """Soft values of sums at a scale k, rounded half up; k = 0 gives (S + 8) >>> 4."""
+    if not SCALE_MIN <= scale <= SCALE_MAX:
+        raise ValueError(f"soft-bit scale {scale} is outside {SCALE_MIN} to {SCALE_MAX}")
+    shift = 4 - scale
+    return np.clip((np.asarray(value, dtype=np.int64) + (1 << (shift - 1))) >> shift, -7, 7)
 
 
 def park(e_re, e_im, entries):
@@ -128,11 +137,12 @@ def unpark(words):
     return e_re, e_im
 
 
-def header(tuner, frame, symbol, slip, cut, antenna, combined):
+def header(tuner, frame, symbol, slip, cut, antenna, combined, scale=0):
     value = HEADER_TYPE << 60
     value |= (tuner & 1) << 57
     value |= (frame & 0xFFF) << 40
     value |= (symbol & 0xFF) << 32
+    value |= (scale & 7) << 4
     value |= (slip & 1) << 3
     value |= (cut & 1) << 2
     value |= (antenna & 1) << 1
@@ -140,10 +150,10 @@ def header(tuner, frame, symbol, slip, cut, antenna, combined):
     return value
 
 
-def data_words(s_re, s_im):
+def data_words(s_re, s_im, scale=0):
     """192 link words from sums by output position."""
-    soft_re = soft(s_re) & 0xF
-    soft_im = soft(s_im) & 0xF
+    soft_re = soft(s_re, scale) & 0xF
+    soft_im = soft(s_im, scale) & 0xF
     words = []
     for word in range(DATA_WORDS):
         value = 0
@@ -155,8 +165,8 @@ def data_words(s_re, s_im):
     return words
 
 
-def packet(tuner, frame, symbol, slip, cut, antenna, parked_first, parked_second=None):
-    """Header and data words of one packet from parked capture words."""
+def packet(tuner, frame, symbol, slip, cut, antenna, parked_first, parked_second=None, scale=0):
+    """Header and data words of one packet from parked capture words, at the tuner's scale."""
     a_re, a_im = unpark(parked_first)
     combined = parked_second is not None
     if combined:
@@ -164,8 +174,8 @@ def packet(tuner, frame, symbol, slip, cut, antenna, parked_first, parked_second
         a_re = a_re + b_re
         a_im = a_im + b_im
         antenna = 0
-    first = header(tuner, frame, symbol, slip, cut, antenna, int(combined))
-    return [first] + data_words(a_re, a_im)
+    first = header(tuner, frame, symbol, slip, cut, antenna, int(combined), scale)
+    return [first] + data_words(a_re, a_im, scale)
 
 
 def demap_symbol(y_re, y_im, prev_re, prev_im, entries):
