@@ -148,6 +148,19 @@ def write_case(folder, samples, params, expected, twiddle, deint, exact=None):
     write_lines(folder / "params.hex", params, 8)
 
 
+def write_settings(folder, params, exact, note):
+    """Write a case that plays another case's samples: its params, exact values and a README line."""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    soft, headers, registers = exact
+    for tuner, words in enumerate(soft):
+        write_lines(folder / f"soft{tuner}.hex", words, 16)
+    write_lines(folder / "headers.hex", headers, 16)
+    write_lines(folder / "registers.hex", registers, 8)
+    write_lines(folder / "params.hex", params, 8)
+    (folder / "README").write_text(note)
+
+
 def read_case(folder):
     folder = Path(folder)
     params = read_lines(folder / "params.hex", 8)

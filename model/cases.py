@@ -1,6 +1,6 @@
 # Test case generator
 import argparse
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -59,6 +59,11 @@ class CaseSpec:
     symbols: int = 2
     # Transmitter frame whose data symbols are expected
     frame: int = 0
+    # Case whose samples, tables and expected bits this one plays again
+    source: str = None
+    stream_mask: int = 0xF
+    # First line that the enabled streams take, after the run has reset the datapath
+    start_line: int = 0
     # Soft-bit scale of each expected symbol of each tuner, or None for 0 throughout
     scales: tuple = None
 
@@ -273,6 +278,30 @@ def frames_spec(lead=LEAD_LINES):
     )
 
 
+# The soft_scale run plays the low_level samples with stream 3 disabled, so
+# tuner 0 sends combined packets near the nominal level and tuner 1 sends
+# stream 2 alone, 6 dB above it. The run resets the datapath in the lead and
+# enables the streams again before line 64, which leaves the delay line about
+# 6,580 lines before the null, enough for a symbol grid. Tuner 0 sends its
+# first symbol at the reset scale and its second at +3. Tuner 1 sends at -1,
+# where its soft values of about 4 lie inside the limit, and then at -4, which
+# still gives values of 1 at that level.
+SOFT_SCALE_START_LINE = 64
+
+
+def soft_scale_spec(lead=LEAD_LINES):
+    low_level = next(spec for spec in case_specs(lead) if spec.name == "low_level")
+    return replace(
+        low_level,
+        name="soft_scale",
+        source="low_level",
+        stream_mask=0b0111,
+        combined_tuners=0b01,
+        start_line=SOFT_SCALE_START_LINE,
+        scales=((0, 3), (-1, -4)),
+    )
+
+
 def last_useful_line(tuner, symbol, frame=0):
     end = frame * dab.FRAME_SAMPLES + dab.useful_start(symbol) + dab.FFT_POINTS
     return tuner.line_of(end) - 1
@@ -297,7 +326,7 @@ def build(spec, frame=0):
     params[casefiles.PARAM_SYMBOLS] = spec.symbols
     params[casefiles.PARAM_FIRST_SYMBOL] = FIRST_SYMBOL
     params[casefiles.PARAM_EXACT] = 1
-    params[casefiles.PARAM_STREAM_MASK] = 0xF
+    params[casefiles.PARAM_STREAM_MASK] = spec.stream_mask
     params[casefiles.PARAM_COMBINED] = spec.combined_tuners
     params[casefiles.PARAM_MAX_ERRORS] = spec.max_errors
     params[casefiles.PARAM_USEFUL_END] = last_useful_line(spec.tuners[0], FIRST_SYMBOL, frame)
@@ -316,7 +345,7 @@ def symbol_scales(scales, first):
     return tuple(tuner_scale(values) for values in scales)
 
 
-def exact_values(samples, params, twiddle, deint, report=print, scales=None):
+def exact_values(samples, params, twiddle, deint, report=print, start_line=0, scales=None):
     """Data words of each tuner, the headers of its expected symbols and the stream registers.
 
     A tuner that the case does not expect gets zeros. The cut flag stays
@@ -329,7 +358,7 @@ def exact_values(samples, params, twiddle, deint, report=print, scales=None):
     mask = params[casefiles.PARAM_STREAM_MASK]
     enabled = tuple(stream for stream in range(casefiles.STREAMS) if mask >> stream & 1)
     receive_chain = chain.Chain(twiddle, deint, enabled, symbol_scales(scales, first))
-    receive_chain.run(np.rint(samples), report)
+    receive_chain.run(np.rint(samples), report, start_line)
 
     soft = []
     headers = []
@@ -385,13 +414,30 @@ def allowed_misses(soft, expected):
     return worst
 
 
+def settings_note(spec):
+    """README line of a case that plays another case's samples."""
+    def listed(items):
+        return items[0] if len(items) == 1 else f"{', '.join(items[:-1])} and {items[-1]}"
+
+    streams = listed([str(stream) for stream in range(casefiles.STREAMS) if spec.stream_mask >> stream & 1])
+    scales = listed(
+        [f"{', '.join(f'{value:+d}' if value else '0' for value in values)} on tuner {tuner}"
+         for tuner, values in enumerate(spec.scales)]
+    )
+    return (
+        f"Written by python3 -m model.cases {spec.name}, never by hand. The samples, tables and expected bits are "
+        f"those of ../{spec.source}. Streams {streams} take samples from line {spec.start_line}, and the "
+        f"expected symbols are sent at soft-bit scales {scales}.\n"
+    )
+
+
 def generate(spec, out, frame=0, report=print):
     """Build a case, run the chain on it and write every file."""
     samples, params, expected = build(spec, frame)
     twiddle = tables.twiddle_words()
     deint = tables.deint_words()
     exact = exact_values(
-        samples, params, twiddle, deint, lambda text: report(f"{spec.name}: {text}"), spec.scales
+        samples, params, twiddle, deint, lambda text: report(f"{spec.name}: {text}"), spec.start_line, spec.scales
     )
 
     # Allow the values that a low scale rounds to 0, which the sign check counts as wrong
@@ -400,7 +446,10 @@ def generate(spec, out, frame=0, report=print):
         report(f"{spec.name}: at most {misses} soft values at 0 or of the wrong sign, tuner {tuner} symbol {number}")
         params[casefiles.PARAM_MAX_ERRORS] = max(params[casefiles.PARAM_MAX_ERRORS], misses)
 
-    casefiles.write_case(out / spec.name, samples, params, expected, twiddle, deint, exact)
+    if spec.source is None:
+        casefiles.write_case(out / spec.name, samples, params, expected, twiddle, deint, exact)
+    else:
+        casefiles.write_settings(out / spec.name, params, exact, settings_note(spec))
     return samples, params
 
 
@@ -432,7 +481,7 @@ def main():
     )
     arguments = parser.parse_args()
 
-    specs = case_specs(arguments.lead) + [frames_spec(arguments.lead)]
+    specs = case_specs(arguments.lead) + [frames_spec(arguments.lead), soft_scale_spec(arguments.lead)]
     for spec in specs:
         for tuner in spec.tuners:
             for antenna in tuner.antennas:

@@ -180,13 +180,14 @@ class Chain:
             if request is not None:
                 self.forward(stream, *request)
 
-    def run(self, samples, report=print):
+    def run(self, samples, report=print, start=0):
+        """Feed every line, the enabled streams taking samples from line start on."""
         lines = len(samples)
         for number in range(lines + DRAIN_LINES):
             self.cycle = number * CYCLES_PER_LINE
             while self.events and self.events[0][0] <= self.cycle:
                 heapq.heappop(self.events)[2]()
-            if number < lines:
+            if start <= number < lines:
                 self.line(samples[number])
             if number % 2000 == 0:
                 states = " ".join(str(stream.loop.state) for stream in self.streams)

@@ -1,8 +1,10 @@
 # Soft-bit scale of each tuner
+import filecmp
+
 import numpy as np
 import pytest
 
-from model import demap
+from model import casefiles, cases, demap
 
 SUMS = np.arange(-5000, 5000)
 
@@ -40,3 +42,49 @@ def test_packet_at_scale_0_is_unchanged():
     assert demap.packet(0, 1, 4, 0, 1, 1, words) == demap.packet(0, 1, 4, 0, 1, 1, words, scale=0)
     scaled = demap.packet(0, 1, 4, 0, 1, 1, words, scale=-2)
     assert scaled[0] == demap.packet(0, 1, 4, 0, 1, 1, words)[0] | 0x60
+
+
+def test_soft_scale_case_regenerates(tmp_path):
+    spec = cases.soft_scale_spec()
+    cases.generate(spec, tmp_path)
+    folder = cases.CASE_FOLDER / spec.name
+    files = sorted(path.name for path in folder.iterdir())
+    assert sorted(path.name for path in (tmp_path / spec.name).iterdir()) == files
+    _, mismatch, missing = filecmp.cmpfiles(folder, tmp_path / spec.name, files, shallow=False)
+    assert mismatch == [] and missing == []
+
+
+def nibbles(words):
+    values = [(word >> (4 * part)) & 0xF for word in words for part in range(16)]
+    return np.array([value - 16 if value >= 8 else value for value in values])
+
+
+def test_soft_scale_case_fits_its_source():
+    spec = cases.soft_scale_spec()
+    folder = cases.CASE_FOLDER / spec.name
+    params = casefiles.read_lines(folder / "params.hex", 8)
+    source = casefiles.read_lines(cases.CASE_FOLDER / spec.source / "params.hex", 8)
+    for line in (casefiles.PARAM_LINES, casefiles.PARAM_SYMBOLS, casefiles.PARAM_FIRST_SYMBOL, casefiles.PARAM_USEFUL_END):
+        assert params[line] == source[line]
+    assert params[casefiles.PARAM_STREAM_MASK] == 0b0111
+    assert params[casefiles.PARAM_COMBINED] == 0b01
+
+
+def test_soft_scale_case_headers_and_levels():
+    spec = cases.soft_scale_spec()
+    folder = cases.CASE_FOLDER / spec.name
+    count = casefiles.read_lines(folder / "params.hex", 8)[casefiles.PARAM_SYMBOLS]
+    headers = casefiles.read_lines(folder / "headers.hex", 16)
+    fields = [(word >> 4) & 7 for word in headers]
+    print(f"soft_scale: header scale fields {fields}, combined {[word & 1 for word in headers]}")
+    assert fields == [value & 7 for values in spec.scales for value in values]
+    assert [word & 1 for word in headers] == [1] * count + [0] * count
+
+    # Tuner 1 at -1 lies inside the limit, and -4 still gives values of 1
+    words = casefiles.read_lines(folder / "soft1.hex", 16)
+    per_symbol = casefiles.WORDS_PER_SYMBOL
+    first = nibbles(words[:per_symbol])
+    last = nibbles(words[per_symbol : 2 * per_symbol])
+    print(f"soft_scale: tuner 1 largest {np.max(np.abs(first))} at -1, {np.count_nonzero(last)} values not 0 at -4")
+    assert np.max(np.abs(first)) < 7
+    assert np.count_nonzero(last) > len(last) // 4
