@@ -61,3 +61,4 @@ eco-checks:
 eco-bench: $(ECO)/design.json
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco_bench
 include eco/flow.mk
+include eco/bench.mk
