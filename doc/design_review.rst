@@ -260,3 +260,8 @@ Every soft value of the patch was compared with the formula for each *k* from -4
      - none
      - No fault: a packet starts only with no read outstanding, no full pack word and the previous packet finished, which follows its last word into the FIFO. The Demapper document now says so.
      - ``+test=soft_scale`` (mid-symbol writes with exact comparison of the last words)
+   * - S7
+     - Release 1.1 set a tuner's ``cut`` flag on a link reset only while that tuner's readout was in progress. A ``rst_noc_n`` pulse after a readout had written its last word into the FIFO, but before the link had sent it, dropped the packet's tail with no ``cut`` in the tuner's next header, against the Interface document's rule for link resets. Seen while writing the scale change's bench, whose first version of ``soft_scale`` failed on an idle link reset.
+     - medium
+     - The ECO sets the flag of both tuners on every link reset, as the Interface document says.
+     - ``+test=soft_scale`` (an idle link reset and both tuners' next headers)

@@ -125,6 +125,23 @@ diff -ru a/rtl/ofdm_demap_readout.sv b/rtl/ofdm_demap_readout.sv
  
    // Pack eight positions into a word
    logic [63:0] pack;
+diff -ru a/rtl/ofdm_demap_tuner.sv b/rtl/ofdm_demap_tuner.sv
+--- a/rtl/ofdm_demap_tuner.sv
++++ b/rtl/ofdm_demap_tuner.sv
+@@ -177,10 +177,12 @@
+   end
+ 
+   // Flag a cut for the next header
++  // A link reset sets the flag whatever the state, because the FIFO may still
++  // hold the tail of a packet whose readout has ended.
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       cut <= 1'b1;
+-    end else if (busy_start | dead | ((state == READ) & link_reset)) begin
++    end else if (busy_start | dead | link_reset) begin
+       cut <= 1'b1;
+     end else if (header_sent) begin
+       cut <= 1'b0;
 diff -ru a/rtl/ofdm_regs.sv b/rtl/ofdm_regs.sv
 --- a/rtl/ofdm_regs.sv
 +++ b/rtl/ofdm_regs.sv

@@ -370,6 +370,10 @@ stream that is still parking drops the rest of its writes.
 until it falls.
 Both set the tuner's cut flag and add one to ``st_link[15:0]``, which saturates
 at 65535.
+``sbf_link_reset`` sets the cut flag of both tuners, whether or not a readout
+was in progress, because the FIFO may still hold the tail of a packet whose
+readout has ended (from release 1.2; releases 1.0 and 1.1 set it only for a
+tuner whose readout it stopped).
 ``st_link[31:16]`` reads 0.
 A reset of the datapath clears the counter and sets both cut flags, so the first
 header of each tuner after ``rst_dsp_n`` reports a cut.
