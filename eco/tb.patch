@@ -80,7 +80,7 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
                   16'h1100, 16'h1FFF, 16'h2400, 16'h4000, 16'h8001, 16'h7F00, 16'hFF01, 16'hFFFF};
      u_regport.write(ADDR_TEST_CTRL, 32'h1);
      foreach (unmapped[i]) begin
-@@ -1353,6 +1358,176 @@
+@@ -1353,6 +1358,205 @@
      check_stream_registers(4'hF);
    endtask
  
@@ -95,9 +95,10 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
 +  // scale, and a write in its middle sets +3 for tuner 0 and -1 for tuner 1,
 +  // whose first readout starts after it. A write in the middle of tuner 1's
 +  // first packet sets -4 for tuner 1. rst_reg_n then comes between packets
-+  // and must leave the register as it is. Last, the link stalls in tuner 0's
-+  // second packet until tuner 1's second one waits behind it, so that the two
-+  // run back to back at +3 and -4.
++  // and must leave the register as it is, and rst_noc_n follows on the idle
++  // link. Last, the link stalls in tuner 0's second packet until tuner 1's
++  // second one waits behind it, so that the two run back to back at +3 and
++  // -4.
 +  localparam int RESTART_LINE = 64;
 +  localparam int RESET_LINES_AHEAD = 5;
 +  localparam real RESTART_RESET_NS = 300.0;
@@ -107,6 +108,8 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
 +  localparam int WRITE_WORD = 96;
 +  localparam int BACK_TO_BACK_STALL = 16000;
 +  localparam int BACK_TO_BACK_GAP = 200;
++  localparam real IDLE_LINK_RESET_NS = 40.0;
++  localparam int LINK_STATUS_SETTLE = 100;
 +
 +  task automatic check_soft_scale_register();
 +    logic [15:0] aliases [3];
@@ -213,8 +216,27 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
 +    end
 +  endtask
 +
++  // Reset the link after both tuners' first packets have been taken whole
++  // and before either second header. The link reset sets the cut flag of
++  // both tuners even with no readout in progress, and LINK_STATUS must not
++  // count it because no readout was stopped.
++  task automatic reset_idle_link();
++    if (sb_valid !== 1'b0 || u_scoreboard.done_cycle[0][0] == '0 || u_scoreboard.done_cycle[1][0] == '0
++        || u_scoreboard.packets[0][1] != 0 || u_scoreboard.packets[1][1] != 0) begin
++      fail("the link was not idle between the first and second packets when rst_noc_n fell");
++    end
++    u_clocks.pulse_reset("rst_noc_n", IDLE_LINK_RESET_NS);
++
++    // Leave the counter time to move before reading it
++    noc_cycles(LINK_STATUS_SETTLE);
++    u_regport.expect_read(ADDR_LINK_STATUS, 32'h0, '1, "LINK_STATUS after rst_noc_n on the idle link");
++    $display("soft_scale: rst_noc_n on the idle link, both tuners owe the cut flag, LINK_STATUS 0 at %t",
++             $realtime);
++  endtask
++
 +  task automatic run_soft_scale();
 +    logic [2:0] fields [2][2];
++    string cause [2];
 +    read_case("soft_scale", "low_level");
 +    if (params[PARAM_EXACT] != 32'd1 || params[PARAM_SYMBOLS] != 32'd2 || params[PARAM_STREAMS][3:0] != 4'b0111) begin
 +      fail("the soft_scale run needs the exact files of two symbols with streams 0 to 2");
@@ -232,20 +254,27 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
 +    wait_symbols(1);
 +    u_clocks.pulse_reset("rst_reg_n", 200.0);
 +    u_regport.expect_read(ADDR_SOFT_SCALE, SCALE_TUNER_1_WRITE, '1, "SOFT_SCALE after rst_reg_n");
++    reset_idle_link();
 +
 +    stall_second_packets();
 +    wait_symbols(2);
 +    check_packets(0, 2, 1'b1);
 +
 +    // Hold each header's scale to the value that the tuner's field held when the packet started
++    // Every header also owes the cut flag: the first ones for rst_dsp_n and
++    // the second ones for the link reset between packets.
 +    fields = '{'{3'd0, 3'd3}, '{3'b111, 3'b100}};
++    cause = '{"rst_dsp_n", "the rst_noc_n pulse on the idle link"};
 +    for (int t = 0; t < 2; t++) begin
 +      for (int n = 0; n < 2; n++) begin
-+        $display("soft_scale: tuner %0d expected symbol %0d header scale %0d, combined %b", t, n,
-+                 $signed(u_scoreboard.flags[t][n][6:4]), u_scoreboard.flags[t][n][0]);
++        $display("soft_scale: tuner %0d expected symbol %0d header scale %0d, combined %b, cut %b", t, n,
++                 $signed(u_scoreboard.flags[t][n][6:4]), u_scoreboard.flags[t][n][0], u_scoreboard.flags[t][n][2]);
 +        if (u_scoreboard.packets[t][n] == 1 && u_scoreboard.flags[t][n][6:4] !== fields[t][n]) begin
 +          fail($sformatf("tuner %0d expected symbol %0d has scale %0d in its header, the field held %0d", t, n,
 +                         $signed(u_scoreboard.flags[t][n][6:4]), $signed(fields[t][n])));
++        end
++        if (u_scoreboard.packets[t][n] == 1 && u_scoreboard.flags[t][n][2] !== 1'b1) begin
++          fail($sformatf("tuner %0d expected symbol %0d header lacks the cut flag owed since %s", t, n, cause[n]));
 +        end
 +      end
 +    end
@@ -257,7 +286,7 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
    // Pick the run
    initial begin
      $timeformat(-9, 3, " ns", 0);
-@@ -1380,6 +1555,7 @@
+@@ -1380,6 +1584,7 @@
        "tuner_offset":   run_tuner_offset();
        "drift":          run_drift();
        "frames":         run_frames();
