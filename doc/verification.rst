@@ -602,6 +602,181 @@ products as finished at once, with stream 0's pending lock held set and with
 stream 3's loop event held set in its phase-slope update.
 It passes with each of them, as it does with no fault.
 
+Soft-bit scale run
+------------------
+
+The soft-bit scale change adds the twelfth run, ``soft_scale``, to the bench
+of the patched copy (``eco/tb.patch``, applied by ``make eco-sources``).
+The patch also moves the released runs to the new register map: ``ID`` reads
+``0x0FD0_0101``, ``regmap`` writes its unmapped ones to ``0x0006`` in place of
+``0x0005``, and the scoreboard holds header bit 7 reserved and bits 6 to 4 at
+0 in every run that leaves ``SOFT_SCALE`` at its reset value.
+
+The run plays the ``soft_scale`` case, which takes its samples, tables and
+expected bits from ``low_level`` and holds only its own ``params.hex``, exact
+values and stream registers.
+``python3 -m model.cases soft_scale`` writes it, and its README line gives the
+settings.
+Stream 3 is disabled, so tuner 0 sends combined packets near the nominal level
+and tuner 1 sends stream 2 alone, 6 dB above it.
+At -1 a combined pair at that level would still saturate every value, while
+stream 2 alone gives values from 3 to 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Drives
+     - Checks
+   * - ``ID`` read, ``SOFT_SCALE`` written with ones, ``0xFFFF_FFBC`` and ``0x43``, and ones written to ``0x0006``, ``0x0025`` and ``0x8005``
+     - the new revision, ``SOFT_SCALE`` at 0 after power-up and at ``0x77``, ``0x34`` and ``0x43`` after the writes, the addresses beside it reading 0 and aliasing nothing
+   * - ``SOFT_SCALE`` left at ``0x77`` when the samples start, then a 300 ns ``rst_dsp_n`` pulse at line 59 with every stream running, a read of ``SOFT_SCALE`` in the first ``clk_reg`` cycle after the domain leaves reset, and ``CTRL`` written between the sample strobes of lines 63 and 64
+     - ``SOFT_SCALE`` reads 0 at once, ``CTRL`` is at its reset value, the ``CTRL`` write is acknowledged before line 64, and tuner 0's first header carries scale 0 with the model's soft values at 0
+   * - a write of ``0x73`` (tuner 0 at +3, tuner 1 at -1) at data word 96 of tuner 0's first packet, and of ``0x43`` (tuner 1 at -4) at data word 96 of tuner 1's first packet
+     - each packet in progress keeps its value to its last word, tuner 1's first packet, whose readout starts after the first write, is at -1, and each tuner's second packet takes the new value; the bench fails if a write was not acknowledged while its packet was still on the link
+   * - a 200 ns ``rst_reg_n`` pulse between packets
+     - ``SOFT_SCALE`` keeps ``0x43``
+   * - a 40 ns ``rst_noc_n`` pulse right after it, with ``sb_valid`` low, both first packets taken whole and neither second header sent
+     - ``LINK_STATUS`` reads 0 after 100 ``clk_noc`` cycles, because no readout was stopped, and the second header of each tuner carries ``cut``
+   * - ``sb_ready`` low for 16,000 ``clk_dsp`` cycles from data word 96 of tuner 0's second packet
+     - tuner 1's second header follows tuner 0's last word within 200 ``clk_dsp`` cycles (5 in the run), so the packets at +3 and -4 run back to back
+   * - every packet of both tuners
+     - every soft value and header exact against the model apart from ``cut``, ``cut`` set in all four headers (after ``rst_dsp_n`` and after the link reset), the header's scale field held to the value that the bench wrote (0 and +3 on tuner 0, -1 and -4 on tuner 1), tuner 0 combined and tuner 1 from stream 2 alone, ``LINK_STATUS`` at 0, and the twelve stream registers equal to the model's
+
+The case's model takes samples from line 64 with streams 0 to 2 enabled, which
+matches the block after the reset, and ``params.hex`` allows 1,136 sign misses
+a symbol, because the sign check counts a value of 0 as wrong and tuner 1's
+packet at -4 holds that many zeros.
+The exact comparison covers every value, so the sign check loses nothing.
+
+The model's headers hold ``cut`` at 0, because the flag depends on the link.
+The scoreboard therefore compares headers without that bit and checks it on
+its own: after every fall of ``rst_noc_n`` or ``rst_dsp_n`` it expects ``cut``
+in the next header of both tuners, and it fails a header that carries ``cut``
+when nothing was cut or reset.
+The run also checks the flag itself in each of the four headers, so that a
+missing flag is reported with the reset that owed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Scale
+     - Soft values
+   * - tuner 0, first
+     - 0
+     - from -5 to 5, none at the limit
+   * - tuner 0, second
+     - +3
+     - all at the limit
+   * - tuner 1, first
+     - -1
+     - from -5 to 5, none at the limit
+   * - tuner 1, second
+     - -4
+     - -1, 0 and 1 (1,136 zeros of 3,072)
+
+The link reset adds no simulated time, and the run still ends at 2.16 ms.
+With Verilator it took 17.0 s of CPU time alone, against 15.0 s before the
+link reset was added, which is within the spread of the shared machine's load.
+In ``signoff run signoff/chennai_ofdm_eco.toml --only design,bench -j 4`` it
+took 14.5 s, and the twelve runs 154 s, all passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time (s)
+   * - ``workload``
+     - pass
+     - 15.2
+   * - ``acquisition``
+     - pass
+     - 14.0
+   * - ``resets``
+     - pass
+     - 21.5
+   * - ``backpressure``
+     - pass
+     - 18.2
+   * - ``table_collision``
+     - pass
+     - 13.1
+   * - ``antenna``
+     - pass
+     - 15.0
+   * - ``stream_off``
+     - pass
+     - 17.3
+   * - ``tuner_offset``
+     - pass
+     - 12.2
+   * - ``drift``
+     - pass
+     - 13.2
+   * - ``controllers``
+     - pass
+     - 0.0
+   * - ``regmap``
+     - pass
+     - 0.1
+   * - ``soft_scale``
+     - pass
+     - 14.5
+
+Broken copies
+~~~~~~~~~~~~~
+
+``make eco-fault FAULT=NAME`` copies ``build/eco/src`` to
+``build/eco/fault/NAME``, applies ``tests/faults/eco/NAME.patch`` and runs
+``soft_scale`` alone with the simulator of the project checks.
+It passes only when the run fails with the message on the patch's ``expect``
+line, so a copy that does not build also fails.
+``make eco-faults`` runs every patch in the folder, and all six failed as
+expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Broken copy
+     - First failure
+   * - ``early``
+     - the quantizer follows the tuner's field as it stands, not the value taken as the packet starts
+     - tuner 0 expected symbol 0 word 96 nibble 12 is -7, the model gives -4 (3,036 values)
+   * - ``previous``
+     - each packet takes the fields as they stood when the previous packet started
+     - tuner 1 expected symbol 0 header ``0xa200000200000004``, the model gives ``0xa200000200000070`` (and all 3,072 of its values)
+   * - ``round``
+     - the rounding constant is 8 before the shift, right only at *k* = 0
+     - tuner 1 expected symbol 0 word 0 nibble 7 is 4, the model gives 5 (2,160 values)
+   * - ``reset``
+     - ``rst_dsp_n`` leaves both fields as they are
+     - ``SOFT_SCALE`` read ``0x00000077`` in the first ``clk_reg`` cycle after ``rst_dsp_n``, then tuner 0's first header at scale -1
+   * - ``header``
+     - the header's scale field stays 0
+     - tuner 1 expected symbol 0 header ``0xa200000200000004``, the model gives ``0xa200000200000070``, and the same on two more headers
+   * - ``idle_cut``
+     - a link reset sets a tuner's ``cut`` flag only while its readout is in progress, the condition of release 1.1
+     - tuner 0 expected symbol 1 header lacks the cut flag owed since the ``rst_noc_n`` pulse on the idle link, and the same on tuner 1, after the scoreboard's failure on both second headers
+
+Limits of the run
+~~~~~~~~~~~~~~~~~
+
+* At the nominal level every value at +3 saturates, so the packet at +3 shows
+  the scale and the saturation but not the rounding or the negative lean of a
+  combined pair at that scale.
+  The rounding at -1 and -4 and the lean at 0 are compared exactly.
+* No antenna reaches the limit on ``E``, so the case of the Demapper document
+  at *k* = -4 where that limit changes a combined result is not played.
+* The run resets the link only while it is idle.
+  A link reset that stops a readout is played by the ``resets`` run, which
+  passes on the patched copy with its expectations unchanged, because its
+  scoreboard already owed ``cut`` to both tuners after every link reset.
+  That run could not show the fault of release 1.1, because each of its link
+  resets comes while the other tuner already owes ``cut``.
+
 Project checks
 --------------
 
