@@ -88,3 +88,18 @@ def test_soft_scale_case_headers_and_levels():
     print(f"soft_scale: tuner 1 largest {np.max(np.abs(first))} at -1, {np.count_nonzero(last)} values not 0 at -4")
     assert np.max(np.abs(first)) < 7
     assert np.count_nonzero(last) > len(last) // 4
+
+
+def test_product_limit_changes_a_combined_value_at_the_lowest_scale():
+    strong_re, _ = demap.product(200, 0, 160, 0)
+    opposed_re, _ = demap.product(-100, 0, 80, 0)
+    assert int(strong_re) == 2047 and int(opposed_re) == -1000
+    assert int(demap.soft(strong_re + opposed_re, -4)) == 4
+    assert int(demap.soft(4000 - 1000, -4)) == 7
+
+
+def test_combined_sum_leans_negative_at_the_highest_scale():
+    small_re, _ = demap.product(1, 0, 1, 0)
+    small_neg_re, _ = demap.product(-1, 0, 1, 0)
+    assert int(demap.soft(2 * small_re, 3)) == 0
+    assert int(demap.soft(2 * small_neg_re, 3)) == -1
