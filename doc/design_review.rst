@@ -239,12 +239,12 @@ Every soft value of the patch was compared with the formula for each *k* from -4
      - At *k* = -4 a combined pair with ``E`` of 4,000 (limited to 2,047) and -1,000 gives 4, where the unlimited sum gives 7, though -1,000 is an ordinary value at that scale. The Demapper document said that the limit on ``E`` only matters when both antennas are very strong.
      - low
      - The Demapper document now says that the limit reaches one antenna's saturation point at *k* = -4 and gives this case.
-     - ``+test=soft_scale`` (exact comparison with the model, which limits ``E`` the same way)
+     - the model test of this case (``tests/model/test_soft_scale.py``); ``+test=soft_scale`` compares exactly with the model, but its data never reaches the limit
    * - S3
      - Each antenna's product is rounded down to ``E`` before the sum, so a combined value leans negative: about 0.023 of a step at *k* = 0 and 0.18 at *k* = 3, where 18% of values move one step down.
      - low
      - Documented in the Demapper document. Parking three more fraction bits would remove it, but it would change the capture word and the parking path, which this change leaves as released.
-     - ``+test=soft_scale`` (exact comparison with the model)
+     - the model test of small products at scale 3 (``tests/model/test_soft_scale.py``); ``+test=soft_scale`` compares exactly at scale 0, where the lean also exists
    * - S4
      - The Demapper document's port and header tables had no ``cfg_scale`` input and no scale field, so a unit testbench written from it would leave the input undriven.
      - low
