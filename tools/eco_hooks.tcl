@@ -23,3 +23,11 @@ proc repair_routed_hold {margin rules} {
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# Repair setup, then hold to a margin, by sizing and buffering alone
+# Cells stay where they stand and no buffer is taken out, and only ends under the margin are padded.
+proc repair_change {hold_margin} {
+  set options {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_cell_moves -skip_last_gasp}
+  repair_timing -setup {*}$options
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$options
+}
