@@ -47,12 +47,11 @@ $(eval $(call eco_step,6_stitch,$(ECO)/5_place.odb,eco/flow/scan_stitch.tcl,$(SC
 $(eval $(call eco_step,7_clock,$(ECO)/6_stitch.odb $(ECO_START),eco/flow/clock.tcl,,$(ECO_ROUTED)))
 
 # Repair in each mode at the slow and the fast corner, then route and raise hold at the pass-through inputs
-$(eval $(call eco_step,8_func,$(ECO)/7_clock.odb $(ECO_START),eco/flow/repair.tcl constraints/func.sdc,,MODE=func $(ECO_ROUTED)))
-$(eval $(call eco_step,9_shift,$(ECO)/8_func.odb $(ECO_START),eco/flow/repair.tcl constraints/shift.sdc,,MODE=shift $(ECO_ROUTED)))
-$(eval $(call eco_step,10_capture,$(ECO)/9_shift.odb $(ECO_START),eco/flow/repair.tcl constraints/capture.sdc,,MODE=capture $(ECO_ROUTED)))
+$(eval $(call eco_step,8_func,$(ECO)/7_clock.odb $(ECO_START),eco/flow/repair.tcl constraints/func.sdc $(ECO_HOOKS),,MODE=func $(ECO_ROUTED)))
+$(eval $(call eco_step,9_shift,$(ECO)/8_func.odb $(ECO_START),eco/flow/repair.tcl constraints/shift.sdc $(ECO_HOOKS),,MODE=shift $(ECO_ROUTED)))
+$(eval $(call eco_step,10_capture,$(ECO)/9_shift.odb $(ECO_START),eco/flow/repair.tcl constraints/capture.sdc $(ECO_HOOKS),,MODE=capture $(ECO_ROUTED)))
 $(eval $(call eco_step,11_route,$(ECO)/10_capture.odb $(ECO_START),eco/flow/route.tcl $(ECO_HOOKS),,$(ECO_ROUTED)))
 $(eval $(call eco_step,12_hold,$(ECO)/11_route.odb $(ECO_START),eco/flow/port_hold.tcl $(ECO_HOOKS),,MODE=func $(ECO_ROUTED)))
-$(ECO)/12_hold.def: $(ECO)/12_hold.odb
 
 # Timing of each mode on extracted wires, failing on any negative slack
 $(ECO_REPORTS)/timing_%.rpt: $(ECO)/12_hold.odb constraints/%.sdc eco/flow/timing.tcl $(ECO_HOOKS)
@@ -70,8 +69,9 @@ $(ECO_REPORTS)/changes.txt: $(ECO)/12_hold.odb $(ECO_START) eco/flow/changes.tcl
 eco-changes: $(ECO_REPORTS)/changes.txt
 
 # Final views that the change's sign-off reads, merged as the flow's own
-$(ECO)/final.def: $(ECO)/12_hold.def
-	cp $< $@
+# The step writes its DEF beside the database, just before the database takes its name.
+$(ECO)/final.def: $(ECO)/12_hold.odb
+	cp $(ECO)/12_hold.def $@
 ECO_GDS_TECH = $(ECO)/gds/$(TOP).lyt
 $(ECO_GDS_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt
 	@mkdir -p $(@D)

@@ -12,11 +12,14 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Keep every start cell and the clock nets as they stand
+# Keep every start cell and the clock nets as they stand, the cells locked in their places
 set kept {}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]] && ![string match FILLER* [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
     lappend kept $inst
   }
 }
@@ -42,6 +45,9 @@ repair_routed_hold 5 $rules
 # Free the start cells and clock nets again
 foreach inst $kept {
   $inst setDoNotTouch 0
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0

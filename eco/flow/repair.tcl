@@ -1,5 +1,6 @@
 # Timing repair of the change in one mode
 source flow/setup.tcl
+source $::env(ECO_HOOKS)
 set mode $::env(MODE)
 
 # Read the start database's cells
@@ -25,10 +26,14 @@ foreach net [$block getNets] {
 global_route -end_incremental
 
 # Keep every start cell and the clock nets as they stand, so that repairs size and buffer only the new logic
+# The start cells are locked as well, because setup repair shifts untouchable neighbours to make room.
 set kept {}
 foreach inst [$block getInsts] {
   if {[dict exists $start [$inst getName]]} {
     $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
     lappend kept $inst
   }
 }
@@ -51,16 +56,11 @@ report_worst_slack -min -digits 1
 if {$mode eq "func"} {
   repair_design -case_ports
 }
-set options {-skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_cell_moves -skip_last_gasp}
-repair_timing -setup {*}$options
-repair_timing -hold -hold_margin 10 -hold_missed_only {*}$options
+repair_change 10
 
-# Legalize the repair cells with the start cells locked, and route their nets globally
+# Legalize the repair cells with the start cells still locked, and route their nets globally
 foreach inst $kept {
   $inst setDoNotTouch 0
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
 }
 foreach net $clock_nets {
   $net setDoNotTouch 0
