@@ -9,7 +9,7 @@ export ECO_HOOKS = tools/eco_hooks.tcl
 
 .PHONY: eco eco-timing eco-changes
 
-# Stage stamps of the change, made as the flow's own
+# Stamp each step by the content of its inputs, as the flow does
 define eco_stamp
 $(ECO_STAMPS)/$(1): $(2) FORCE
 	@mkdir -p $$(@D) $(ECO_LOGS) $(ECO_REPORTS)
@@ -17,7 +17,7 @@ $(ECO_STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
 endef
 
-# Steps, each saving its database; the first input is the one the script loads
+# Run a step's script on its first input and save the database it writes
 ECO_COMMON = flow/setup.tcl constraints/func.sdc
 define eco_step
 $$(eval $$(call eco_stamp,$(1),$(2),$(3) $(ECO_COMMON),$(4)))
@@ -35,25 +35,25 @@ $(ECO_START): $(ECO_STAMPS)/start
 	ECO_START=$@.tmp STAGE_IN=$(ECO_START_DB) $(PNR) eco/flow/start.tcl > $(ECO_LOGS)/start.log 2>&1 || { tail -30 $(ECO_LOGS)/start.log; exit 1; }
 	mv $@.tmp $@
 
-# Reference netlist: the changed netlist with the flow's scan swap and the start database's chains
+# Build the reference from the changed netlist with the flow's scan swap and the start database's chains
 $(eval $(call eco_step,2_scan,$(ECO)/1_synth.v,flow/scan_swap.tcl,))
 $(eval $(call eco_step,3_reference,$(ECO)/2_scan.odb $(ECO_START),eco/flow/reference.tcl,))
 
-# Changed logic, its places, scan chains and clock leaves
+# Bring in the changed logic, place it, stitch its flops and hang them on the clock leaves
 ECO_ROUTED = CLOCKS_BUILT=1 CORNERS="slow fast"
 $(eval $(call eco_step,4_netlist,$(ECO_START_DB) $(ECO)/3_reference.odb $(ECO_START),eco/flow/netlist.tcl $(ECO_HOOKS),,ECO_REFERENCE=$(ECO)/3_reference.odb $(ECO_ROUTED)))
 $(eval $(call eco_step,5_place,$(ECO)/4_netlist.odb $(ECO_START),eco/flow/place.tcl,,$(ECO_ROUTED)))
 $(eval $(call eco_step,6_stitch,$(ECO)/5_place.odb,eco/flow/scan_stitch.tcl,$(SCAN_CHAINS),$(ECO_ROUTED)))
 $(eval $(call eco_step,7_clock,$(ECO)/6_stitch.odb $(ECO_START),eco/flow/clock.tcl,,$(ECO_ROUTED)))
 
-# Repair in each mode at the slow and the fast corner, then route and raise hold at the pass-through inputs
+# Repair each mode at the slow and the fast corner, route, then raise hold at the pass-through inputs
 $(eval $(call eco_step,8_func,$(ECO)/7_clock.odb $(ECO_START),eco/flow/repair.tcl constraints/func.sdc $(ECO_HOOKS),,MODE=func $(ECO_ROUTED)))
 $(eval $(call eco_step,9_shift,$(ECO)/8_func.odb $(ECO_START),eco/flow/repair.tcl constraints/shift.sdc $(ECO_HOOKS),,MODE=shift $(ECO_ROUTED)))
 $(eval $(call eco_step,10_capture,$(ECO)/9_shift.odb $(ECO_START),eco/flow/repair.tcl constraints/capture.sdc $(ECO_HOOKS),,MODE=capture $(ECO_ROUTED)))
 $(eval $(call eco_step,11_route,$(ECO)/10_capture.odb $(ECO_START),eco/flow/route.tcl $(ECO_HOOKS),,$(ECO_ROUTED)))
 $(eval $(call eco_step,12_hold,$(ECO)/11_route.odb $(ECO_START),eco/flow/port_hold.tcl $(ECO_HOOKS),,MODE=func $(ECO_ROUTED)))
 
-# Timing of each mode on extracted wires, failing on any negative slack
+# Time each mode on extracted wires and fail on any negative slack
 $(ECO_REPORTS)/timing_%.rpt: $(ECO)/12_hold.odb constraints/%.sdc eco/flow/timing.tcl $(ECO_HOOKS)
 	@echo "eco timing: $* mode"
 	STAGE_IN=$< MODE=$* $(ECO_ROUTED) REPORT=$@.tmp $(PNR) eco/flow/timing.tcl > $(ECO_LOGS)/timing_$*.log 2>&1 || { tail -20 $(ECO_LOGS)/timing_$*.log; exit 1; }
@@ -61,14 +61,14 @@ $(ECO_REPORTS)/timing_%.rpt: $(ECO)/12_hold.odb constraints/%.sdc eco/flow/timin
 eco-timing: $(foreach mode,$(MODES),$(ECO_REPORTS)/timing_$(mode).rpt)
 	@cat $(foreach mode,$(MODES),$(ECO_LOGS)/timing_$(mode).log) | grep '^timing:'
 
-# Cells added, removed, resized and moved, and nets rerouted, against the start database
+# Count the cells added, removed, resized and moved, and the nets rerouted, against the start database
 $(ECO_REPORTS)/changes.txt: $(ECO)/12_hold.odb $(ECO_START) eco/flow/changes.tcl
 	STAGE_IN=$< ECO_START=$(ECO_START) REPORT=$@.tmp $(PNR) eco/flow/changes.tcl > $(ECO_LOGS)/changes.log 2>&1 || { tail -20 $(ECO_LOGS)/changes.log; exit 1; }
 	mv $@.tmp $@
 	@grep '^changes:' $(ECO_LOGS)/changes.log
 eco-changes: $(ECO_REPORTS)/changes.txt
 
-# Final views that the change's sign-off reads, merged as the flow's own
+# Write the views that the change's sign-off reads, merged as the flow's own
 # The step writes its DEF beside the database, just before the database takes its name.
 $(ECO)/final.def: $(ECO)/12_hold.odb
 	cp $(ECO)/12_hold.def $@
@@ -88,7 +88,7 @@ $(ECO)/final.gds: $(ECO)/final.def $(ECO_GDS_TECH)
 
 eco: $(ECO)/final.gds eco-timing eco-changes
 
-# Take the scan chains' lengths from the change's stitch once the checks read its database
+# Take the chain lengths from the change's stitch record when the checks read its database
 ifeq ($(FINAL_DB),$(ECO_FINAL_DB))
 $(SCAN_CHAINS_FILE): LOGS = $(ECO_LOGS)
 $(SCAN_CHAINS_FILE): $(ECO_LOGS)/6_stitch.log

@@ -65,7 +65,7 @@ dict for {kind list} $changes {
 }
 close $report
 set counts [lmap kind {added removed resized moved rerouted} {string cat "$kind [llength [dict get $changes $kind]]"}]
-puts "changes: [join $counts {, }], listed in $::env(REPORT)"
+puts "changes: [join $counts {, }]"
 foreach entry [dict get $changes removed] {
   puts "changes: removed $entry"
 }
