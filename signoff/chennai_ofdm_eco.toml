@@ -26,8 +26,22 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the soft-bit scale change removes the old quantizer, header and read-back logic that it replaces, and adds fifteen flops: the two scale fields, the packet's scale and the three low bits of each antenna sum that the finer scales now read"
+except = [
+  # Removed: release 1.1's round and limit of the real and the imaginary sum, replaced by the shifting quantizer
+  "_057085_", "_057086_", "_057087_", "_057088_", "_057089_", "_057090_", "_057091_", "_057092_", "_057093_", "_057094_", "_057095_", "_057096_", "_057097_", "_057098_", "_057100_",
+  "_058095_", "_058096_", "_058097_", "_058098_", "_058099_", "_058100_", "_058101_", "_058102_", "_058103_", "_058104_", "_058105_", "_058106_", "_058107_", "_058108_", "_058110_",
+  # Removed: the read-back multiplexer of u_regs.hold_rdata bits 0 to 2, 5 and 6, rebuilt for SOFT_SCALE and the new ID
+  "_054992_", "_054993_", "_071377_", "_072254_", "_072255_", "_072260_", "_072266_", "_072269_", "_072968_", "_075808_", "_075811_",
+  # Removed: the header multiplexer of u_readout.sbf_wdata bits 4 to 6, which now carry the packet's scale
+  "_080837_", "_080838_", "_080839_",
+  # Added flops: the SOFT_SCALE fields of both tuners
+  "u_regs.scale0_value[0]$_SDFFE_PP0P_", "u_regs.scale0_value[1]$_SDFFE_PP0P_", "u_regs.scale0_value[2]$_SDFFE_PP0P_", "u_regs.scale1_value[0]$_SDFFE_PP0P_", "u_regs.scale1_value[1]$_SDFFE_PP0P_", "u_regs.scale1_value[2]$_SDFFE_PP0P_",
+  # Added flops: the scale that each packet takes as it starts
+  "u_demap.u_readout.packet_scale[0]$_SDFFE_PP0P_", "u_demap.u_readout.packet_scale[1]$_SDFFE_PP0P_", "u_demap.u_readout.packet_scale[2]$_SDFFE_PP0P_",
+  # Added flops: the three low bits of each antenna sum, unread at release 1.1's fixed scale and read by the finer ones
+  "u_demap.u_readout.sum_re[0]$_DFFE_PP_", "u_demap.u_readout.sum_re[1]$_DFFE_PP_", "u_demap.u_readout.sum_re[2]$_DFFE_PP_", "u_demap.u_readout.sum_im[0]$_DFFE_PP_", "u_demap.u_readout.sum_im[1]$_DFFE_PP_", "u_demap.u_readout.sum_im[2]$_DFFE_PP_",
+]
+reason = "the soft-bit scale change removes the quantizer, header and read-back logic that it replaces (44 cells) and adds fifteen flops: the two scale fields, the packet's scale and the three low bits of each antenna sum that the finer scales now read"
 
 # Size of the change, bounded from the synthesized netlists before the first ECO run (runs/eco_signoff.rst)
 [[goal]]
