@@ -70,7 +70,7 @@ if {$bits == 0} {
 foreach edge {west east} {
   set file $::env(PIN_ORDER_DIR)/${edge}_pins.csv
   set channel [open $file.tmp w]
-  puts $channel "# Written by scripts/pin_order.tcl (make pin-order) from [file tail $::env(VIEWS_DB)], do not edit"
+  puts $channel "# Written by scripts/pin_order.tcl (make pin-order) from the routed database, do not edit"
   puts $channel "order,pin,layer,height_um"
   set order 0
   foreach pin [lsort -real -index 2 [lsort -index 1 [dict get $pins $edge]]] {
