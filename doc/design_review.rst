@@ -233,7 +233,7 @@ Every soft value of the patch was compared with the formula for each *k* from -4
    * - S1
      - The quantizer now puts a three-level shift, whose selects each drive about 40 inputs, and a 13-bit incrementer between ``sum_re`` and ``pack``. The review estimated the path at 650 to 730 ps against about 730 ps of logic time at SS, where release 1.1's quantizer had about 270 ps to spare.
      - high
-     - Measured on the ECO's routed database rather than pipelined ahead of it, since a further stage would move the readout's timing. The result and, if needed, the repair are in the ECO's run record.
+     - Measured on the ECO's routed database rather than pipelined ahead of it, since a further stage would move the readout's timing. The worst path from ``sum_re`` to ``pack`` has +88.5 ps of setup slack at SS, and the worst from ``packet_scale`` +97.1 ps, timed on sign-off's extraction (``runs/eco_signoff.rst``), so no stage was added.
      - the ECO configuration's ``slack`` and ``electrical`` checks at SS and FF
    * - S2
      - At *k* = -4 a combined pair with ``E`` of 4,000 (limited to 2,047) and -1,000 gives 4, where the unlimited sum gives 7, though -1,000 is an ordinary value at that scale. The Demapper document said that the limit on ``E`` only matters when both antennas are very strong.
