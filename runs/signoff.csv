@@ -13,3 +13,17 @@ chennai_ofdm,setup_slack_ns,0.029331
 chennai_ofdm,synth_cells,50974
 chennai_ofdm,timed_endpoints,88172
 chennai_ofdm,wire_length_um,617086
+chennai_ofdm_eco,bench_symbol_cycles,54351
+chennai_ofdm_eco,cell_area_um2,9119.53
+chennai_ofdm_eco,core_area_um2,64099.7
+chennai_ofdm_eco,die_area_um2,66315
+chennai_ofdm_eco,excepted_endpoints,43548
+chennai_ofdm_eco,exceptions,48
+chennai_ofdm_eco,hold_slack_ns,0.003574
+chennai_ofdm_eco,max_delays_ns,18.5
+chennai_ofdm_eco,period_ns,0.953674
+chennai_ofdm_eco,power_mw,127.055
+chennai_ofdm_eco,setup_slack_ns,0.029331
+chennai_ofdm_eco,synth_cells,51481
+chennai_ofdm_eco,timed_endpoints,88277
+chennai_ofdm_eco,wire_length_um,620994
