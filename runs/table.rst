@@ -148,3 +148,13 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); none beyond stock blocks in the deck
      - 9,086
      - release11_signoff.rst
+   * - Soft-bit scale ECO on release 1.1's routed database, whole sign-off of its own configuration with ``--record``: ``SIGNOFF PASS``
+     - GDS and hand-off views
+     - 60,103
+     - +29.3 (extracted)
+     - 0
+     - +3.6 (shift, FF)
+     - incremental route of 495 nets
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,120
+     - eco_signoff.rst
