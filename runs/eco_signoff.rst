@@ -55,6 +55,7 @@ ECO stage
 ---------
 
 ``make eco`` takes release 1.1's routed database to the ECO's GDS in about 2.5 minutes on four threads.
+Rebuilt afterwards from an empty ECO folder, ``make eco eco-design eco-views`` took 2 minutes 8 seconds, synthesis and views included, and wrote the same synthesized netlist and a routed DEF equal byte for byte to the one that this run judged.
 Each step saves a database under ``build/eco`` and is redone only when its inputs' content changes.
 
 .. list-table::
