@@ -192,6 +192,12 @@ Project checks on the ECO's database
 ``make eco-checks`` ran every project check on the ECO's routed database and passed: the four-state reset check on the patched RTL, its synthesized and its routed netlist (12,467 samples, none unknown), the scan shift through the 16 chains with their new lengths, both clock controllers, the SLVT share (4.3%), the floorplan check (40 checks) and the clock report (``clk_dsp`` 10,346 sinks, skew 51.6 ps and insertion 290.5 ps at SS, the same as release 1.1).
 ``make eco-faults`` failed the ``soft_scale`` run on all six broken copies of the patched RTL, as it should (Verification document, section Soft-bit scale run).
 
+CI time
+-------
+
+``.ci/run`` on a clean checkout of commit c161dc3 with an empty ``HOME``, started after this run on a machine running nothing else, passed all nine steps in 41 minutes (20:47 to 21:28 UTC).
+The new step, the ECO configuration's lock, design and bench checks on the patched copy, took 68 s, the other eight steps beside the mutant check 10 minutes, and the mutant check of the released configuration 41 minutes.
+
 Open
 ----
 
