@@ -198,10 +198,16 @@ CI time
 ``.ci/run`` on a clean checkout of commit c161dc3 with an empty ``HOME``, started after this run on a machine running nothing else, passed all nine steps in 41 minutes (20:47 to 21:28 UTC).
 The new step, the ECO configuration's lock, design and bench checks on the patched copy, took 68 s, the other eight steps beside the mutant check 10 minutes, and the mutant check of the released configuration 41 minutes.
 
+Rehearsal of the release command
+---------------------------------
+
+``make signoff THREADS=8 SIGNOFF_CHECKS=lock,design`` on a clean checkout of commit b8a157c, with an empty build folder, built release 1.1's layout and views, ran the ECO stage and wrote the ECO's views, ran both configurations' lock and design checks and every project check on both routed databases, and ended with status 0 in 5 minutes.
+Its ECO DEF equals byte for byte the one that this run judged.
+
 Open
 ----
 
-* The release run, one ``make signoff`` with ``--release`` from a clean checkout, has not been made.
+* The release run, one ``make signoff`` with ``--release`` from a clean checkout, has not been made; it runs both whole sign-off runs, about 4 hours 15 minutes.
 * ``make views-load`` on the ECO's views fails one of its own comparisons: at the pass-through outputs at SS the hand-off constraints give setup +187.0 ps and the source constraints +180.9 ps, 6.1 ps apart against the check's 5 ps.
   The hand-off file names one reference register for both corners (``u_passthru.ew_stage[218]``, in place of release 1.1's ``ew_stage[216]``), while the source file picks the register nearest the mean at the corner it times; the hold buffers at the pass-through inputs moved the ``clk_noc`` arrivals there by a few picoseconds.
   Both figures are far positive, and the check's tolerance was not changed.
