@@ -158,3 +158,13 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); none beyond stock blocks in the deck
      - 9,120
      - eco_signoff.rst
+   * - Release 1.2 sign-off from a clean checkout under the release bars (``--release``), both configurations: ``SIGNOFF PASS`` for each
+     - GDS and hand-off views of both
+     - 60,103
+     - +29.3 (extracted)
+     - 0
+     - +3.6 (shift, FF)
+     - the ECO stage rebuilt from release 1.1's database, incremental route of 495 nets
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,120
+     - release12_signoff.rst
