@@ -13,7 +13,7 @@ This record covers the first whole sign-off run of that configuration, on commit
    signoff run signoff/chennai_ofdm_eco.toml -j 14 --record
 
 The run took 2 hours 8 minutes (18:38 to 20:46 UTC, 2026-12-21) and ended in ``SIGNOFF PASS`` with 30 checks passing.
-It was made without ``--release``, because the sign-off command writes the record only in a run of its own, and in the working build folder, where the ECO stage had been built step by step; the release run from a clean checkout is still to be made.
+It was made without ``--release``, because the sign-off command writes the record only in a run of its own, and in the working build folder, where the ECO stage had been built step by step; the release run from a clean checkout was made afterwards, on commit c0a2a15 (``runs/release12_signoff.rst``).
 
 Size of the change
 ------------------
@@ -207,7 +207,7 @@ Its ECO DEF equals byte for byte the one that this run judged.
 Open
 ----
 
-* The release run, one ``make signoff`` with ``--release`` from a clean checkout, has not been made; it runs both whole sign-off runs, about 4 hours 15 minutes.
+* The release run, one ``make signoff`` with ``--release`` from a clean checkout, was not part of this record. It was made afterwards on commit c0a2a15, and both configurations passed (``runs/release12_signoff.rst``).
 * ``make views-load`` on the ECO's views fails one of its own comparisons: at the pass-through outputs at SS the hand-off constraints give setup +187.0 ps and the source constraints +180.9 ps, 6.1 ps apart against the check's 5 ps.
   The hand-off file names one reference register for both corners (``u_passthru.ew_stage[218]``, in place of release 1.1's ``ew_stage[216]``), while the source file picks the register nearest the mean at the corner it times; the hold buffers at the pass-through inputs moved the ``clk_noc`` arrivals there by a few picoseconds.
   Both figures are far positive, and the check's tolerance was not changed.

@@ -153,6 +153,13 @@ Hand-off views read back
      load_views: FAIL 1 faults
 
   The hand-off figure is the same as release 1.1's. The source constraints, which pick a reference register at the corner that they time, now give 6.1 ps less, against the check's tolerance of 5 ps.
+  A timing session of its own on the ECO's views (``report_checks -format full_clock_expanded`` to the pass-through outputs, SS netlist and SPEF) found the cause.
+  Both sets of constraints give the worst path, ``pt_we_out[150]``, a reference register with almost the same clock arrival:
+
+  * release 1.1's source: ``u_passthru.ew_stage[240]``, 1150.7 ps;
+  * the ECO's source: ``u_passthru.we_stage[243]``, 1150.4 ps.
+
+  The two registers hang on different branches of the ``clk_noc`` tree, ``clkbuf_2_3`` and ``clkbuf_2_1``. The reconvergence pessimism credit against the launching flop is therefore 23.1 ps for the first and 17.2 ps for the second, and that gap is the 6 ps.
   Both figures are far positive. The tolerance was not changed, and the item stays open.
 
 CI time
