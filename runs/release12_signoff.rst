@@ -165,4 +165,13 @@ Hand-off views read back
 CI time
 -------
 
-``.ci/run`` on a clean checkout of commit c0a2a15 with an empty ``HOME`` is recorded below once it has ended.
+``.ci/run`` ran on a clean checkout of commit c0a2a15 with an empty ``HOME``, after this run and with nothing else on the machine. It passed all nine steps in 39 minutes 15 seconds, from 01:04:24 to 01:43:39 UTC.
+The time of each step:
+
+* the mutant check, which runs beside the others: 2,355 s;
+* the bench: 196 s;
+* the ECO configuration's lock, design and bench: 59 s;
+* the early constraint checks: 333 s;
+* placement, timing, equivalence and both floorplan checks: 61 s together.
+
+The 20-minute aim is missed, and almost all of the time is the mutant check.
