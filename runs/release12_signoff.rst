@@ -22,7 +22,7 @@ Result
 * ``signoff/chennai_ofdm.toml`` (release 1.1): ``SIGNOFF PASS chennai_ofdm: 30 passed; not applicable: frozen, antenna, levels, faults``.
 * ``signoff/chennai_ofdm_eco.toml`` (release 1.2): ``SIGNOFF PASS chennai_ofdm_eco: 31 passed; not applicable: antenna, levels, faults``.
   It counts 31 checks where the ECO run counted 30 because the record check is judged here. That run wrote the record with ``--record`` and so did not judge it.
-* Every project check passed on both routed databases:
+* Every project check that ``make signoff`` runs passed on both routed databases:
   * the four-state reset check on the RTL, the synthesized and the routed netlist;
   * the scan shift through the 16 chains;
   * both clock controllers;
