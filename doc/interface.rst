@@ -184,9 +184,11 @@ A tuner's symbols are sent in the order of their index.
 When both tuners have a symbol ready at once, tuner 0 goes first.
 Within one frame a tuner sends each symbol index at most once.
 
+The two streams of a tuner must carry the same ensemble, with their useful parts ending less than half a symbol (1,276 samples) apart.
 A tuner's two streams are combined (``combined`` set) when ``CTRL[4]`` is set and both streams are tracking with the same frame count and symbol index at the moment the first of them finishes its transform.
 Otherwise exactly one stream sends the symbol, the first of the pair to finish, with ``combined`` clear and ``antenna`` naming it.
-Streams whose useful parts end in the same cycle are transformed in stream order, so with aligned antennas the lower-numbered stream of a pair finishes first.
+Streams whose useful parts end in the same cycle are transformed in stream order, so when both windows end in the same cycle the lower-numbered stream of a pair finishes first.
+The windows of aligned antennas may differ by a sample or two.
 The other stream's symbol of the same index is not sent.
 If the second stream leaves tracking before its products are added, the first stream's products are sent alone in the same way.
 
@@ -215,15 +217,16 @@ The ``cut`` bit is set in the next header of a tuner after each of these events.
 
 ``LINK_STATUS`` counts the symbols cut at the deadline and the symbols whose readout a link reset stopped.
 Symbols lost to a reset of the ``clk_dsp`` domain are not counted, because the counter is cleared by that reset.
+A symbol dropped because its stream was disabled is not counted in ``LINK_STATUS``, and the next header may or may not have ``cut`` set.
 
-No symbol is cut while the receiver accepts every offered word within 250 ``clk_noc`` cycles.
+No symbol is cut while the receiver accepts every offered word within 250 ``clk_noc`` cycles at the DAB rate.
 A stall of 300 us with ``sb_valid`` high always cuts the symbol on offer if fewer than 160 of its words have been accepted.
 
 Long stalls
 ~~~~~~~~~~~
 
 The block never waits for the link: its streams go on demodulating while ``sb_ready`` is low.
-The deadline of a data symbol falls 8 samples before its stream's next useful part, 496 samples after the end of its own useful part (253,952 ``clk_dsp`` cycles at the DAB rate).
+The deadline of a data symbol falls 8 samples before its stream's next useful part, which is 496 samples (253,952 ``clk_dsp`` cycles at the DAB rate) after the end of its own (3,152 for symbol 76).
 A symbol whose 192 data words have not all entered the FIFO by then is cut at the deadline, whether its readout had started or was still waiting behind the other tuner's.
 A stall longer than a symbol therefore loses every symbol of both tuners whose deadline falls within it.
 
@@ -321,7 +324,7 @@ Addresses count 32-bit words.
      - ``STREAM_TIMING``
      - RO
      - 0
-     - window position and phase slope of stream *s*, with [31:16] the window position in samples (signed, positive later) and [11:0] the phase slope in 1/16 sample (signed)
+     - window position and phase slope of stream *s*, with [31:16] the window position in samples (signed, positive later) and [11:0] the phase slope that the last transform stage applies, in 1/16 sample (signed), 64 at the target window and carrying a timing correction until the next phase-reference symbol
    * - ``0x1000`` + *a*
      - ``TWIDDLE``
      - RW
@@ -353,7 +356,7 @@ The symbol index and frame count are those of the stream's last useful part.
    * - 2
      - in the null symbol
    * - 3
-     - coarse timing and frequency on the phase-reference symbol
+     - coarse timing and frequency on the phase-reference symbol (skipped when the timing was found before the null)
    * - 4
      - waiting for the next phase-reference symbol
    * - 5

@@ -380,7 +380,7 @@ Loops and acquisition
 
 Each stream has a frequency loop and a sample-clock loop.
 The frequency loop drives the NCO with the integer offset plus a fractional part, which the tracking correlator corrects every symbol with a gain of 2^-LOOP_CFG[3:0].
-The sample-clock loop keeps the timing as a whole-sample window position plus a fractional slope, which the last transform stage applies as a phase of 2πkτ/2048 on carrier *k*.
+The sample-clock loop keeps the timing as a whole-sample window position plus a phase slope in 1/16 sample, which the last transform stage applies as a phase of 2πkτ/2048 on carrier *k*.
 Between phase-reference symbols the loop predicts each symbol's timing from its drift estimate and corrects it by the residual phase slope of the DQPSK products, with a gain of 2^-LOOP_CFG[7:4].
 When the fractional part passes half a sample the window moves by one sample, and the slope steps back by one sample in the same symbol, so that consecutive symbols keep their carrier phases for the DQPSK product.
 The header's slip bit marks that symbol.
@@ -395,8 +395,9 @@ A stream moves through these states, numbered as ``STREAM_STATUS`` reports them.
 3. Coarse timing and frequency.
    The correlator searches the phase-reference symbol that follows the null for its peak.
    The peak fixes the symbol timing, and its angle corrects the frequency word in full.
+   A stream whose delay line ran for about 6,500 samples before the null already has the symbol timing and the frequency, so it skips this state and takes the phase-reference symbol after the null in state 4.
 4. Waiting for the phase reference.
-   The next phase-reference symbol, one frame later, is captured and transformed, and the integer offset and the fine timing are taken as above.
+   The next phase-reference symbol (the one after the null, for a stream that skipped state 3) is captured and transformed, and the integer offset and the fine timing are taken as above.
    A clear peak with no integer offset leads to tracking, and an integer offset is applied before the stream waits for the next phase-reference symbol.
 5. Tracking.
    Every symbol is transformed and demapped, and every phase-reference symbol repeats the measurement.
