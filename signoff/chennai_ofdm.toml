@@ -118,7 +118,7 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 scheme = "reset"
 from = ["rst_dsp_n", "rst_noc_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each domain reset is asserted at its pin and released through a two-flop synchronizer"
+reason = "each domain's reset pin enters only a two-flop synchronizer, so the reset is asserted and released on its clock"
 
 [[crossing]]
 scheme = "other"
