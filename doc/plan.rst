@@ -382,7 +382,7 @@ Each stream has a frequency loop and a sample-clock loop.
 The frequency loop drives the NCO with the integer offset plus a fractional part, which the tracking correlator corrects every symbol with a gain of 2^-LOOP_CFG[3:0].
 The sample-clock loop keeps the timing as a whole-sample window position plus a phase slope in 1/16 sample, which the last transform stage applies as a phase of 2πkτ/2048 on carrier *k*.
 Between phase-reference symbols the loop predicts each symbol's timing from its drift estimate and corrects it by the residual phase slope of the DQPSK products, with a gain of 2^-LOOP_CFG[7:4].
-When the fractional part passes half a sample the window moves by one sample, and the slope steps back by one sample in the same symbol, so that consecutive symbols keep their carrier phases for the DQPSK product.
+When the estimated timing lies half a sample or more from the target window, the window moves by one sample, and the slope steps back by one sample in the same symbol, so that consecutive symbols keep their carrier phases for the DQPSK product.
 The header's slip bit marks that symbol.
 
 A stream moves through these states, numbered as ``STREAM_STATUS`` reports them.
