@@ -401,7 +401,8 @@ A stream moves through these states, numbered as ``STREAM_STATUS`` reports them.
    A clear peak with no integer offset leads to tracking, and an integer offset is applied before the stream waits for the next phase-reference symbol.
 5. Tracking.
    Every symbol is transformed and demapped, and every phase-reference symbol repeats the measurement.
-   Three measurements in a row without a clear peak send the stream back to the null search, and an integer offset sends it back to state 4.
+   A measurement fails when it finds an integer offset or no clear peak.
+   An integer offset sends the stream back to state 4, and the third failed measurement in a row, in state 4 or 5, sends it back to the null search with its frequency word cleared.
 
 Antenna pairs and frame counts
 ------------------------------

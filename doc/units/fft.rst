@@ -301,8 +301,8 @@ The register port reads and writes ``u_twiddle`` on ``twd_req``, ``twd_we``,
 ``twd_addr`` and ``twd_wdata``, held until ``twd_ack``.
 ``twd_ack`` is a one-cycle pulse, and for a read ``twd_rdata`` is valid with it.
 The engine serves the access in the first cycle in which it does not read the
-table itself, and ``twd_ack`` follows one cycle later, so an access never
-delays a transform.
+table itself and ``sram_quiet`` is low, and ``twd_ack`` follows one cycle
+later, so an access never delays a transform.
 The engine reads the table once a butterfly in stages 2 to 10 (once a cycle
 with two butterflies), once a result in stage 11, and once a pair of capture
 reads in stage 1 of a forward transform, and it leaves the table free for
@@ -390,6 +390,8 @@ Reset
 A reset empties the queue and stops any transform at once, without results for
 it.
 The stores and the table keep their contents.
+No register access is served while ``sram_quiet`` is high, so an access that
+meets a reset is made after it ends.
 
 Unit test
 ---------

@@ -166,6 +166,9 @@ For each sample the front end reads address ``a`` (the sample 2048 earlier),
 reads address ``a - 504`` (the word of the sample that leaves the window,
 whose product is subtracted and whose energy is recomputed from its reduced
 sample) and writes the new word at ``a``.
+No delay-line word is written while the demapper holds the memory
+(``dm_cap_hold[s]``), which covers the samples already in the pipeline when
+the loop controller stops the delay line.
 The loop controller starts the delay line with a first sample, which clears
 ``gamma``, ``E``, the best metric and the index.
 The product of a sample whose partner was not written since the start is
@@ -294,6 +297,10 @@ Ports
      - in
      - 4
      - the transform has read each stream's memory
+   * - ``dm_cap_hold``
+     - in
+     - 4
+     - the demapper holds each stream's memory
    * - ``fe_event_valid``, ``fe_event_stream``
      - out
      - 1, 2

@@ -26,12 +26,12 @@ Stream states
      - enable
    * - 1
      - search for the null
-     - delay line, once ``dm_cap_hold[s]`` is low
-     - a block with the null condition while ``dm_cap_hold[s]`` is low
+     - delay line, while the memory is free
+     - a block with the null condition while the memory is free
    * - 2
      - in the null
      - delay line
-     - a block without the null condition
+     - a block without the null condition, or a held memory
    * - 3
      - coarse timing and frequency
      - delay line
@@ -43,7 +43,7 @@ Stream states
    * - 5
      - tracking
      - useful parts and guard copies
-     - a phase-reference result with an offset, or three failed ones
+     - a failed phase-reference result
 
 Clearing ``cfg_ctrl[s]`` puts the stream in state 0 at once and clears its
 controller.
@@ -51,8 +51,15 @@ controller.
 Acquisition
 -----------
 
-In state 1 the stream starts the delay line as soon as ``dm_cap_hold[s]`` is
-low and keeps it running until it leaves state 3.
+The stream's memory is free while ``dm_cap_hold[s]`` is low and
+``cap_read_done[s]`` is high, that is, when the demapper does not hold it and
+the transform has read the last useful part.
+In state 1 the stream starts the delay line at the first sample report with
+the memory free and keeps it running until it leaves state 3.
+If the demapper takes the memory in state 1, the delay line stops and the
+epoch count, peak and grid are cleared, so the delay line starts again with a
+first sample and a full warm-up once the memory is free.
+If it takes the memory in state 2, the stream returns to state 1.
 From its 2553rd sample, when the sums are complete, the samples are searched in
 epochs of 4096.
 The best metric of an epoch marks the end of a symbol, and at the end of each
@@ -149,6 +156,8 @@ when it is in state 5 (symbols 1 to 76) or in state 4 (symbol 1 only).
 The request carries the tag in the layout of ``ofdm_pkg`` (stream, symbol, frame
 and the symbol's slip flag) and the current phase slope on ``fwd_req_slope``.
 Queuing raises ``lp_read_clear[s]`` for one cycle.
+Every queued request is transformed, also after a disable, so the read count
+that it cleared always reaches 2048 again.
 Pending requests are offered on ``fwd_req_valid`` one at a time, lowest stream
 first, from registers, and each is held until ``fwd_req_ready``.
 A stream whose previous request is still pending when the next one is queued
@@ -173,6 +182,8 @@ For a vectored angle ``a`` (one turn is ``2**20``) the residual is
      - ``f += c >>> cfg_loop[3:0]``
    * - phase-reference result with integer offset ``m`` not 0
      - ``f += m * 8192``, and a tracking stream goes to state 4
+   * - third failed phase-reference result in a row
+     - ``f = 0``
 
 A non-zero ``pr_int_offset`` means that the received spectrum lies that many
 carriers above its place.
@@ -252,13 +263,21 @@ A result (``pr_result_valid``) is used in states 4 and 5 only.
    * - Result
      - Action
    * - ``pr_int_offset`` not 0
-     - frequency step as above
+     - failure count up, and the frequency step as above unless this is the
+       third failure in a row
    * - offset 0, ``pr_result_ok``
      - drift rate update (state 5 only), then pending correction ``16*p`` within 1024,
        failure count cleared; a stream in state 4 enters state 5 at once while
        it is still in symbol 2, and otherwise when the next symbol 1 starts
    * - offset 0, not ``pr_result_ok``
-     - failure count up; the third failure in a row returns the stream to state 1
+     - failure count up
+
+A measurement therefore fails when it reports an integer offset or has no
+clear peak.
+The third failure in a row returns the stream to state 1 and clears the
+frequency word, because on noise the unit still reports its best offset, and
+the steps of a few such results can move the word beyond the 16 carriers that
+the integer-offset search covers.
 
 The drift rate learns from the part of the error that the pending correction
 did not already hold, ``e = c - 16*p``.
@@ -270,7 +289,10 @@ one frame.
 A stream that enters state 5 takes its partner's frame count when the partner
 is tracking: the partner's count, plus one when the partner is in symbol 0 or
 in symbols 38 to 76 and has therefore not yet started the stream's frame.
-Both antennas of a tuner then report the same frame.
+``trk_frame`` takes the partner's count at the same time, less one when the
+stream enters state 5 as symbol 1 starts, because its last useful part then
+belongs to the previous frame.
+Both antennas of a tuner then report the same frame, in ``STREAM_STATUS`` too.
 
 A result is held until its stream is idle, that is, in no cycle of a sample
 report, an angle or a timing step of the stream.
@@ -352,6 +374,10 @@ Ports
      - out
      - 4
      - to the capture unit
+   * - ``cap_read_done``
+     - in
+     - 4
+     - the transform has read the stream's memory
    * - ``fwd_req_valid``, ``fwd_req_ready``, ``fwd_req_tag``, ``fwd_req_slope``
      - out, in, out, out
      - 1, 1, 22, 12
