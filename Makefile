@@ -170,7 +170,7 @@ mutants:
 # Every demodulating run of a mutant takes about three minutes, so the mutant
 # check starts first and runs beside the other steps, which share the rest of
 # the cores.
-CI_STEPS = bench eco-bench place timing equivalence early check-floorplan check-floorplan-bad
+CI_STEPS = bench repair-bench place timing equivalence early check-floorplan check-floorplan-bad
 CI_LOG = build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
@@ -194,24 +194,24 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: every stage from an empty build folder to release 1.1's GDS and views, the ECO stage on that routed database
-# and the ECO's views, whose pin orders sign-off compares with the committed ones, then for each of the two the whole
-# sign-off run and the project's own checks on its routed database
+# Sign-off: every stage from an empty build folder to release 1.1's routed database, release 1.2's engineering
+# change on it, the repairs on release 1.2's routed database and the repaired layout's views, whose pin orders
+# sign-off compares with the committed ones, then the whole sign-off run of the repaired layout, the project's own
+# checks on its routed database and the long run of the repaired RTL
 # SIGNOFF_CHECKS narrows the run to a list of checks (the verdict is then partial), and SIGNOFF_FLAGS adds
 # options such as -j or --record.
 SIGNOFF_CHECKS ?=
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(FLOW) $(CHECKS) $(VIEWS) $(ECO)
+	rm -rf $(FLOW) $(CHECKS) $(VIEWS) $(ECO) $(REPAIR)
 	$(MAKE) --no-print-directory $(FLOW)/final.gds
-	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-design eco-views
+	$(MAKE) --no-print-directory repair
+	$(MAKE) --no-print-directory repair-design repair-views
 	@status=0; \
-	signoff run signoff/$(TOP).toml $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS)) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	signoff run signoff/$(TOP)_eco.toml $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS)) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/$(TOP)_eco_repair.toml $(if $(SIGNOFF_CHECKS),--only $(SIGNOFF_CHECKS)) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory repair-checks || status=1; \
+	$(MAKE) --no-print-directory repair-long || status=1; \
 	exit $$status
 
 clean:
@@ -219,3 +219,4 @@ clean:
 include tests/checks.mk
 include views.mk
 include eco/eco.mk
+include eco/repair/eco.mk
