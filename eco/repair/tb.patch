@@ -100,18 +100,22 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
      check_packets(0, int'(params[PARAM_SYMBOLS]), 1'b1);
      for (int s = 0; s < 4; s++) begin
        u_regport.read(ADDR_STREAM_STATUS + 16'(s), status);
-@@ -829,6 +902,77 @@
+@@ -829,6 +902,88 @@
      check_stream_registers(4'hF);
    endtask
  
 +  // Frame count of a stream that joins its tracking partner
-+  // STREAM_STATUS of every stream is read every 100 clk_reg cycles while
-+  // frame_watch is high. From its first read in state 5 a stream's frame
++  // STREAM_STATUS of the streams of each tuner that the case expects to
++  // send is read every 100 clk_reg cycles while frame_watch is high, and
++  // every 2,000 until one of them first reads state 4,
++  // which no stream leaves for state 5 in less than a symbol's useful part.
++  // From its first read in state 5 a stream's frame
 +  // must agree with its partner's, when the partner tracks too, and with
 +  // the tuner's last header, and it never goes back while the stream
 +  // tracks. Two counts whose symbol indices lie more than 37 apart
 +  // straddle a null, so the one at the lower index is a frame ahead.
 +  localparam int FRAME_WATCH_CYCLES = 100;
++  localparam int FRAME_SEARCH_CYCLES = 2000;
 +  logic frame_watch = 1'b0;
 +
 +  function automatic logic frames_agree(input logic [11:0] frame, input int symbol, input logic [11:0] other_frame,
@@ -128,14 +132,20 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
 +    logic [31:0] status [4];
 +    logic [31:0] last [4];
 +    int          polls;
++    logic        waiting;
 +    for (int s = 0; s < 4; s++) begin
 +      last[s] = '0;
 +    end
 +    polls = 0;
++    waiting = 1'b0;
 +    while (frame_watch) begin
-+      repeat (FRAME_WATCH_CYCLES) @(negedge clk_reg);
++      repeat (waiting ? FRAME_WATCH_CYCLES : FRAME_SEARCH_CYCLES) @(negedge clk_reg);
 +      for (int s = 0; s < 4; s++) begin
-+        u_regport.read(ADDR_STREAM_STATUS + 16'(s), status[s]);
++        status[s] = '0;
++        if (params[PARAM_TUNERS][s / 2]) begin
++          u_regport.read(ADDR_STREAM_STATUS + 16'(s), status[s]);
++          waiting |= status[s][2:0] >= 3'd4 && status[s][2:0] <= 3'd5;
++        end
 +      end
 +      polls++;
 +      for (int s = 0; s < 4; s++) begin
@@ -172,13 +182,14 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
 +      end
 +      last = status;
 +    end
-+    $display("%s: STREAM_STATUS of every stream read %0d times while the case played", test_name, polls);
++    $display("%s: STREAM_STATUS of the expected tuners' streams read %0d times while the case played", test_name,
++             polls);
 +  endtask
 +
    // Compare the stream registers with the model's loops at the end of a case
    // STREAM_FREQ is compared only on the streams in frequency_streams, because a
    // bench that moves a tuner in time changes which symbols give a guard angle.
-@@ -1065,10 +1209,14 @@
+@@ -1065,10 +1220,14 @@
  
    task automatic run_backpressure();
      logic [31:0] cut_count;
@@ -193,7 +204,7 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
      start_case();
      wait_mid_packet(0, 40);
      u_link.hold_low = 1'b1;
-@@ -1076,6 +1224,7 @@
+@@ -1076,6 +1235,7 @@
      dsp_cycles(STALL_CYCLES);
      u_link.hold_low = 1'b0;
      $display("backpressure: sb_ready released at clk_dsp cycle %0d", dsp_cycle);
@@ -201,7 +212,7 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
      wait_symbols(3);
  
      // Check what each tuner lost
-@@ -1095,11 +1244,12 @@
+@@ -1095,11 +1255,12 @@
        if (u_scoreboard.packets[t][1] != 0) begin
          fail($sformatf("tuner %0d sent its second symbol, whose deadline fell in the stall", t));
        end
@@ -216,7 +227,7 @@ diff -ru a/tb/chennai_ofdm_tb.sv b/tb/chennai_ofdm_tb.sv
      if (u_scoreboard.short_packets != 1) begin
        fail($sformatf("%0d packets cut short, the stall cuts one", u_scoreboard.short_packets));
      end
-@@ -1110,7 +1260,64 @@
+@@ -1110,7 +1271,64 @@
      if (cut_count !== 32'd4) begin
        fail($sformatf("LINK_STATUS reads 0x%08h, the stall abandoned 4 symbols", cut_count));
      end
