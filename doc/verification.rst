@@ -777,6 +777,88 @@ Limits of the run
   That run could not show the fault of release 1.1, because each of its link
   resets comes while the other tuner already owes ``cut``.
 
+Repair checks
+-------------
+
+The repairs of release 1.2 come with ``eco/repair/tb.patch``, which make
+applies after the release's own bench patch.
+The bench already holds twelve runs, so the patch adds three checks to existing
+runs and no run of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``regmap``
+     - after its other checks, 41 writes of ``TWIDDLE`` entry 5, each with a new value, and 41 reads of entry 6, which holds ``0xC0DE_1770``, with ``rst_dsp_n`` falling 0 to 20 ns after ``reg_req`` rises, in steps of 0.5 ns, and low for three ``clk_dsp`` cycles
+     - every write read back with its value without a reset, and every read returning the entry
+   * - ``backpressure``
+     - ``CTRL`` clears stream 2's enable 2,000 ``clk_dsp`` cycles after the third symbol's useful part ends, while its forward transform waits behind those of streams 0 and 1, and sets it again 1,000 cycles after that write is acknowledged, with stream 2 taking noise alone after the case's last line
+     - tuner 1's third symbol either not sent, or sent once and whole with ``cut`` set and no bit error, stream 2's registers equal to the model's just before the first write, and stream 2 in state 1, 2 or 3 at the end
+   * - ``acquisition``
+     - ``STREAM_STATUS`` of the expected tuners' streams read every 100 ``clk_reg`` cycles from the first read in state 4 to the end of the case, and every 2,000 before it
+     - from a stream's first read in state 5, a frame that agrees with its tracking partner's and with the tuner's last header, and that never goes back while the stream tracks
+
+The noise after the last line keeps the restarted stream's delay line
+writing, as a running front end would, until stream 2's transform reads the
+capture memory about 26,000 cycles after the useful part.
+Without it the case ends 33 lines after the useful part, and release 1.2 sends
+the symbol without a bit error.
+``backpressure`` leaves tuner 1's third symbol out of the exact comparison,
+because the block sends it from stream 2 alone, and compares the registers of
+streams 0, 1 and 3 at the end.
+Two counts whose symbol indices lie more than 37 apart straddle a null, so the
+frame watch takes the one at the lower index as a frame ahead.
+
+On release 1.2 two of the checks fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - First failure
+   * - ``regmap``
+     - ``TWIDDLE 5 written with 0x5a0d03e8 while rst_dsp_n fell 6.50 ns after reg_req reads 0x5a0c03e8``, with 6 of the 41 writes lost and 5 of the 41 reads wrong (unknown in four states, 0 with Verilator)
+   * - ``backpressure``
+     - ``tuner 1 sent its third symbol with 48 wrong bits, stream 2 was disabled and enabled again while the symbol waited for the transform`` (49 with Verilator, whose noise differs)
+
+The frame watch passes on release 1.2, and it cannot fail in the main bench.
+Every count is 0 when its stream is enabled, and it moves only when the
+stream enters symbol 1 in state 4 or 5, a frame after its first null, so the
+two streams of a tuner can hold different counts only after a second null.
+
+With the repairs every run passes with Verilator and with the simulator of the
+project checks.
+The CPU times of the changed runs with Verilator, three runs at a time, on
+the repaired RTL with the bench before and after the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (s)
+     - After (s)
+     - Before (ms simulated)
+     - After (ms simulated)
+   * - ``regmap``
+     - 0.13
+     - 0.17
+     - 0.013
+     - 0.019
+   * - ``acquisition``
+     - 15.2
+     - 15.9
+     - 1.86
+     - 1.86
+   * - ``backpressure``
+     - 21.0
+     - 21.1
+     - 2.48
+     - 2.47
+
 Project checks
 --------------
 
