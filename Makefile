@@ -167,17 +167,19 @@ mutants:
 	signoff run signoff/$(TOP).toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 # Continuous integration, each step counted
-# Every demodulating run of a mutant takes about three minutes, so the mutant
-# check starts first and runs beside the other steps, which share the rest of
-# the cores.
+# Every demodulating run of a mutant takes about three minutes, and the repaired RTL's long run plays five
+# frames, so those two start first and run beside the other steps, which share the rest of the cores.
 CI_STEPS = bench repair-bench place timing equivalence early check-floorplan check-floorplan-bad
+CI_BACKGROUND = mutants repair-long
 CI_LOG = build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
-	@echo "ci: mutants, beside the other steps"; \
-	{ start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutants > $(CI_LOG)/mutants.log 2>&1; then result=passed; else result=FAILED; fi; \
-	  echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOG)/mutants.result; } & \
+	@for step in $(CI_BACKGROUND); do \
+	  echo "ci: $$step, beside the other steps"; \
+	  { start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step > $(CI_LOG)/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(CI_LOG)/$$step.result; } & \
+	done; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
@@ -185,12 +187,15 @@ ci:
 	  if $(MAKE) --no-print-directory SIGNOFF_JOBS=4 $$step; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result=FAILED; fi; \
 	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
-	echo "ci: waiting for the mutant check"; \
+	echo "ci: waiting for $(CI_BACKGROUND)"; \
 	wait; \
 	grep -E '^(PASS|OPEN|FAIL|ERROR) |^ +(fail|note: survivor)|^SIGNOFF' $(CI_LOG)/mutants.log || true; \
-	if test -f $(CI_LOG)/mutants.result; then read result seconds < $(CI_LOG)/mutants.result; else result=FAILED; seconds=0; fi; \
-	echo "ci: mutants $$result in $$seconds s"; \
-	if test "$$result" = passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	grep -E '^(signal_loss|BENCH|repair-long)' $(CI_LOG)/repair-long.log | tail -5 || true; \
+	for step in $(CI_BACKGROUND); do \
+	  if test -f $(CI_LOG)/$$step.result; then read result seconds < $(CI_LOG)/$$step.result; else result=FAILED; seconds=0; fi; \
+	  echo "ci: $$step $$result in $$seconds s"; \
+	  if test "$$result" = passed; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
