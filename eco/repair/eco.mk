@@ -145,3 +145,4 @@ repair-bench: $(REPAIR)/design.json
 	signoff run signoff/$(TOP)_eco_repair.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/repair_bench
 
 -include eco/repair/long.mk
+include eco/repair/faults.mk
