@@ -1,6 +1,6 @@
 --- a/tb/chennai_ofdm_tb.sv
 +++ b/tb/chennai_ofdm_tb.sv
-@@ -1764,6 +1764,173 @@
+@@ -1775,6 +1775,173 @@
      check_stream_registers(4'hF);
    endtask
  
@@ -174,7 +174,7 @@
    // Pick the run
    initial begin
      $timeformat(-9, 3, " ns", 0);
-@@ -1791,6 +1958,7 @@
+@@ -1802,6 +1969,7 @@
        "tuner_offset":   run_tuner_offset();
        "drift":          run_drift();
        "frames":         run_frames();
