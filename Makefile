@@ -169,11 +169,13 @@ mutants:
 # Continuous integration, each step counted
 # Every demodulating run of a mutant takes about three minutes, and the repaired RTL's long run plays five
 # frames, so those two start first and run beside the other steps, which share the rest of the cores.
+# The patched copies and the cell models are made before, so that no two steps make them at once.
 CI_STEPS = bench repair-bench place timing equivalence early check-floorplan check-floorplan-bad
 CI_BACKGROUND = mutants repair-long
 CI_LOG = build/ci
 ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory repair-sources $(CHECK_CELLS)/done
 	@for step in $(CI_BACKGROUND); do \
 	  echo "ci: $$step, beside the other steps"; \
 	  { start=$$(date +%s); \
