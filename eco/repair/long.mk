@@ -52,3 +52,27 @@ repair-long-release: $(LONG_RELEASE_SRC)/done $(LONG_CASES)/signal_loss/params.h
 	@if grep -q '^BENCH FAIL' $(LONG)/release.log && ! grep -q '^BENCH PASS' $(LONG)/release.log; then \
 	  echo "repair-long-release: PASS, release 1.2 fails with: $$(grep -m 1 '^BENCH FAIL' $(LONG)/release.log)"; \
 	else echo "repair-long-release: FAIL, signal_loss did not fail on release 1.2, see $(LONG)/release.log"; exit 1; fi
+
+# The repaired copy broken by one patch of tests/faults/repair must fail with the text on the patch's line "expect:"
+LONG_FAULTS_DIR = tests/faults/repair
+LONG_FAULT_SRC = $(LONG)/fault/$(FAULT)/src
+
+.PHONY: repair-long-fault
+repair-long-fault: $(REPAIR_SRC)/done $(LONG_CASES)/signal_loss/params.hex $(CHECK_CELLS)/done
+	@test -f "$(LONG_FAULTS_DIR)/$(FAULT).patch" || { echo "repair-long-fault: FAULT must name a patch in $(LONG_FAULTS_DIR)"; exit 1; }
+	@head -1 $(LONG_FAULTS_DIR)/$(FAULT).patch | grep -q '^deliberate test bug' || \
+	  { echo "repair-long-fault $(FAULT): the patch does not begin with 'deliberate test bug'"; exit 1; }
+	@grep -q '^expect: ' $(LONG_FAULTS_DIR)/$(FAULT).patch || { echo "repair-long-fault $(FAULT): the patch names no expected failure"; exit 1; }
+	@rm -rf $(LONG_FAULT_SRC) && mkdir -p $(LONG_FAULT_SRC)
+	@cp -r $(REPAIR_SRC)/rtl $(REPAIR_SRC)/tb $(LONG_FAULT_SRC)/
+	@echo "repair-long-fault $(FAULT): $$(sed -n '1s/^deliberate test bug: //p' $(LONG_FAULTS_DIR)/$(FAULT).patch)"
+	@patch -s -p1 -d $(LONG_FAULT_SRC) < $(LONG_FAULTS_DIR)/$(FAULT).patch
+	$(call long_run,repair-long-fault $(FAULT),$(LONG_FAULT_SRC),$(LONG)/fault/$(FAULT)/signal_loss.log)
+	@expected="$$(sed -n 's/^expect: //p' $(LONG_FAULTS_DIR)/$(FAULT).patch)"; log=$(LONG)/fault/$(FAULT)/signal_loss.log; \
+	if grep -q '^BENCH PASS' $$log; then \
+	  echo "repair-long-fault $(FAULT): FAIL, signal_loss passed on the broken copy"; exit 1; \
+	elif grep '^BENCH FAIL' $$log | grep -qF "$$expected"; then \
+	  echo "repair-long-fault $(FAULT): PASS, signal_loss failed with: $$(grep '^BENCH FAIL' $$log | grep -m1 -F "$$expected")"; \
+	else \
+	  echo "repair-long-fault $(FAULT): FAIL, signal_loss did not fail with '$$expected'"; exit 1; \
+	fi
