@@ -168,3 +168,13 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); none beyond stock blocks in the deck
      - 9,120
      - release12_signoff.rst
+   * - Repairs of release 1.2 from a clean checkout (``--record``): ``SIGNOFF FAIL`` on mutants alone (25 of 30), ``OPEN`` with the pending row
+     - GDS and hand-off views of the repaired layout
+     - 61,052
+     - +29.3 (extracted)
+     - 0
+     - +3.9 (shift, FF)
+     - the repair stage on release 1.2's database, incremental route of 2,679 nets
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,195
+     - repair_signoff.rst

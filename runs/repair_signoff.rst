@@ -1,0 +1,196 @@
+Repairs of release 1.2
+======================
+
+Four RTL faults of release 1.2, each seen at the block's ports, were repaired in one engineering change on release 1.2's routed database.
+This record gives each fault with its cause and repair, the tests that show it, the change stage's figures, and the whole sign-off run of the repaired layout.
+
+Faults and repairs
+------------------
+
+The repairs stand in ``eco/repair/rtl.patch``, which make applies after release 1.2's own patch.
+
+Table access in the reset's quiet window.
+A ``TWIDDLE`` access whose ``rst_dsp_n`` pulse fell 6.5 to 9 ns after ``reg_req`` was acknowledged but never made: a write was lost, and a read returned the macro's output after a cycle without an access.
+The transform engine served the register port in the four cycles in which the quiet window already blocked the twiddle macro and the reset had not yet risen, and the register file kept the acknowledged access through the reset.
+The port is now served only outside the quiet window, as the ``DEINT`` port already was, so the access is made after the reset ends.
+
+A stream restarted with its symbol in flight.
+A stream disabled while its forward transform waited in the queue, and enabled again at once, sent that symbol with wrong bits (48 of them in the ``backpressure`` check below).
+Its controller restarted the delay line at once, and the front end's delay-line writes overwrote the useful part before the transform read it and the parked products before the readout read them.
+The controller now counts its capture memory as held until the transform has read it and while the demapper holds it, stops a running delay line while it is held, and returns a stream in state 2 to state 1.
+The front end drops a delay-line write of a held stream, which covers the samples already in its pipeline when the hold rises.
+A disable no longer drops a request from the loop controller's queue, because that request had already cleared the read count, which then stayed short of 2048.
+A symbol queued just before a disable may therefore be transformed and sent, which the Interface document allows.
+
+A stream that loses its signal.
+A tracking stream whose input carried only noise went to state 4 at the first phase-reference symbol and stayed there.
+A result with an integer offset took the frequency step without counting a failure, and on noise the phase-reference unit almost always reports an offset.
+Such a result now counts as a failed measurement, the third failure in a row returns the stream to the null search without taking the step, and the return clears the frequency word, which noise results had moved by up to 16 carriers each.
+
+The frame count of a joining stream.
+A stream that reached tracking while its partner tracked took the partner's count for its headers, but ``STREAM_STATUS`` kept its own old count until its next useful part ended.
+The status count is now set together with the header count: to the partner's count on the result path, and to one less on the path that starts at symbol 1.
+
+No flop was added or removed. Synthesis gives 51,754 cells where release 1.2 gave 51,481, and the same 11,717 registers.
+
+Tests
+-----
+
+The bench keeps its twelve runs, so ``eco/repair/tb.patch`` adds the checks of three repairs to existing runs, and ``eco/repair/long.patch`` adds the long run ``signal_loss`` (Verification document, sections Repair checks and Signal-loss run).
+Each check was run on release 1.2's RTL with the repaired bench, where it must fail, and on the repaired RTL, where it must pass.
+The make targets that repeat this are given with each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Check
+     - Release 1.2
+     - Repaired
+   * - Table access in the quiet window
+     - ``regmap``: 41 writes and 41 reads of ``TWIDDLE`` with ``rst_dsp_n`` falling 0 to 20 ns after ``reg_req`` (``make repair-release-regmap``)
+     - ``BENCH FAIL: regmap: TWIDDLE 5 written with 0x5a0d03e8 while rst_dsp_n fell 6.50 ns after reg_req reads 0x5a0c03e8, the write was lost``, 11 failures
+     - pass
+   * - Stream restarted with its symbol in flight
+     - ``backpressure``: stream 2 disabled 2,000 cycles after its third useful part and enabled 1,000 cycles after that write (``make repair-release-backpressure``)
+     - ``BENCH FAIL: backpressure: tuner 1 sent its third symbol with 48 wrong bits, stream 2 was disabled and enabled again while the symbol waited for the transform``
+     - pass, the symbol sent by stream 2 alone with no bit error
+   * - Lost signal
+     - ``signal_loss``: stream 2 carries noise over three phase-reference symbols and then its signal 640 lines later (``make repair-long-release``, ``make repair-long``)
+     - ``BENCH FAIL: signal_loss: stream 2 STREAM_STATUS 0x00030304 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``
+     - pass, tracking again 192,729 lines after the return
+   * - Frame count of a joining stream
+     - ``signal_loss``: stream 2's frame against stream 3's and the headers' when it joins (``make repair-long-fault FAULT=join_frame``); ``acquisition``: every stream's frame against its partner's from its first read in state 5
+     - ``signal_loss`` fails on the fault at the lost signal before it reaches the join. On the repaired RTL without the frame-count repair (``tests/faults/repair/join_frame.patch``) it fails with ``stream 2 joined stream 3 with STREAM_STATUS 0x00030105, stream 3 reads 0x00040105, the frame fields differ``. The ``acquisition`` check passes on release 1.2, because two streams of a tuner hold different counts only after a second null, which no run of the main bench reaches.
+     - pass
+
+``signal_loss`` took 868 s of CPU time on the repaired RTL (98.15 ms simulated) and 1,055 s on release 1.2, in the simulator of the project checks.
+The target ``repair-release-regmap`` was also run on the repaired RTL, where it failed as it should (``regmap passed on release 1.2``).
+The target ``repair-long-fault`` was also run with a patch that changes only a comment, where the run passed and the target failed, as it should.
+
+Change stage
+------------
+
+``make repair`` records release 1.2's routed database (``build/eco/12_hold.odb``), synthesizes the patched RTL with the release's settings, and runs the steps of ``eco/flow``: the reference netlist with release 1.2's chains, the netlist step, placement, stitching, clocking, repair in each mode at SS and FF, the incremental route and the hold at the pass-through inputs.
+The netlist step replaced the cones that the repairs rebuilt, not only the gates that changed, so it removed 458 cells and added 1,159.
+It also gave three start cells another master under their old names, which left them off the sites in the first run (``DPL-0033``). The placement step of the repairs (``eco/repair/flow/place.tcl``) therefore legalizes a start cell whose master changed, and fails on any other start cell that moves.
+Timing repair added 248 cells, and the route touched 2,679 nets with no wiring fault.
+The stage's own timing on extracted wires, before sign-off:
+
+.. code-block:: text
+
+   timing: func     slow  setup    16.3 ps  hold    21.9 ps
+   timing: func     fast  setup   269.7 ps  hold     5.5 ps
+   timing: shift    slow  setup   508.2 ps  hold    50.2 ps
+   timing: shift    fast  setup   687.6 ps  hold    15.1 ps
+   changes: added 1407, removed 458, resized 3, moved 3, rerouted 2847
+
+The [frozen] exceptions of ``signoff/chennai_ofdm_eco_repair.toml`` are written from this report by ``eco/repair/frozen.py``, and its goals were set from this first complete run.
+
+Sign-off run
+------------
+
+The run built release 1.1's layout, release 1.2's change, the repairs and the repaired views, and then ran the whole sign-off of the repaired layout, its project checks and ``signal_loss``, from a clean checkout of commit 66e29a5 with an empty build folder:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS="-j 10 --record"
+
+It ran from 07:57 to 11:35 UTC on 2026-12-23, on a machine shared with the long runs and, from 09:30, with CI. The mutant check finished last, 11,715 s into the sign-off run.
+The commits after 66e29a5 change only the CI steps, the make targets that run checks on release 1.2's RTL, the documents and the run records. The long run's patch was taken again against the bench patch without offsets, and the patched bench is the same.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 352 s
+           note: placement: frozen.except allows 461 changes
+   PASS  slack        54 of 54 items passed, 526 s
+   PASS  bench        18 of 18 items passed, 2446 s
+           note: the runs took 218 s in all; over 40 s makes gatesim and mutants slow
+   PASS  drc          3 of 3 items passed, 9756 s
+   PASS  gatesim      24 of 24 items passed, 10769 s
+   FAIL  mutants      1 of 2 items passed, 11715 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL chennai_ofdm_eco_repair (not signed off): 29 passed; failed: mutants; not applicable: antenna, levels, faults, record
+
+The mutant draw follows the RTL, so the repaired RTL drew other mutants than release 1.2's.
+The survivors are release 1.1's four (1, 2, 4 and 24), and 16, which inverts bit 2 of the constant in ``queue_count < 4'(QUEUE_DEPTH)`` (``forward_room`` of the transform engine). No run of the main bench detects it. In control logic 18 of 20 were caught (90%).
+The miss now stands in ``signoff/pending`` with its figure, which makes the verdict ``SIGNOFF OPEN``; the run was not repeated with the row in place.
+The better test, a run that fills the forward queue to its depth, is not written yet.
+
+Every project check passed on the repaired database: the reset check on the RTL, the synthesized and the routed netlist (12,467 samples, none unknown), the scan shift through 16 chains, both clock controllers, the SLVT share (4.7%), the floorplan check (40 of 40) and the clock report.
+``signal_loss`` passed at the end of the same command.
+``make views-load`` on the repaired views, run in the working checkout on a repaired database built from the same commits, passed, and the pass-through outputs' setups at SS agree within 0.2 ps (+180.8 ps with the hand-off constraints, +181.0 ps with their sources), where release 1.2's views differed by 6.1 ps.
+
+.. list-table:: Release 1.2 (release 1.2 run, ``runs/release12_signoff.rst``) and the repaired layout (this run)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Repaired
+   * - Verdict
+     - ``SIGNOFF PASS``, 31 checks
+     - ``SIGNOFF FAIL`` on mutants alone, 29 checks passing; ``OPEN`` with the pending row
+   * - Synthesized cells, registers
+     - 51,481, 11,717
+     - 51,754, 11,717
+   * - Placed cells, cell area
+     - 60,103, 9,119.5 um2
+     - 61,052, 9,195.3 um2
+   * - Wire length, vias
+     - 620,994 um, 626,665
+     - 630,257 um, 641,978
+   * - Setup, func and capture, SS / TT / FF
+     - +29.3 / +193.5 / +270.7 ps
+     - +29.3 / +193.2 / +270.3 ps
+   * - Hold, func and capture, SS / TT / FF
+     - +19.1 / +11.1 / +4.9 ps
+     - +19.1 / +11.7 / +6.0 ps
+   * - Setup, shift, SS / TT / FF
+     - +513.2 / +628.0 / +689.5 ps
+     - +513.2 / +628.0 / +689.5 ps
+   * - Hold, shift, SS / TT / FF
+     - +42.4 / +20.3 / +3.6 ps
+     - +42.2 / +20.8 / +3.9 ps
+   * - Static IR drop, VDD
+     - 2.51% (17.6 mV)
+     - 2.51% (17.6 mV)
+   * - Power on the workload, TT
+     - 127.055 mW
+     - 127.093 mW, 99.5 mW of it in the SRAMs
+   * - Router violations; DRC markers beyond stock blocks
+     - 0; none
+     - 0; none
+   * - Bench runs, time
+     - 12 runs, 99 s
+     - 12 runs, 218 s on the shared machine
+   * - Coverage, lines and branches
+     - 94.1%, 93.1%
+     - 94.0%, 93.2%
+   * - Mutants, main bench
+     - 26 of 30, 18 of 20 in control logic
+     - 25 of 30 (missed), 18 of 20 in control logic
+   * - Gate-level simulation
+     - 96 of 96 netlist runs
+     - 24 of 24 items (twelve runs on both netlists from every start)
+   * - Frozen figures (goals)
+     - 324 added, 44 removed, 0 resized, 0 moved, 618 nets rerouted
+     - 1,407 added (at most 1,600), 458 removed (at most 550), 3 resized (at most 10), 3 moved (at most 10), 3,183 nets rerouted (at most 3,300)
+
+Power, IR drop and the paths through the SRAMs are estimates, because the SRAMs' views are typical only.
+
+CI time
+-------
+
+``.ci/run`` ran on a clean checkout of commit f794064 with an empty ``HOME``, beside the sign-off run, from 09:30 to 10:57 UTC, and passed all ten steps in 87 minutes.
+The mutant check took 5,210 s and the long run 1,026 s, both beside the other steps; the bench took 648 s and the early constraint checks 766 s on the loaded machine.
+The 20-minute aim is missed.
+
+Not done
+--------
+
+* The mutant miss above.
+* The frame watch in ``acquisition`` cannot fail on release 1.2 within the main bench; the join is shown only by the long run.
+* ``signal_loss`` checks tuner 1 after the return for framing only, since after the join tuner 1 sends stream 3 alone; it does not show that stream 2 tracks on the right window, and ``FFT_BUTTERFLIES`` = 2 and other seeds were not run.
+* The run was made with ``--record`` and without ``--release``, so the record check was not judged.
