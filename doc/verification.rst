@@ -825,6 +825,7 @@ On release 1.2 two of the checks fail:
    * - ``backpressure``
      - ``tuner 1 sent its third symbol with 48 wrong bits, stream 2 was disabled and enabled again while the symbol waited for the transform`` (49 with Verilator, whose noise differs)
 
+``make repair-release-runs`` plays the repaired ``regmap`` and ``backpressure`` on release 1.2's RTL and passes only when each fails with its message.
 The frame watch passes on release 1.2, and it cannot fail in the main bench.
 Every count is 0 when its stream is enabled, and it moves only when the
 stream enters symbol 1 in state 4 or 5, a frame after its first null, so the
