@@ -146,3 +146,4 @@ repair-bench: $(REPAIR)/design.json
 
 -include eco/repair/long.mk
 include eco/repair/faults.mk
+include eco/repair/queue_probe.mk
