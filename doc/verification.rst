@@ -940,6 +940,83 @@ Limits of the long run
 * ``STREAM_FREQ`` of stream 2 is printed at the return and not checked,
   because the Interface document gives it no value in the null search.
 
+Transform queue probe
+---------------------
+
+Mutant 16 of the repaired bench's mutant check lets a forward request into
+the transform engine's queue only while the queue holds fewer than two
+entries, in place of six.
+On release 1.2 ``stream_off`` caught it, because a disable then dropped the
+request that waited in the loop controller.
+The repairs keep every queued request through a disable, so on the repaired
+RTL the fault only makes a forward request wait longer in the loop
+controller's output register, which offers one request at a time.
+By the Plan's schedule it cannot change the order or the start of a
+transform:
+
+* a stream has at most one forward request outstanding, so while two entries
+  are queued at most two further requests wait, the offered one and one
+  behind it, and they enter in the order in which they were offered;
+* a waiting request enters in the cycle after the running transform leaves,
+  while the entry behind it starts, so no transform starts later;
+* an inverse request comes at least 21,600 cycles (the phase-reference
+  search) after its own stream's forward transform ended, later than the end
+  of any transform that was running or queued when that one ended, so it
+  never arrives while a forward request waits.
+
+This holds while the demapper does not hold the engine's results. The
+Demapper document (section Reserved carriers) finds that no symbol is held in
+normal operation: at the fastest sample rate that the Interface allows, the
+longest reservation ends about 159,000 cycles after its handover, and the
+stream's next symbol comes at least 274,000 cycles after it.
+No bench run can therefore catch the fault, and the miss stands in
+``signoff/pending``.
+
+``make repair-queue-probe`` shows this on one case.
+It patches a copy of the repaired sources with ``eco/repair/queue_probe.patch``,
+which adds a run ``queue_order`` and a monitor that reaches inside the design,
+so it is never part of the bench that sign-off runs.
+``queue_order`` plays the ``workload`` case with each line's strobes staggered:
+streams 2, 1, 3 and 0 take it 0, 30, 60 and 90 ``clk_dsp`` cycles after it
+starts, so that on the fault streams 3 and 0 wait behind two queued entries.
+The staggered schedule differs from the model's, so the run holds the soft
+bits to the sent bits and not to the model's values, and leaves
+``STREAM_FREQ`` out of the comparison with the model.
+The monitor prints each request that enters the queue and, at the end, a
+checksum of ``sb_data``, ``sb_valid``, ``sb_first``, ``reg_ack`` and
+``reg_rdata`` in every cycle of their clocks.
+``eco/repair/queue_probe.py`` compares the run on the repaired copy with the
+run on a copy broken by a patch of ``tests/faults/repair``
+(``PROBE_FAULT``, by default ``queue_depth_two``, which is mutant 16).
+It needs the fault to have delayed at least one request, and then the same
+order of forward and inverse requests and the same printed lines, checksums
+included.
+
+.. list-table:: ``make repair-queue-probe`` on commit 214956e, with the simulator of the project checks
+   :header-rows: 1
+
+   * - ``PROBE_FAULT``
+     - Requests queued later
+     - Order
+     - Printed lines that differ
+     - Verdict
+   * - ``queue_depth_two`` (mutant 16)
+     - 6 of 12 forward requests, by up to 25,749 cycles
+     - the same
+     - 0 of 47
+     - PASS, the same outputs
+   * - ``queue_depth_one`` (a forward request only into an empty queue)
+     - 9 of 12, by up to 52,064 cycles
+     - another
+     - 13 of 47: tuner 0's first packet now comes before tuner 1's
+     - PASS, outputs that differ, as its patch says
+
+The script was seen to fail on ``queue_depth_one``'s logs when told to expect
+the same outputs (``the broken copy queued the requests in another order``),
+and on an empty log (``the run did not end``).
+The probe plays one case with one stagger; it does not prove the statements
+above, which rest on the schedule.
+
 Project checks
 --------------
 
