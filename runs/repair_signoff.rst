@@ -116,8 +116,8 @@ The commits after 66e29a5 change only the CI steps, the make targets that run ch
 
 The mutant draw follows the RTL, so the repaired RTL drew other mutants than release 1.2's.
 The survivors are release 1.1's four (1, 2, 4 and 24), and 16, which inverts bit 2 of the constant in ``queue_count < 4'(QUEUE_DEPTH)`` (``forward_room`` of the transform engine). No run of the main bench detects it. In control logic 18 of 20 were caught (90%).
-The miss now stands in ``signoff/pending`` with its figure, which makes the verdict ``SIGNOFF OPEN``; the run was not repeated with the row in place.
-The better test, a run that fills the forward queue to its depth, is not written yet.
+The miss now stands in ``signoff/pending`` with its figure, which makes the verdict ``SIGNOFF OPEN``; the second run below, with the row in place, did not end.
+A run that fills the forward queue cannot catch it on the repaired RTL (section Not done below).
 
 Every project check passed on the repaired database: the reset check on the RTL, the synthesized and the routed netlist (12,467 samples, none unknown), the scan shift through 16 chains, both clock controllers, the SLVT share (4.7%), the floorplan check (40 of 40) and the clock report.
 ``signal_loss`` passed at the end of the same command.
@@ -180,17 +180,52 @@ Every project check passed on the repaired database: the reset check on the RTL,
 
 Power, IR drop and the paths through the SRAMs are estimates, because the SRAMs' views are typical only.
 
+Second sign-off run
+-------------------
+
+After the pending row was written, the whole sign-off of the repaired layout was started again, without ``--record``, so that the record check would compare this run's figures with the first run's, from a clean checkout of commit fbd4236 with an empty build folder:
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS="-j 10"
+
+It started at 15:57 UTC on 2026-12-23, beside CI from 16:32 to 18:18. The layouts, the change stages and the views were built again in 11 minutes, and the sign-off command started at 16:08.
+The run had not ended when the work was landed: the mutant check had started its bench runs only at 18:58, slower than in the first run because of CI beside it, and it had finished 41 of its mutants at 20:05.
+So this run gave no verdict, the record check was not reached, and the project checks and ``signal_loss`` that follow the sign-off command did not run in it.
+The checks that had ended, all of them passing:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 319 s
+   PASS  slack        54 of 54 items passed, 366 s
+   PASS  bench        18 of 18 items passed, 464 s
+           note: the runs took 205 s in all; over 40 s makes gatesim and mutants slow
+   PASS  equiv        6 of 6 items passed, 471 s
+   PASS  lvs          7 of 7 items passed, 588 s
+   PASS  rtl          7 of 7 items passed, 4507 s
+   PASS  routing      6 of 6 items passed, 7380 s
+   PASS  coverage     3 of 3 items passed, 8664 s
+   PASS  power        5 of 5 items passed, 10373 s
+   PASS  ir           2 of 2 items passed, 10970 s
+   PASS  drc          3 of 3 items passed, 13097 s
+
+The other checks that had ended by then also passed: rebuilt, placement, size, structure, design, grid, parasitics, electrical, corners, crossings, exceptions, clocks, sdc, constrained and macros; antenna is not applicable.
+The gate-level simulation and the mutant check were still running.
+
 CI time
 -------
 
 ``.ci/run`` ran on a clean checkout of commit f794064 with an empty ``HOME``, beside the sign-off run, from 09:30 to 10:57 UTC, and passed all ten steps in 87 minutes.
 The mutant check took 5,210 s and the long run 1,026 s, both beside the other steps; the bench took 648 s and the early constraint checks 766 s on the loaded machine.
+``.ci/run`` ran again on a clean checkout of commit 8791dd4, which adds the transform queue probe, with an empty ``HOME`` and beside the second sign-off run, from 16:32 to 18:18 UTC, and passed all ten steps in 105 minutes: the mutant check took 6,298 s and the long run 1,035 s, both beside the other steps, and the bench 628 s.
 The 20-minute aim is missed.
 
 Not done
 --------
 
-* The mutant miss above.
+* The mutant miss above. Survivor 16 only keeps a forward request waiting longer in the loop controller, and by the Plan's schedule no input that the Interface allows changes the order or start of a transform, so no bench run can catch it; ``make repair-queue-probe`` shows the same outputs in every cycle on a staggered workload (Verification document, section Transform queue probe). The release 1.1 survivors that a second frame would show (1 and 24) need a run about ten times as long as the others, which the gate-level simulation could not afford.
+* The second sign-off run had not ended when the work was landed, so the verdict with the pending row in place (``SIGNOFF OPEN`` expected) and the record check have still not been produced by a run.
 * The frame watch in ``acquisition`` cannot fail on release 1.2 within the main bench; the join is shown only by the long run.
 * ``signal_loss`` checks tuner 1 after the return for framing only, since after the join tuner 1 sends stream 3 alone; it does not show that stream 2 tracks on the right window, and ``FFT_BUTTERFLIES`` = 2 and other seeds were not run.
 * The run was made with ``--record`` and without ``--release``, so the record check was not judged.
