@@ -116,7 +116,7 @@ The commits after 66e29a5 change only the CI steps, the make targets that run ch
 
 The mutant draw follows the RTL, so the repaired RTL drew other mutants than release 1.2's.
 The survivors are release 1.1's four (1, 2, 4 and 24), and 16, which inverts bit 2 of the constant in ``queue_count < 4'(QUEUE_DEPTH)`` (``forward_room`` of the transform engine). No run of the main bench detects it. In control logic 18 of 20 were caught (90%).
-The miss now stands in ``signoff/pending`` with its figure, which makes the verdict ``SIGNOFF OPEN``; the second run below, with the row in place, did not end.
+The miss now stands in ``signoff/pending`` with its figure, which makes the verdict ``SIGNOFF OPEN``, which the second run below, with the row in place, gave.
 A run that fills the forward queue cannot catch it on the repaired RTL (section Not done below).
 
 Every project check passed on the repaired database: the reset check on the RTL, the synthesized and the routed netlist (12,467 samples, none unknown), the scan shift through 16 chains, both clock controllers, the SLVT share (4.7%), the floorplan check (40 of 40) and the clock report.
@@ -183,35 +183,34 @@ Power, IR drop and the paths through the SRAMs are estimates, because the SRAMs'
 Second sign-off run
 -------------------
 
-After the pending row was written, the whole sign-off of the repaired layout was started again, without ``--record``, so that the record check would compare this run's figures with the first run's, from a clean checkout of commit fbd4236 with an empty build folder:
+After the pending row was written, the whole sign-off of the repaired layout was run again, without ``--record``, so that the record check compares this run's figures with the first run's, from a clean checkout of commit fbd4236 with an empty build folder:
 
 .. code-block:: sh
 
    make signoff THREADS=8 SIGNOFF_FLAGS="-j 10"
 
-It started at 15:57 UTC on 2026-12-23, beside CI from 16:32 to 18:18. The layouts, the change stages and the views were built again in 11 minutes, and the sign-off command started at 16:08.
-The run had not ended when the work was landed: the mutant check had started its bench runs only at 18:58, slower than in the first run because of CI beside it, and it had finished 41 of its mutants at 20:05.
-So this run gave no verdict, the record check was not reached, and the project checks and ``signal_loss`` that follow the sign-off command did not run in it.
-The checks that had ended, all of them passing:
+It started at 15:57 UTC on 2026-12-23, beside CI from 16:32 to 18:18. The layouts, the change stages and the views were built again in 11 minutes, the sign-off command started at 16:08, and it ended at 20:26 with ``SIGNOFF OPEN``: 30 checks passed, the mutant miss is the pending row, and the record check found all 16 main figures within 2% of the first run's.
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 1 s
    PASS  frozen       7 of 7 items passed, 319 s
    PASS  slack        54 of 54 items passed, 366 s
    PASS  bench        18 of 18 items passed, 464 s
            note: the runs took 205 s in all; over 40 s makes gatesim and mutants slow
-   PASS  equiv        6 of 6 items passed, 471 s
    PASS  lvs          7 of 7 items passed, 588 s
-   PASS  rtl          7 of 7 items passed, 4507 s
-   PASS  routing      6 of 6 items passed, 7380 s
    PASS  coverage     3 of 3 items passed, 8664 s
    PASS  power        5 of 5 items passed, 10373 s
    PASS  ir           2 of 2 items passed, 10970 s
    PASS  drc          3 of 3 items passed, 13097 s
+   PASS  gatesim      24 of 24 items passed, 14385 s
+   OPEN  mutants      1 of 2 items passed, 15152 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN chennai_ofdm_eco_repair (not signed off): 30 passed; open: mutants; not applicable: antenna, levels, faults
 
-The other checks that had ended by then also passed: rebuilt, placement, size, structure, design, grid, parasitics, electrical, corners, crossings, exceptions, clocks, sdc, constrained and macros; antenna is not applicable.
-The gate-level simulation and the mutant check were still running.
+The mutant draw and the survivors were those of the first run (1, 2, 4, 16 and 24; 94 and 97 in control logic, 18 of 20 caught).
+The project checks and ``signal_loss``, which ``make signoff`` runs after the sign-off command, had not ended when the work was landed, so this run does not show them; the first run and CI on commit 8791dd4 did.
 
 CI time
 -------
@@ -225,7 +224,7 @@ Not done
 --------
 
 * The mutant miss above. Survivor 16 only keeps a forward request waiting longer in the loop controller, and by the Plan's schedule no input that the Interface allows changes the order or start of a transform, so no bench run can catch it; ``make repair-queue-probe`` shows the same outputs in every cycle on a staggered workload (Verification document, section Transform queue probe). The release 1.1 survivors that a second frame would show (1 and 24) need a run about ten times as long as the others, which the gate-level simulation could not afford.
-* The second sign-off run had not ended when the work was landed, so the verdict with the pending row in place (``SIGNOFF OPEN`` expected) and the record check have still not been produced by a run.
+* In the second run the project checks and ``signal_loss`` after the sign-off command had not ended when the work was landed.
 * The frame watch in ``acquisition`` cannot fail on release 1.2 within the main bench; the join is shown only by the long run.
 * ``signal_loss`` checks tuner 1 after the return for framing only, since after the join tuner 1 sends stream 3 alone; it does not show that stream 2 tracks on the right window, and ``FFT_BUTTERFLIES`` = 2 and other seeds were not run.
-* The run was made with ``--record`` and without ``--release``, so the record check was not judged.
+* The first run was made with ``--record``, and neither run with ``--release``; the second run judged the record check.
