@@ -390,6 +390,7 @@ A stream moves through these states, numbered as ``STREAM_STATUS`` reports them.
 0. Off, while its enable bit in ``CTRL`` is clear.
 1. Null search.
    The null detector runs.
+   A null starts only at a block below the threshold that follows a block above it in this state, so a run below the threshold that began before the stream entered the state, such as a lost signal's, is never taken for a null.
 2. In the null.
    The capture memory becomes the correlator's delay line, and the length of the null is counted.
 3. Coarse timing and frequency.

@@ -27,71 +27,77 @@ gds = "build/repair/final.gds"
 start = "build/eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  # Removed: 458 cells of the cones that the repairs rebuilt (written by eco/repair/frozen.py)
-  "_060728_", "_060748_", "_060798_", "_061474_", "_061511_", "_061569_", "_061795_", "_061800_",
-  "_061806_", "_061808_", "_063011_", "_071494_", "_071517_", "_071542_", "_071764_", "_072126_",
-  "_072152_", "_072154_", "_072155_", "_072376_", "_072443_", "_072507_", "_072593_", "_072606_",
+  # Removed: 483 cells of the cones that the repairs rebuilt (written by eco/repair/frozen.py)
+  "_060728_", "_061474_", "_061569_", "_061807_", "_061809_", "_063014_", "_071494_", "_071517_",
+  "_071540_", "_071542_", "_071689_", "_072126_", "_072146_", "_072152_", "_072153_", "_072154_",
+  "_072155_", "_072437_", "_072440_", "_072539_", "_072540_", "_072541_", "_072583_", "_072606_",
   "_072607_", "_072617_", "_072618_", "_072619_", "_072622_", "_072623_", "_072624_", "_072625_",
-  "_072653_", "_072654_", "_072655_", "_072658_", "_072659_", "_072661_", "_072662_", "_072665_",
-  "_072667_", "_072668_", "_072669_", "_072672_", "_072680_", "_072712_", "_072713_", "_072714_",
-  "_072716_", "_072728_", "_072729_", "_072730_", "_072731_", "_072732_", "_072733_", "_072736_",
-  "_072738_", "_072739_", "_072740_", "_072741_", "_072744_", "_072747_", "_072748_", "_072766_",
-  "_072775_", "_072776_", "_072781_", "_072782_", "_072800_", "_072802_", "_073001_", "_073909_",
-  "_076806_", "_076807_", "_076808_", "_079181_", "_079256_", "_079323_", "_079337_", "_079341_",
-  "_079500_", "_079504_", "_079545_", "_079557_", "_080388_", "_080389_", "_080390_", "_080417_",
-  "_080441_", "_080445_", "_080448_", "_080449_", "_080451_", "_080452_", "_080457_", "_080458_",
-  "_080471_", "_080478_", "_080479_", "_080480_", "_080481_", "_080482_", "_080483_", "_080485_",
-  "_080579_", "_080606_", "_080642_", "_080651_", "_080652_", "_080653_", "_080659_", "_080665_",
-  "_080674_", "_080675_", "_080680_", "_080682_", "_080683_", "_080684_", "_080687_", "_080702_",
-  "_080703_", "_080987_", "_080988_", "_080990_", "_081036_", "_081038_", "_081045_", "_081046_",
-  "_081092_", "_081093_", "_081140_", "_081147_", "_081154_", "_081157_", "_081158_", "_081163_",
-  "_081238_", "_081239_", "_081376_", "_081393_", "_081397_", "_081410_", "_082753_", "_082755_",
-  "_082757_", "_082759_", "_082761_", "_082763_", "_082801_", "_082803_", "_084953_", "_084969_",
-  "_085010_", "_085012_", "_085014_", "_085016_", "_085018_", "_085077_", "_085078_", "_085080_",
-  "_085081_", "_085082_", "_085083_", "_085084_", "_085085_", "_085086_", "_085087_", "_085088_",
-  "_085089_", "_085090_", "_085091_", "_085092_", "_085093_", "_085241_", "_085356_", "_085383_",
-  "_085386_", "_085387_", "_085390_", "_085394_", "_085395_", "_085396_", "_085397_", "_085398_",
-  "_085450_", "_085453_", "_085454_", "_085462_", "_085470_", "_085471_", "_085472_", "_085474_",
-  "_085477_", "_085478_", "_085502_", "_085524_", "_085525_", "_085542_", "_085544_", "_085545_",
-  "_085582_", "_085583_", "_085591_", "_085598_", "_085611_", "_085612_", "_085620_", "_085621_",
-  "_085630_", "_085631_", "_085633_", "_085734_", "_085735_", "_085736_", "_085737_", "_085738_",
-  "_085739_", "_085740_", "_085741_", "_085747_", "_085748_", "_085749_", "_085750_", "_085751_",
-  "_085752_", "_085753_", "_085754_", "_085755_", "_085756_", "_085757_", "_085758_", "_085767_",
-  "_085768_", "_085769_", "_085770_", "_085771_", "_085772_", "_085773_", "_085774_", "_085775_",
-  "_085776_", "_085777_", "_085779_", "_085780_", "_085781_", "_085783_", "_085815_", "_085833_",
-  "_085835_", "_085842_", "_085843_", "_085844_", "_085845_", "_085847_", "_085861_", "_086028_",
-  "_086054_", "_086055_", "_086056_", "_086064_", "_086068_", "_086089_", "_086113_", "_086147_",
-  "_086148_", "_086149_", "_086164_", "_086165_", "_086200_", "_086222_", "_086272_", "_086300_",
-  "_086301_", "_086302_", "_086306_", "_086307_", "_086322_", "_086329_", "_086369_", "_086370_",
-  "_086371_", "_086488_", "_087744_", "_087878_", "_088750_", "_088791_", "_088793_", "_088834_",
-  "_088835_", "_088836_", "_088917_", "_088925_", "_088932_", "_088933_", "_088961_", "_088963_",
-  "_088965_", "_088967_", "_088969_", "_088971_", "_088972_", "_088973_", "_088974_", "_088975_",
-  "_089225_", "_089324_", "_089335_", "_089352_", "_089353_", "_089354_", "_089355_", "_089363_",
-  "_089365_", "_089367_", "_089369_", "_089371_", "_089373_", "_089374_", "_089375_", "_089400_",
-  "_089422_", "_089449_", "_089465_", "_089505_", "_089506_", "_089507_", "_089508_", "_089509_",
-  "_089510_", "_089511_", "_089512_", "_089513_", "_089514_", "_089515_", "_089516_", "_089517_",
-  "_089518_", "_089582_", "_089587_", "_089589_", "_089590_", "_089591_", "_089592_", "_089593_",
-  "_089594_", "_089595_", "_089596_", "_089603_", "_089604_", "_089608_", "_089632_", "_089638_",
-  "_089639_", "_089641_", "_089642_", "_089651_", "_089652_", "_089653_", "_089654_", "_089655_",
-  "_089657_", "_089658_", "_089659_", "_089662_", "_089665_", "_089668_", "_089672_", "_089674_",
-  "_089678_", "_089685_", "_089708_", "_089709_", "_089716_", "_089717_", "_089719_", "_089725_",
-  "_089726_", "_089727_", "_089778_", "_089779_", "_089789_", "_089810_", "_089811_", "_089819_",
-  "_089820_", "_089821_", "_089822_", "_089823_", "_089824_", "_089825_", "_089826_", "_089856_",
-  "_089861_", "_089862_", "_089863_", "_089864_", "_089865_", "_089866_", "_090380_", "_090381_",
-  "_090382_", "_090383_", "_090384_", "_090385_", "_090386_", "_090387_", "_090496_", "_091243_",
-  "_091247_", "_091260_", "_091263_", "_091267_", "_091287_", "_091288_", "_091289_", "_091290_",
-  "_091291_", "_091390_", "_091794_", "_091795_", "_091817_", "_091818_", "_092281_", "_092299_",
-  "_092300_", "_092309_", "_092310_", "_092595_", "_092596_", "_092597_", "_092788_", "_092789_",
-  "rebuffer2909", "rebuffer3475", "rebuffer3705", "rebuffer3706", "rebuffer3752", "rebuffer3915", "remap8213", "remap8534",
-  "remap8560", "remap8590", "remap8659", "remap8660", "remap8690", "remap8732", "remap8734", "remap8737",
-  "remap8740", "remap8744", "remap8746", "remap9893", "remap9924", "remap9938", "remap9959", "remap9960",
-  "remap9969", "remap9970",
+  "_072667_", "_072668_", "_072669_", "_072707_", "_072712_", "_072713_", "_072714_", "_072723_",
+  "_072728_", "_072729_", "_072730_", "_072733_", "_072747_", "_072748_", "_072766_", "_072769_",
+  "_072781_", "_072802_", "_073002_", "_074149_", "_074510_", "_076808_", "_079181_", "_079226_",
+  "_079256_", "_079281_", "_079325_", "_079337_", "_079341_", "_079343_", "_079463_", "_079465_",
+  "_079502_", "_079503_", "_079504_", "_079509_", "_079510_", "_079545_", "_079546_", "_079547_",
+  "_079550_", "_080386_", "_080387_", "_080388_", "_080389_", "_080390_", "_080417_", "_080438_",
+  "_080439_", "_080441_", "_080445_", "_080447_", "_080448_", "_080449_", "_080450_", "_080451_",
+  "_080452_", "_080454_", "_080455_", "_080456_", "_080457_", "_080458_", "_080479_", "_080480_",
+  "_080481_", "_080483_", "_080484_", "_080485_", "_080642_", "_080651_", "_080653_", "_080655_",
+  "_080656_", "_080681_", "_080683_", "_080684_", "_080688_", "_080689_", "_080705_", "_080720_",
+  "_080987_", "_080988_", "_080990_", "_081003_", "_081004_", "_081005_", "_081006_", "_081007_",
+  "_081045_", "_081046_", "_081128_", "_081147_", "_081148_", "_081157_", "_081163_", "_081164_",
+  "_081165_", "_081237_", "_081238_", "_081239_", "_081240_", "_081376_", "_081397_", "_081410_",
+  "_082753_", "_082755_", "_082757_", "_082759_", "_082761_", "_082763_", "_082801_", "_082803_",
+  "_082811_", "_083128_", "_084828_", "_084838_", "_084953_", "_084973_", "_084975_", "_084976_",
+  "_084977_", "_084978_", "_085010_", "_085012_", "_085014_", "_085016_", "_085018_", "_085089_",
+  "_085090_", "_085091_", "_085092_", "_085093_", "_085096_", "_085241_", "_085243_", "_085244_",
+  "_085354_", "_085355_", "_085389_", "_085401_", "_085404_", "_085450_", "_085453_", "_085454_",
+  "_085470_", "_085471_", "_085482_", "_085492_", "_085493_", "_085502_", "_085503_", "_085524_",
+  "_085525_", "_085537_", "_085538_", "_085539_", "_085589_", "_085594_", "_085595_", "_085597_",
+  "_085598_", "_085599_", "_085600_", "_085610_", "_085612_", "_085623_", "_085628_", "_085645_",
+  "_085646_", "_085702_", "_085734_", "_085735_", "_085736_", "_085737_", "_085738_", "_085739_",
+  "_085740_", "_085741_", "_085748_", "_085749_", "_085750_", "_085751_", "_085752_", "_085753_",
+  "_085754_", "_085755_", "_085756_", "_085757_", "_085758_", "_085766_", "_085767_", "_085768_",
+  "_085769_", "_085770_", "_085771_", "_085772_", "_085773_", "_085774_", "_085775_", "_085776_",
+  "_085777_", "_085778_", "_085779_", "_085780_", "_085781_", "_085782_", "_085783_", "_085784_",
+  "_085785_", "_085786_", "_085787_", "_085788_", "_085789_", "_085790_", "_085791_", "_085792_",
+  "_085793_", "_085794_", "_085795_", "_085796_", "_085815_", "_085833_", "_085842_", "_085861_",
+  "_086021_", "_086025_", "_086026_", "_086028_", "_086044_", "_086045_", "_086046_", "_086047_",
+  "_086048_", "_086049_", "_086064_", "_086065_", "_086068_", "_086069_", "_086070_", "_086084_",
+  "_086085_", "_086112_", "_086113_", "_086114_", "_086115_", "_086147_", "_086148_", "_086149_",
+  "_086164_", "_086165_", "_086221_", "_086222_", "_086223_", "_086238_", "_086242_", "_086243_",
+  "_086244_", "_086247_", "_086248_", "_086249_", "_086250_", "_086251_", "_086252_", "_086269_",
+  "_086270_", "_086271_", "_086272_", "_086273_", "_086276_", "_086292_", "_086293_", "_086294_",
+  "_086300_", "_086301_", "_086305_", "_086306_", "_086307_", "_086308_", "_086335_", "_086368_",
+  "_086488_", "_088776_", "_088834_", "_088835_", "_088836_", "_088918_", "_088929_", "_088930_",
+  "_088931_", "_089335_", "_089344_", "_089346_", "_089350_", "_089354_", "_089355_", "_089359_",
+  "_089363_", "_089365_", "_089367_", "_089369_", "_089371_", "_089373_", "_089374_", "_089375_",
+  "_089400_", "_089422_", "_089449_", "_089463_", "_089464_", "_089465_", "_089470_", "_089563_",
+  "_089585_", "_089589_", "_089590_", "_089593_", "_089602_", "_089603_", "_089604_", "_089605_",
+  "_089608_", "_089609_", "_089627_", "_089628_", "_089629_", "_089631_", "_089632_", "_089638_",
+  "_089640_", "_089641_", "_089652_", "_089655_", "_089658_", "_089672_", "_089679_", "_089680_",
+  "_089681_", "_089682_", "_089684_", "_089708_", "_089709_", "_089716_", "_089717_", "_089719_",
+  "_089720_", "_089721_", "_089722_", "_089724_", "_089725_", "_089728_", "_089775_", "_089778_",
+  "_089783_", "_089786_", "_089788_", "_089789_", "_089800_", "_089801_", "_089802_", "_089806_",
+  "_089807_", "_089808_", "_089809_", "_089810_", "_089811_", "_089817_", "_089819_", "_089820_",
+  "_089821_", "_089823_", "_089824_", "_089825_", "_089832_", "_089848_", "_089849_", "_089850_",
+  "_089851_", "_089852_", "_089853_", "_089856_", "_089857_", "_089859_", "_089861_", "_089862_",
+  "_089863_", "_089864_", "_089865_", "_089866_", "_089867_", "_089868_", "_089869_", "_090380_",
+  "_090381_", "_090382_", "_090383_", "_090384_", "_090385_", "_090386_", "_090387_", "_090496_",
+  "_090497_", "_091241_", "_091247_", "_091260_", "_091267_", "_091268_", "_091269_", "_091287_",
+  "_091288_", "_091289_", "_091290_", "_091291_", "_091390_", "_092281_", "_092311_", "_092312_",
+  "_092313_", "_092314_", "_092584_", "_092585_", "_092595_", "rebuffer2909", "rebuffer3450", "rebuffer3705",
+  "rebuffer3706", "rebuffer3751", "rebuffer3752", "rebuffer4953", "remap10017", "remap10018", "remap8132", "remap8534",
+  "remap8655", "remap8660", "remap8690", "remap8691", "remap8732", "remap8734", "remap8737", "remap8740",
+  "remap8744", "remap8746", "remap8998", "remap9903", "remap9904", "remap9924", "remap9938", "remap9959",
+  "remap9960", "remap9969", "remap9992",
   # Given another master under the same name by the netlist step, and legalized again
-  "_085079_", "_085600_", "_085632_",
+  "_081034_", "_081035_", "_081036_", "_087878_", "_090495_",
+  # Added flops
+  "u_loops.g_stream\[0\].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream\[1\].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream\[2\].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream\[3\].u_stream.null_armed$_SDFFE_PP0P_",
 ]
-reason = "the repairs rebuild the cones of the twiddle port's serve term, the loop controller's queue, the front end's delay-line write and the four stream controllers' search, failure count, frequency word and frame status, so the netlist step removes the old cones' cells and gives three start cells another master, which are legalized again; no flop is added or removed"
+reason = "the repairs rebuild the cones of the twiddle port's serve term, the loop controller's queue, the front end's delay-line write and the four stream controllers' search, null start, failure count, frequency word and frame status, so the netlist step removes the old cones' cells and gives five start cells another master, which are legalized again; each stream controller gains one flop, which marks a block above the null threshold since the stream entered the null search"
 
-# Size of the change, bounded from the repair stage's first complete run with some room for the router's choices
+# Size of the change, bounded from the repair stage's report of the change (1,284 cells added, 483 removed, 5 resized,
+# 5 moved and 2,615 nets rerouted) with some room for the router's choices
 [[goal]]
 figure = "cells_added"
 max = 1600

@@ -69,7 +69,13 @@ front end vectors then.
 An epoch of 4096 samples always holds one whole peak, because the peaks are
 2552 samples apart.
 
-A block with the null condition starts state 2.
+A block with the null condition starts state 2, but only once a block without
+it has come in state 1 since the stream last entered state 1, at the enable or
+at any return to state 1 below.
+A run of blocks with the null condition that began before the stream entered
+state 1 is thus never taken for a null: a lost signal, whose run outlasts 4095
+samples, is not cut into pieces of which the last is judged as a null, and the
+stream waits for the first null after the signal returns.
 The grid of the last complete epoch is kept, and the count from the last
 symbol end before the null runs on.
 A block without the null condition ends the null.

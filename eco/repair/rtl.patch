@@ -133,7 +133,15 @@ diff -ru a/rtl/ofdm_loops.sv b/rtl/ofdm_loops.sv
 diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
 --- a/rtl/ofdm_loops_stream.sv
 +++ b/rtl/ofdm_loops_stream.sv
-@@ -122,6 +122,7 @@
+@@ -109,6 +109,7 @@
+   logic [1:0]  fails;
+   logic        lock_pending;
+   logic        coarse_angle;
++  logic        null_armed;
+ 
+   logic [1:0] step_settle;
+ 
+@@ -122,6 +123,7 @@
    logic [6:0]  next_symbol;
    logic        partner_late;
    logic [11:0] partner_next;
@@ -141,7 +149,7 @@ diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
  
    assign period = (symbol == '0) ? 12'd2656 : 12'd2552;
    assign last_sample = (hold_count == '0) & (count == period - 12'd1);
-@@ -129,6 +130,7 @@
+@@ -129,6 +131,7 @@
    assign next_symbol = (symbol == 7'd76) ? '0 : symbol + 7'd1;
    assign partner_late = (partner_symbol == '0) | (partner_symbol >= 7'd38);
    assign partner_next = partner_frame + {11'd0, partner_late};
@@ -149,7 +157,15 @@ diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
  
    logic        freq_add;
    logic [23:0] freq_step;
-@@ -208,12 +210,19 @@
+@@ -193,6 +196,7 @@
+       fails <= '0;
+       lock_pending <= 1'b0;
+       coarse_angle <= 1'b0;
++      null_armed <= 1'b0;
+       step_request <= 1'b0;
+       step_settle <= '0;
+       freq_add <= 1'b0;
+@@ -208,12 +212,19 @@
        if (event_valid) begin
          case (state)
            SEARCH: begin
@@ -169,25 +185,52 @@ diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
              end else begin
                fresh <= 1'b0;
                if (timer >= WARM) begin
-@@ -244,7 +253,7 @@
+@@ -231,7 +242,13 @@
+                 timer <= timer + 12'd1;
+               end
+             end
+-            if (event_block && event_low && !hold) begin
++            // A null starts only after a block above the threshold in this
++            // state, so that a run below it that began before is never
++            // taken for a null
++            if (event_block && !event_low) begin
++              null_armed <= 1'b1;
++            end
++            if (event_block && event_low && !hold && null_armed) begin
+               state <= NULL;
+               timer <= '0;
+               grid_ok <= running & (timer >= WARM) & epoch_end ? search_seen : grid_valid;
+@@ -244,8 +261,9 @@
                count <= count + 12'd1;
              end
              if (event_block && !event_low) begin
 -              if (timer + 12'd1 < NULL_MIN) begin
 +              if (timer + 12'd1 < NULL_MIN || hold) begin
                  state <= SEARCH;
++                null_armed <= 1'b0;
                  timer <= '0;
                  since <= '0;
-@@ -276,7 +285,7 @@
+                 peak_seen <= 1'b0;
+@@ -276,8 +294,9 @@
                  since <= '0;
                  peak_seen <= 1'b0;
                end
 -            end else if (timer + 12'd1 >= NULL_MAX) begin
 +            end else if (timer + 12'd1 >= NULL_MAX || hold) begin
                state <= SEARCH;
++              null_armed <= 1'b0;
                timer <= '0;
                since <= '0;
-@@ -351,6 +360,7 @@
+               peak_seen <= 1'b0;
+@@ -319,6 +338,7 @@
+                 end
+               end else begin
+                 state <= SEARCH;
++                null_armed <= 1'b0;
+                 since <= '0;
+                 peak_seen <= 1'b0;
+                 count <= '0;
+@@ -351,6 +371,7 @@
                    state <= TRACK;
                    if (partner_tracking) begin
                      frame <= partner_next;
@@ -195,7 +238,7 @@ diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
                    end
                  end
                end
-@@ -400,13 +410,16 @@
+@@ -400,13 +421,16 @@
        end
  
        // Take a phase-reference result
@@ -214,7 +257,7 @@ diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
            pending <= result_pending;
            fails <= '0;
            if (state == TRACK && result_small) begin
-@@ -417,6 +430,7 @@
+@@ -417,6 +441,7 @@
                state <= TRACK;
                if (partner_tracking) begin
                  frame <= partner_next;
@@ -222,10 +265,11 @@ diff -ru a/rtl/ofdm_loops_stream.sv b/rtl/ofdm_loops_stream.sv
                end
              end else begin
                lock_pending <= 1'b1;
-@@ -424,6 +438,7 @@
+@@ -424,6 +449,8 @@
            end
          end else if (fails == 2'd2) begin
            state <= SEARCH;
++          null_armed <= 1'b0;
 +          freq <= '0;
            timer <= '0;
            since <= '0;
