@@ -167,8 +167,9 @@ mutants:
 	signoff run signoff/$(TOP).toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 # Continuous integration, each step counted
-# Every demodulating run of a mutant takes about three minutes, and the repaired RTL's long run plays five
-# frames, so those two start first and run beside the other steps, which share the rest of the cores.
+# Every demodulating run of a mutant takes about three minutes, and the repaired RTL's two long runs play five
+# frames each, side by side, so those two steps start first and run beside the other steps, which share the rest
+# of the cores.
 # The patched copies and the cell models are made before, so that no two steps make them at once.
 CI_STEPS = bench repair-bench place timing equivalence early check-floorplan check-floorplan-bad
 CI_BACKGROUND = mutants repair-long
@@ -192,7 +193,7 @@ ci:
 	echo "ci: waiting for $(CI_BACKGROUND)"; \
 	wait; \
 	grep -E '^(PASS|OPEN|FAIL|ERROR) |^ +(fail|note: survivor)|^SIGNOFF' $(CI_LOG)/mutants.log || true; \
-	grep -E '^(signal_loss|BENCH|repair-long)' $(CI_LOG)/repair-long.log | tail -5 || true; \
+	grep -E '^(BENCH|repair-long)' $(CI_LOG)/repair-long.log | tail -8 || true; \
 	for step in $(CI_BACKGROUND); do \
 	  if test -f $(CI_LOG)/$$step.result; then read result seconds < $(CI_LOG)/$$step.result; else result=FAILED; seconds=0; fi; \
 	  echo "ci: $$step $$result in $$seconds s"; \

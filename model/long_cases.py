@@ -1,4 +1,4 @@
-# Case of the signal_loss run
+# Cases of the signal_loss and signal_silence runs
 import argparse
 from dataclasses import replace
 from pathlib import Path
@@ -14,6 +14,7 @@ from model.transmitter import Transmitter
 PARAM_LOSS_LINE = 9
 PARAM_RETURN_LINE = 10
 PARAM_MOVE_LINES = 11
+PARAM_NULL_END_LINE = 12
 
 LOST_STREAM = 2
 LOSS_SYMBOL = 70
@@ -32,20 +33,33 @@ NOISE_SEED = 9
 EXPECTED_SYMBOLS = 2
 
 
-def build(lead=LEAD_LINES):
-    """Samples, params and expected bits of the signal_loss case.
+# Each run's case: whether the lost signal leaves its noise at the level it had, and the symbols of frames 0 and
+# RETURN_FRAME whose guards start the loss and the return. The silent case's loss runs from the end of the useful part
+# of symbol 70 to that of symbol 4, where the stream has searched for a null for about 6,700 samples.
+CASES = {
+    "signal_loss": {"silent": False, "loss_symbol": LOSS_SYMBOL, "return_symbol": RETURN_SYMBOL},
+    "signal_silence": {"silent": True, "loss_symbol": LOSS_SYMBOL + 1, "return_symbol": RETURN_SYMBOL + 1},
+}
 
-    Both tuners are those of the traffic case. Stream 2 delivers noise alone,
-    at the power of its signal, from the guard of symbol 70 of frame 0 to the
-    guard of symbol 4 of frame 3, and then its signal again MOVE_LINES later
-    than before. The case runs on to TRACKING_FRAMES frames after the return.
-    The first two data symbols of frame 0 are expected from both tuners.
+
+def build(lead=LEAD_LINES, silent=False, loss_symbol=LOSS_SYMBOL, return_symbol=RETURN_SYMBOL):
+    """Samples, params and expected bits of the signal_loss or signal_silence case.
+
+    Both tuners are those of the traffic case. Stream 2 loses its signal from
+    the guard of loss_symbol of frame 0 to the guard of return_symbol of frame
+    3, and then receives it again MOVE_LINES later than before. While the signal is
+    lost, the stream delivers noise alone: at the power of its signal, as from
+    a front end that keeps its output level, or, when silent, the noise that it
+    had before, SNR_DB below the signal, as from an antenna that has lost the
+    transmitter. The case runs on to TRACKING_FRAMES frames after the return,
+    and it gives the line at which the first null after the return ends. The
+    first two data symbols of frame 0 are expected from both tuners.
     """
     tuners = workload_tuners(lead)
     lost_tuner = tuners[LOST_STREAM // 2]
     antenna = lost_tuner.antennas[LOST_STREAM % 2]
-    loss_line = lost_tuner.line_of(dab.symbol_start(LOSS_SYMBOL))
-    return_line = lost_tuner.line_of(RETURN_FRAME * dab.FRAME_SAMPLES + dab.symbol_start(RETURN_SYMBOL))
+    loss_line = lost_tuner.line_of(dab.symbol_start(loss_symbol))
+    return_line = lost_tuner.line_of(RETURN_FRAME * dab.FRAME_SAMPLES + dab.symbol_start(return_symbol))
     lines = return_line + TRACKING_FRAMES * dab.FRAME_SAMPLES + TAIL_LINES
     generator = np.random.default_rng(NOISE_SEED)
 
@@ -61,14 +75,17 @@ def build(lead=LEAD_LINES):
     transmitter = Transmitter(lost_tuner.seed)
     absent = replace(lost_tuner, antennas=[Antenna(antenna.gain, antenna.phase, present=False)])
     noise = receive(transmitter, absent, lines, SNR_DB, generator)[0]
+    if silent:
+        noise = noise * 10 ** (-SNR_DB / 20)
     moved = replace(lost_tuner, start=lost_tuner.start - MOVE_LINES, antennas=[antenna])
     returned = receive(transmitter, moved, lines, SNR_DB, generator)[0]
+    null_end_line = moved.line_of((RETURN_FRAME + 1) * dab.FRAME_SAMPLES + dab.symbol_start(1))
     line = np.arange(lines)
     streams[LOST_STREAM] = np.where(
         line < loss_line, streams[LOST_STREAM], np.where(line < return_line, noise, returned)
     )
 
-    params = [0] * (PARAM_MOVE_LINES + 1)
+    params = [0] * (PARAM_NULL_END_LINE + 1)
     params[casefiles.PARAM_LINES] = lines
     params[casefiles.PARAM_SYMBOLS] = EXPECTED_SYMBOLS
     params[casefiles.PARAM_FIRST_SYMBOL] = FIRST_SYMBOL
@@ -81,21 +98,25 @@ def build(lead=LEAD_LINES):
     params[PARAM_LOSS_LINE] = loss_line
     params[PARAM_RETURN_LINE] = return_line
     params[PARAM_MOVE_LINES] = MOVE_LINES
+    params[PARAM_NULL_END_LINE] = null_end_line
     return np.stack(streams, axis=1), params, expected
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the signal_loss case, which is never committed.")
-    parser.add_argument("--out", type=Path, required=True, help="folder of the case folder")
+    parser = argparse.ArgumentParser(description="Write the long runs' cases, which are never committed.")
+    parser.add_argument("--out", type=Path, required=True, help="folder of the case folders")
+    parser.add_argument("--case", choices=sorted(CASES), required=True, help="case to write")
     arguments = parser.parse_args()
 
-    samples, params, expected = build()
-    folder = arguments.out / "signal_loss"
+    name = arguments.case
+    samples, params, expected = build(**CASES[name])
+    folder = arguments.out / name
     casefiles.write_case(folder, samples, params, expected, tables.twiddle_words(), tables.deint_words())
     peak = int(np.max(np.abs(np.concatenate([samples.real, samples.imag]))))
     print(
-        f"signal_loss: {params[casefiles.PARAM_LINES]} lines in {folder}, stream {LOST_STREAM} lost from line "
-        f"{params[PARAM_LOSS_LINE]} to {params[PARAM_RETURN_LINE]}, back {MOVE_LINES} lines later, peak sample {peak}"
+        f"{name}: {params[casefiles.PARAM_LINES]} lines in {folder}, stream {LOST_STREAM} lost from line "
+        f"{params[PARAM_LOSS_LINE]} to {params[PARAM_RETURN_LINE]}, back {MOVE_LINES} lines later, first null after "
+        f"the return ending at line {params[PARAM_NULL_END_LINE]}, peak sample {peak}"
     )
 
 

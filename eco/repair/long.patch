@@ -1,19 +1,24 @@
 --- a/tb/chennai_ofdm_tb.sv
 +++ b/tb/chennai_ofdm_tb.sv
-@@ -1775,6 +1775,173 @@
+@@ -1775,6 +1775,189 @@
      check_stream_registers(4'hF);
    endtask
  
 +  // Stream 2 loses its signal for three phase-reference symbols
-+  // The case's stream 2 carries noise alone, at its signal's power, from the
-+  // guard of symbol 70 of frame 0 to that of symbol 4 of frame 3, and then
-+  // its signal again, later than before by more than the guard. The run polls
-+  // STREAM_STATUS of every stream, stream 2 first and stream 3 right after
-+  // it. It ends once stream 2 tracks again and two headers of tuner 1 have
++  // The case's stream 2 carries noise alone from the guard of symbol 70 of
++  // frame 0 to that of symbol 4 of frame 3, and then its signal again, later
++  // than before by more than the guard. In signal_loss the noise has its
++  // signal's power; in signal_silence it keeps the level it had beside the
++  // signal, so that the front end sees a run below the null threshold far
++  // longer than a null. The run polls STREAM_STATUS of every stream, stream 2
++  // first and stream 3 right after it. Stream 2 must be in the null search
++  // from its signal's return until the first null after it has ended. The
++  // run ends once stream 2 tracks again and two headers of tuner 1 have
 +  // followed, or when the three frames after the return have passed.
 +  localparam int LOSS_PARAM_LOSS_LINE = 9;
 +  localparam int LOSS_PARAM_RETURN_LINE = 10;
 +  localparam int LOSS_PARAM_MOVE_LINES = 11;
++  localparam int LOSS_PARAM_NULL_END_LINE = 12;
 +  localparam int FRAME_LINES = 196608;
 +  localparam int GUARD_LINES = 504;
 +  localparam int HALF_SYMBOL_LINES = 1276;
@@ -30,7 +35,7 @@
 +    return (later_symbol >= status[15:8]) ? status[27:16] : status[27:16] + 12'd1;
 +  endfunction
 +
-+  task automatic run_signal_loss();
++  task automatic run_signal_loss(input string name);
 +    logic [31:0] status [4];
 +    logic [2:0]  state [4];
 +    logic [31:0] frequency;
@@ -42,18 +47,21 @@
 +    int          loss_line;
 +    int          return_line;
 +    int          move_lines;
++    int          null_end_line;
 +    int          tracking_line;
 +    int          report_line;
 +    int          headers;
 +    logic [63:0] give_up;
 +    logic [63:0] header;
-+    read_case("signal_loss");
++    read_case(name);
 +    loss_line = int'(params[LOSS_PARAM_LOSS_LINE]);
 +    return_line = int'(params[LOSS_PARAM_RETURN_LINE]);
 +    move_lines = int'(params[LOSS_PARAM_MOVE_LINES]);
++    null_end_line = int'(params[LOSS_PARAM_NULL_END_LINE]);
 +    tracking_line = return_line + TRACKING_FRAMES * FRAME_LINES;
-+    if (params[LOSS_PARAM_MOVE_LINES] === UNREAD || $isunknown(params[LOSS_PARAM_MOVE_LINES])
-+        || loss_line >= return_line || tracking_line > int'(params[PARAM_LINES])) begin
++    if (params[LOSS_PARAM_NULL_END_LINE] === UNREAD || $isunknown(params[LOSS_PARAM_NULL_END_LINE])
++        || loss_line >= return_line || null_end_line <= return_line || null_end_line > return_line + FRAME_LINES
++        || tracking_line > int'(params[PARAM_LINES])) begin
 +      fail($sformatf("%s/params.hex gives no loss and return of stream 2 that the case holds", case_dir));
 +    end
 +    if (move_lines <= GUARD_LINES || move_lines >= HALF_SYMBOL_LINES) begin
@@ -63,7 +71,7 @@
 +    stop_if_unreadable();
 +    u_scoreboard.allow_unexpected = 1'b1;
 +    start_case();
-+    $display("signal_loss: stream 2 carries noise from line %0d and its signal from line %0d, %0d lines later, and must track by line %0d",
++    $display("%s: stream 2 carries noise from line %0d and its signal from line %0d, %0d lines later, and must track by line %0d", name,
 +             loss_line, return_line, move_lines, tracking_line);
 +
 +    state = '{3'd0, 3'd0, 3'd0, 3'd0};
@@ -81,13 +89,13 @@
 +
 +      // Report the progress and every change of state
 +      if (line >= report_line) begin
-+        $display("signal_loss: line %0d of %0d, states %0d %0d %0d %0d", line, params[PARAM_LINES], status[0][2:0],
++        $display("%s: line %0d of %0d, states %0d %0d %0d %0d", name, line, params[PARAM_LINES], status[0][2:0],
 +                 status[1][2:0], status[2][2:0], status[3][2:0]);
 +        report_line += REPORT_LINES;
 +      end
 +      for (int s = 0; s < 4; s++) begin
 +        if (status[s][2:0] !== state[s]) begin
-+          $display("signal_loss: stream %0d from state %0d to %0d at line %0d, frame %0d symbol %0d", s, state[s],
++          $display("%s: stream %0d from state %0d to %0d at line %0d, frame %0d symbol %0d", name, s, state[s],
 +                   status[s][2:0], line, status[s][27:16], status[s][15:8]);
 +          state[s] = status[s][2:0];
 +        end
@@ -96,7 +104,7 @@
 +      // Hold the other streams to tracking once all four track
 +      if (!locked && state[0] == 3'd5 && state[1] == 3'd5 && state[2] == 3'd5 && state[3] == 3'd5) begin
 +        locked = 1'b1;
-+        $display("signal_loss: every stream tracks at line %0d", line);
++        $display("%s: every stream tracks at line %0d", name, line);
 +      end
 +      if (!locked && line >= loss_line) begin
 +        fail($sformatf("not every stream tracked before stream 2's signal was lost at line %0d", loss_line));
@@ -109,11 +117,19 @@
 +        end
 +      end
 +
++      // Check the null search from the signal's return to the end of the first
++      // null after it
++      if (searched && line < null_end_line && state[2] != 3'd1 && state[2] != 3'd2) begin
++        fail($sformatf("stream 2 STREAM_STATUS 0x%08h at line %0d, %0d lines after its signal's return, before the first null after it ended at line %0d; expected the null search (state 1 or 2)",
++                       status[2], line, line - return_line, null_end_line));
++        break;
++      end
++
 +      // Check the null search after the third phase-reference symbol without signal
 +      if (!searched && line >= return_line) begin
 +        searched = 1'b1;
 +        u_regport.read(ADDR_STREAM_FREQ + 16'd2, frequency);
-+        $display("signal_loss: stream 2 STREAM_STATUS 0x%08h STREAM_FREQ %0d at line %0d, as its signal returns",
++        $display("%s: stream 2 STREAM_STATUS 0x%08h STREAM_FREQ %0d at line %0d, as its signal returns", name,
 +                 status[2], $signed(frequency), line);
 +        if (state[2] != 3'd1 && state[2] != 3'd2) begin
 +          fail($sformatf("stream 2 STREAM_STATUS 0x%08h after three phase-reference symbols without signal, expected the null search (state 1 or 2)",
@@ -124,7 +140,7 @@
 +      // Check the frame count on the first read of stream 2 tracking again
 +      if (searched && state[2] == 3'd5) begin
 +        joined = 1'b1;
-+        $display("signal_loss: stream 2 tracks again at line %0d, %0d lines after its signal returned, STREAM_STATUS 0x%08h, stream 3 0x%08h",
++        $display("%s: stream 2 tracks again at line %0d, %0d lines after its signal returned, STREAM_STATUS 0x%08h, stream 3 0x%08h", name,
 +                 line, line - return_line, status[2], status[3]);
 +        if (state[3] == 3'd5 && status[3][27:16] !== frame_after(status[2], status[3][15:8])) begin
 +          fail($sformatf("stream 2 joined stream 3 with STREAM_STATUS 0x%08h, stream 3 reads 0x%08h, the frame fields differ",
@@ -147,7 +163,7 @@
 +        if (word_valid === 1'b1 && word_first === 1'b1 && word_data[57] === 1'b1) begin
 +          header = word_data;
 +          headers++;
-+          $display("signal_loss: tuner 1 header 0x%016h, frame %0d symbol %0d, after stream 2 joined", header,
++          $display("%s: tuner 1 header 0x%016h, frame %0d symbol %0d, after stream 2 joined", name, header,
 +                   header[51:40], header[39:32]);
 +          if (header[51:40] !== frame_after(status[2], header[39:32])) begin
 +            fail($sformatf("tuner 1 header 0x%016h after stream 2 joined with STREAM_STATUS 0x%08h, the frame fields differ",
@@ -160,7 +176,7 @@
 +      end
 +      u_regport.read(ADDR_STREAM_STATUS + 16'd2, status[2]);
 +      u_regport.read(ADDR_STREAM_STATUS + 16'd3, status[3]);
-+      $display("signal_loss: stream 2 STREAM_STATUS 0x%08h, stream 3 0x%08h at line %0d, %t", status[2], status[3],
++      $display("%s: stream 2 STREAM_STATUS 0x%08h, stream 3 0x%08h at line %0d, %t", name, status[2], status[3],
 +               u_samples.index[1], $realtime);
 +      if (status[3][27:16] !== frame_after(status[2], status[3][15:8])) begin
 +        fail($sformatf("stream 2 STREAM_STATUS 0x%08h, stream 3 reads 0x%08h, the frame fields differ", status[2],
@@ -174,11 +190,12 @@
    // Pick the run
    initial begin
      $timeformat(-9, 3, " ns", 0);
-@@ -1802,6 +1969,7 @@
+@@ -1802,6 +1985,8 @@
        "tuner_offset":   run_tuner_offset();
        "drift":          run_drift();
        "frames":         run_frames();
-+      "signal_loss":    run_signal_loss();
++      "signal_loss":    run_signal_loss("signal_loss");
++      "signal_silence": run_signal_loss("signal_silence");
        "soft_scale":     run_soft_scale();
        default:          fail("no such run");
      endcase
