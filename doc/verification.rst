@@ -860,33 +860,48 @@ the repaired RTL with the bench before and after the patch:
      - 2.48
      - 2.47
 
-Signal-loss run
----------------
+Signal-loss runs
+----------------
 
-``signal_loss`` is a long run of the repaired bench (``eco/repair/long.patch``),
-which, like ``frames``, is not one of the twelve.
-Its case holds 1,196,641 lines (40 MB), or 153 million ``clk_dsp`` cycles at
-the bench's rate, too large to commit.
-``make repair-long`` therefore writes it into ``build/repair/long/cases`` with
-``python3 -m model.long_cases``, which takes about 20 seconds and gives the same
-file every time, and then runs the bench on ``build/repair/src`` in the
-simulator of the project checks.
+``signal_loss`` and ``signal_silence`` are long runs of the repaired bench
+(``eco/repair/long.patch``), which, like ``frames``, are not among the twelve.
+Each case holds about 1.2 million lines (40 MB), or 153 million ``clk_dsp``
+cycles at the bench's rate, too large to commit.
+``make repair-long`` therefore writes them into ``build/repair/long/cases``
+with ``python3 -m model.long_cases --case NAME``, which takes about 20 seconds
+a case and gives the same file every time, and then runs the bench on
+``build/repair/src`` in the simulator of the project checks, both runs side by
+side.
 ``make repair-long-release`` runs the same bench on release 1.2's RTL and
-passes only when the run fails there.
-Both show the run's own lines, among them its line and the four states every
-65,536 lines, and keep the whole log in ``build/repair/long``.
-To start the run by hand, give ``+test=signal_loss +cases=build/repair/long/cases``.
+passes only when each run fails there, and ``make repair-long-fault`` runs one
+of them (``LONG_RUN``) on the repaired RTL broken by a patch of
+``tests/faults/repair`` and passes only when it fails with the patch's text.
+The targets show the runs' own lines, among them the line and the four states
+every 65,536 lines, and keep the whole logs in ``build/repair/long``.
+To start a run by hand, give ``+test=signal_loss +cases=build/repair/long/cases``
+or ``+test=signal_silence``.
 The patch also raises the sample driver's limit from 262,144 to 1,310,720 lines.
 
-Both tuners of the case are those of ``traffic``, at 30 dB SNR.
-Stream 2 delivers noise alone, at the power of its signal, from the guard of
-symbol 70 of frame 0 (line 185,393) to the guard of symbol 4 of frame 3 (line
-606,785), so the phase-reference symbols of frames 1 to 3 reach it without
-signal.
-From that line on it carries its signal again, 640 lines later than before.
+Both tuners of each case are those of ``traffic``, at 30 dB SNR, and stream 2
+loses its signal over the phase-reference symbols of frames 1 to 3.
+
+* In ``signal_loss`` stream 2 delivers noise alone, at the power of its
+  signal, as from a front end that keeps its output level, from the guard of
+  symbol 70 of frame 0 (line 185,393) to the guard of symbol 4 of frame 3
+  (line 606,785). The null detector's sum never falls below its threshold.
+* In ``signal_silence`` stream 2 delivers only the noise that it had beside
+  its signal, 30 dB below it, as from an antenna that has lost the
+  transmitter, from the end of the useful part of symbol 70 of frame 0 (line
+  187,945) to that of symbol 4 of frame 3 (line 609,337). The sum stays below
+  the threshold for the whole loss, a run far longer than a null, and about
+  6,700 samples of it follow the stream's third failed measurement.
+
+From the return on, stream 2 carries its signal again, 640 lines later than
+before.
 That is more than the guard and less than the half symbol that the Interface
 document allows between the two antennas of a tuner.
-The case ends three frames after the return.
+Each case ends three frames after the return and gives the line at which the
+first null after the return ends (796,377).
 
 .. list-table::
    :header-rows: 1
@@ -897,9 +912,9 @@ The case ends three frames after the return.
    * - every stream enabled, both pairs combined, ``sb_ready`` always high, and ``STREAM_STATUS`` of streams 2, 3, 0 and 1 read in turn every 100 ``clk_reg`` cycles
      - symbols 2 and 3 of frame 0 of each tuner whole, combined and without bit errors, every stream tracking before line 185,393, and streams 0, 1 and 3 in state 5 at every read from then on
    * - stream 2 without signal over three phase-reference symbols
-     - stream 2 in the null search (state 1 or 2) at line 606,785, after its third failed measurement (Plan, section Loops and acquisition), with ``STREAM_FREQ`` printed
+     - stream 2 in the null search (state 1 or 2) at the return, after its third failed measurement (Plan, section Loops and acquisition), with ``STREAM_FREQ`` printed
    * - stream 2's signal back, 640 lines later
-     - stream 2 in state 5 within three frames (589,824 lines) of the return; at its first read in state 5 a frame field equal to that of stream 3, read right after it, and to that of the next two headers of tuner 1; the same after those headers; every stream in state 5 at the end
+     - stream 2 in the null search at every read from the return until the first null after it has ended, since only that null may start its acquisition (Plan, sections Null detector and Loops and acquisition); in state 5 within three frames (589,824 lines) of the return; at its first read in state 5 a frame field equal to that of stream 3, read right after it, and to that of the next two headers of tuner 1; the same after those headers; every stream in state 5 at the end
 
 The signal returns later than stream 3's rather than earlier, so stream 3 and
 tuner 1's later headers are never behind stream 2.
@@ -911,29 +926,42 @@ only when stream 2 does not track again.
 .. list-table::
    :header-rows: 1
 
-   * - RTL
+   * - Run, RTL
      - Result
-   * - release 1.2
+   * - ``signal_loss``, release 1.2
      - ``BENCH FAIL: signal_loss: stream 2 STREAM_STATUS 0x00030304 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``. Stream 2 stays in state 4 from its first measurement without signal and reads ``STREAM_FREQ`` 116,029 (14.2 carrier spacings) at the return. It reaches state 5 at line 995,949, in frame 5, from its old window, whose phase-reference peak lies 640 samples off. The run stops at line 1,000,400, after 122.17 ms of simulated time and 1,055 seconds of CPU time, three long runs at a time
-   * - repaired
-     - ``BENCH PASS``. Stream 2 goes from state 5 to 4 at its first measurement without signal and to state 1 at its third (line 602,632), reads ``STREAM_FREQ`` 0 at the return, and tracks again at line 799,514, 192,729 lines after the return, with frame 4 in both streams' ``STREAM_STATUS`` and in the next two headers. The run stops at line 803,691, after 98.15 ms of simulated time and 868 seconds of CPU time, three long runs at a time
-   * - repaired, without its change of ``trk_frame`` (a copy under ``build/``)
+   * - ``signal_loss``, repaired
+     - ``BENCH PASS``. Stream 2 goes from state 5 to 4 at its first measurement without signal and to state 1 at its third (line 602,632), reads ``STREAM_FREQ`` 0 at the return, stays in state 1 until the first null after the return (state 2 at line 793,953), and tracks again at line 799,514, 192,729 lines after the return, with frame 4 in both streams' ``STREAM_STATUS`` and in the next two headers. The run stops at line 803,691, after 98.15 ms of simulated time
+   * - ``signal_loss``, repaired without its change of ``trk_frame`` (``make repair-long-fault FAULT=join_frame``)
      - ``BENCH FAIL: signal_loss: stream 2 joined stream 3 with STREAM_STATUS 0x00030105, stream 3 reads 0x00040105, the frame fields differ``, then the same against both headers
+   * - ``signal_silence``, release 1.2 (``make repair-long-release``)
+     - ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030404 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``, then the same 5 lines later against the first null. Stream 2 stays in state 4 from its first measurement without signal and reads ``STREAM_FREQ`` 53,107 at the return
+   * - ``signal_silence``, repaired
+     - ``BENCH PASS``. Stream 2 enters state 1 at its third failed measurement (line 602,632) and stays there through the rest of the silence, since no block above the threshold has come, reads ``STREAM_FREQ`` 0 at the return (line 609,337), enters state 2 at the first null after it (line 793,953) and tracks again at line 799,514, 190,177 lines after the return, with frame 4 in both streams' ``STREAM_STATUS`` and in the next two headers
+   * - ``signal_silence``, repaired without the null-start repair (``make repair-long-fault FAULT=null_start LONG_RUN=signal_silence``)
+     - ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030103 at line 609410, 73 lines after its signal's return, before the first null after it ended at line 796377; expected the null search (state 1 or 2)``. Stream 2 enters state 2 one block after its third failed measurement, returns to state 1 after 4,095 samples (line 606,752) and enters state 2 again at once; the return ends that piece of the silence 2,580 samples later, which is taken for a null, and the stream enters state 3
 
 The run uses the four-state simulator, because ``workload`` took 26 seconds
 there, build included, against 26 seconds with Verilator after a build of five
 minutes, and 102 seconds with Verilator on four threads.
 
-Limits of the long run
-~~~~~~~~~~~~~~~~~~~~~~
+Limits of the long runs
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * Tuner 1's soft bits after the return are held to framing only, because the
   case has expected bits for frame 0 alone.
   With stream 2 640 lines behind, stream 3 finishes each transform before
   stream 2's useful part of the same symbol ends, so tuner 1 sends stream 3
   alone after the join (``antenna`` 1).
-* On release 1.2 stream 2 also tracks again within the three frames, from its
-  old window, so only the check of the null search finds the fault there.
+* On release 1.2 stream 2 also tracks again within the three frames of
+  ``signal_loss``, from its old window, so only the check of the null search
+  finds the fault there.
+* ``signal_silence`` catches a null search that takes the end of the silence
+  for a null only where the stream has searched long enough before the
+  return for the last piece to reach 1,536 samples; the case places the
+  return 2,580 samples into the second piece, on the repaired RTL's timing.
+  Other return times, the return with the old timing and samples 128 to 144
+  cycles apart were not run.
   The run does not check the window on which stream 2 tracks.
 * The reads lie about four lines apart, so a state that lasts less than that
   can go unseen.

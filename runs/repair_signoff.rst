@@ -1,8 +1,10 @@
 Repairs of release 1.2
 ======================
 
-Four RTL faults of release 1.2, each seen at the block's ports, were repaired in one engineering change on release 1.2's routed database.
-This record gives each fault with its cause and repair, the tests that show it, the change stage's figures, and the whole sign-off run of the repaired layout.
+Five RTL faults of release 1.2, each seen at the block's ports, were repaired in one engineering change on release 1.2's routed database.
+Four were repaired first, and two whole sign-off runs were made of that layout.
+The fifth, a null search that took the end of a lost signal for a null, showed once the repair of the lost signal returned such a stream to the null search; its repair joined the same change, and the layout with all five was built and judged in a third whole run.
+This record gives each fault with its cause and repair, the tests that show it, the change stage's figures, and the sign-off runs.
 
 Faults and repairs
 ------------------
@@ -31,12 +33,19 @@ The frame count of a joining stream.
 A stream that reached tracking while its partner tracked took the partner's count for its headers, but ``STREAM_STATUS`` kept its own old count until its next useful part ended.
 The status count is now set together with the header count: to the partner's count on the result path, and to one less on the path that starts at symbol 1.
 
-No flop was added or removed. Synthesis gives 51,754 cells where release 1.2 gave 51,481, and the same 11,717 registers.
+The end of a lost signal taken for a null.
+With the lost-signal repair, a stream whose signal is gone returns to the null search at its third failed measurement, but where its input keeps only its noise, 30 dB below the signal, the null detector's sum stays below the threshold for the whole loss.
+State 1 entered state 2 at the next block, state 2 returned to state 1 after 4,095 samples and state 1 entered state 2 again at once, so the loss was cut into pieces of 4,095 samples and its last piece, when it lasted 1,536 samples or more, was judged as a null.
+The stream then entered state 3 with no grid, took a data symbol's correlator peak for the phase-reference symbol's, and stayed in state 4 with its frame several symbols off for three frames or more.
+The Plan's null detector counts a run below the threshold longer than 4,096 samples as no null at all.
+A stream in state 1 now starts a null only after a block above the threshold has come in state 1 since the stream last entered it: at the enable, after its third failed measurement, and at each return from state 2 or 3. Each stream controller gains one flop for it.
+
+Synthesis gives 51,642 cells where release 1.2 gave 51,481, and 11,721 registers where it had 11,717; the four new ones are the null-start flops.
 
 Tests
 -----
 
-The bench keeps its twelve runs, so ``eco/repair/tb.patch`` adds the checks of three repairs to existing runs, and ``eco/repair/long.patch`` adds the long run ``signal_loss`` (Verification document, sections Repair checks and Signal-loss run).
+The bench keeps its twelve runs, so ``eco/repair/tb.patch`` adds the checks of three repairs to existing runs, and ``eco/repair/long.patch`` adds the long runs ``signal_loss`` and ``signal_silence`` (Verification document, sections Repair checks and Signal-loss runs).
 Each check was run on release 1.2's RTL with the repaired bench, where it must fail, and on the repaired RTL, where it must pass.
 The make targets that repeat this are given with each.
 
@@ -63,8 +72,13 @@ The make targets that repeat this are given with each.
      - ``signal_loss``: stream 2's frame against stream 3's and the headers' when it joins (``make repair-long-fault FAULT=join_frame``); ``acquisition``: every stream's frame against its partner's from its first read in state 5
      - ``signal_loss`` fails on the fault at the lost signal before it reaches the join. On the repaired RTL without the frame-count repair (``tests/faults/repair/join_frame.patch``) it fails with ``stream 2 joined stream 3 with STREAM_STATUS 0x00030105, stream 3 reads 0x00040105, the frame fields differ``. The ``acquisition`` check passes on release 1.2, because two streams of a tuner hold different counts only after a second null, which no run of the main bench reaches.
      - pass
+   * - End of a lost signal taken for a null
+     - ``signal_silence``: stream 2 keeps only its noise, 30 dB below its signal, from the end of the useful part of symbol 70 of frame 0 to that of symbol 4 of frame 3, and must be in the null search from the return until the first null after it has ended (``make repair-long-fault FAULT=null_start LONG_RUN=signal_silence``, ``make repair-long``); ``signal_loss`` makes the same check
+     - On the repaired RTL without the null-start repair (``tests/faults/repair/null_start.patch``, the RTL as the first four repairs left it): ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030103 at line 609410, 73 lines after its signal's return, before the first null after it ended at line 796377; expected the null search (state 1 or 2)``. On release 1.2: ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030404 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``, then the same 5 lines later against the first null. Stream 2 stays in state 4 from its first measurement without signal and reads ``STREAM_FREQ`` 53,107 at the return
+     - pass, in state 1 from the third failed measurement to the first null after the return, tracking again 190,177 lines after the return
 
-``signal_loss`` took 868 s of CPU time on the repaired RTL (98.15 ms simulated) and 1,055 s on release 1.2, in the simulator of the project checks.
+``signal_loss`` took 868 s of CPU time on the RTL of the first four repairs (98.15 ms simulated) and 1,055 s on release 1.2, in the simulator of the project checks; on the RTL of all five it ran to the same line, 98.15 ms, as did ``signal_silence``.
+A first ``signal_silence`` case, with the silence from the guard of symbol 70 to that of symbol 4 as in ``signal_loss``, ended the silence 28 lines into its second piece, so the RTL without the null-start repair passed it; the case was moved by a symbol's useful part and guard, which places the return 2,580 samples into that piece.
 The target ``repair-release-regmap`` was also run on the repaired RTL, where it failed as it should (``regmap passed on release 1.2``).
 The target ``repair-long-fault`` was also run with a patch that changes only a comment, where the run passed and the target failed, as it should.
 
@@ -72,20 +86,21 @@ Change stage
 ------------
 
 ``make repair`` records release 1.2's routed database (``build/eco/12_hold.odb``), synthesizes the patched RTL with the release's settings, and runs the steps of ``eco/flow``: the reference netlist with release 1.2's chains, the netlist step, placement, stitching, clocking, repair in each mode at SS and FF, the incremental route and the hold at the pass-through inputs.
-The netlist step replaced the cones that the repairs rebuilt, not only the gates that changed, so it removed 458 cells and added 1,159.
-It also gave three start cells another master under their old names, which left them off the sites in the first run (``DPL-0033``). The placement step of the repairs (``eco/repair/flow/place.tcl``) therefore legalizes a start cell whose master changed, and fails on any other start cell that moves.
-Timing repair added 248 cells, and the route touched 2,679 nets with no wiring fault.
-The stage's own timing on extracted wires, before sign-off:
+The netlist step replaced the cones that the repairs rebuilt, not only the gates that changed.
+With the first four repairs it removed 458 cells and added 1,159, and it gave three start cells another master under their old names, which left them off the sites in the first run (``DPL-0033``). The placement step of the repairs (``eco/repair/flow/place.tcl``) therefore legalizes a start cell whose master changed, and fails on any other start cell that moves.
+With all five (commit aff9611) it removes 483 cells and adds 1,054, four of them the null-start scan flops, which the stitch step puts into chain 9 of ``clk_dsp`` (863 flops) beside their neighbours, and it gives five start cells another master; legalizing them moved them by 20 to 58 um, and no other start cell moved.
+Timing repair added 230 cells, and the route touched 2,487 nets with no wiring fault.
+The stage's own timing on extracted wires, before sign-off, from ``make repair`` in the working checkout of aff9611:
 
 .. code-block:: text
 
-   timing: func     slow  setup    16.3 ps  hold    21.9 ps
-   timing: func     fast  setup   269.7 ps  hold     5.5 ps
+   timing: func     slow  setup    16.3 ps  hold    22.2 ps
+   timing: func     fast  setup   269.7 ps  hold     5.3 ps
    timing: shift    slow  setup   508.2 ps  hold    50.2 ps
    timing: shift    fast  setup   687.6 ps  hold    15.1 ps
-   changes: added 1407, removed 458, resized 3, moved 3, rerouted 2847
+   changes: added 1284, removed 483, resized 5, moved 5, rerouted 2615
 
-The [frozen] exceptions of ``signoff/chennai_ofdm_eco_repair.toml`` are written from this report by ``eco/repair/frozen.py``, and its goals were set from this first complete run.
+The [frozen] exceptions of ``signoff/chennai_ofdm_eco_repair.toml`` are written from this report by ``eco/repair/frozen.py``. Its goals were set from the first complete run of the four repairs (1,407 added, 458 removed, 3 resized, 3 moved, 2,847 rerouted) and checked again against this report, which they hold with room.
 
 Sign-off run
 ------------
