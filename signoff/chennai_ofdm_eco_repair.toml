@@ -92,7 +92,7 @@ except = [
   # Given another master under the same name by the netlist step, and legalized again
   "_081034_", "_081035_", "_081036_", "_087878_", "_090495_",
   # Added flops
-  "u_loops.g_stream\[0\].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream\[1\].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream\[2\].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream\[3\].u_stream.null_armed$_SDFFE_PP0P_",
+  "u_loops.g_stream[0].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream[1].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream[2].u_stream.null_armed$_SDFFE_PP0P_", "u_loops.g_stream[3].u_stream.null_armed$_SDFFE_PP0P_",
 ]
 reason = "the repairs rebuild the cones of the twiddle port's serve term, the loop controller's queue, the front end's delay-line write and the four stream controllers' search, null start, failure count, frequency word and frame status, so the netlist step removes the old cones' cells and gives five start cells another master, which are legalized again; each stream controller gains one flop, which marks a block above the null threshold since the stream entered the null search"
 

@@ -22,6 +22,11 @@ def read_changes(path):
     return changes
 
 
+def plain(name):
+    """A cell name as sign-off prints it: without the database's escapes, which a TOML string can't hold."""
+    return re.sub(r"\\(.)", r"\1", name)
+
+
 def quoted(names):
     lines = []
     for start in range(0, len(names), 8):
@@ -31,12 +36,12 @@ def quoted(names):
 
 def main(report, config):
     changes = read_changes(report)
-    removed = sorted(fields[0] for fields in changes["removed"])
-    resized = {fields[0] for fields in changes["resized"]}
-    moved = sorted(fields[0] for fields in changes["moved"])
+    removed = sorted(plain(fields[0]) for fields in changes["removed"])
+    resized = {plain(fields[0]) for fields in changes["resized"]}
+    moved = sorted(plain(fields[0]) for fields in changes["moved"])
     if set(moved) - resized:
         raise SystemExit(f"frozen.py: start cells moved without a new master: {sorted(set(moved) - resized)}")
-    flops = sorted(fields[0] for fields in changes["added"] if fields[1].startswith("SDF"))
+    flops = sorted(plain(fields[0]) for fields in changes["added"] if fields[1].startswith("SDF"))
 
     lines = ["except = ["]
     lines.append(f"  # Removed: {len(removed)} cells of the cones that the repairs rebuilt (written by eco/repair/frozen.py)")
