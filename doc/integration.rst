@@ -22,7 +22,7 @@ Only the pin orders are committed, in ``doc/handoff/``.
 
 Release 1.2 is release 1.1's layout changed by an engineering change order that adds the ``SOFT_SCALE`` register and the scale field of the soft-bit header (Interface document), and the repaired layout is release 1.2's changed again by five RTL repairs that add no feature.
 ``make repair-views`` writes the same files from the repaired database (``build/repair/12_hold.odb``) into ``build/repair/views/``, and these are the views to integrate.
-The outline, pins, pin orders, supplies and clock tree are those of release 1.1, so the figures below still hold, with these differences measured on the repaired layout (repair run record): functional hold at the pass-through inputs at FF is +5.1 ps with the hand-off views where release 1.1's gave -0.2 ps, the workload draws 127.1 mW, and the static drop on VDD is 2.51%.
+The outline, pins, pin orders, supplies and clock tree are those of release 1.1, so the figures below still hold, with these differences measured on the repaired layout (repair run record): functional hold at the pass-through inputs at FF is +4.7 ps with the hand-off views where release 1.1's gave -0.2 ps, the workload draws 127.1 mW, and the static drop on VDD is 2.51%.
 
 .. list-table::
    :header-rows: 1

@@ -136,7 +136,7 @@ A run that fills the forward queue cannot catch it on the repaired RTL (section 
 
 Every project check passed on the repaired database: the reset check on the RTL, the synthesized and the routed netlist (12,467 samples, none unknown), the scan shift through 16 chains, both clock controllers, the SLVT share (4.7%), the floorplan check (40 of 40) and the clock report.
 ``signal_loss`` passed at the end of the same command.
-``make views-load`` on the repaired views, run in the working checkout on a repaired database built from the same commits, passed, and the pass-through outputs' setups at SS agree within 0.2 ps (+180.8 ps with the hand-off constraints, +181.0 ps with their sources), where release 1.2's views differed by 6.1 ps.
+``make views-load`` on the views of the first four repairs, run in the working checkout on a repaired database built from the same commits, passed, and the pass-through outputs' setups at SS agreed within 0.2 ps (+180.8 ps with the hand-off constraints, +181.0 ps with their sources), where release 1.2's views differed by 6.1 ps.
 
 .. list-table:: Release 1.2 (release 1.2 run, ``runs/release12_signoff.rst``) and the repaired layout (this run)
    :header-rows: 1
@@ -233,6 +233,7 @@ CI time
 ``.ci/run`` ran on a clean checkout of commit f794064 with an empty ``HOME``, beside the sign-off run, from 09:30 to 10:57 UTC, and passed all ten steps in 87 minutes.
 The mutant check took 5,210 s and the long run 1,026 s, both beside the other steps; the bench took 648 s and the early constraint checks 766 s on the loaded machine.
 ``.ci/run`` ran again on a clean checkout of commit 8791dd4, which adds the transform queue probe, with an empty ``HOME`` and beside the second sign-off run, from 16:32 to 18:18 UTC, and passed all ten steps in 105 minutes: the mutant check took 6,298 s and the long run 1,035 s, both beside the other steps, and the bench 628 s.
+``.ci/run`` ran on a clean checkout of commit c3eab0a, which adds the null-start repair and ``signal_silence``, with an empty ``HOME`` and beside the third sign-off run, from 03:39 to 04:36 UTC on 2026-12-24, and passed all ten steps in 57 minutes: the mutant check took 3,424 s and the two long runs, side by side, 632 s, both beside the other steps; the bench took 267 s and the early constraint checks 527 s.
 The 20-minute aim is missed.
 
 Not done
