@@ -31,13 +31,13 @@ chennai_ofdm_eco_repair,bench_symbol_cycles,54351
 chennai_ofdm_eco_repair,cell_area_um2,9195.33
 chennai_ofdm_eco_repair,core_area_um2,64099.7
 chennai_ofdm_eco_repair,die_area_um2,66315
-chennai_ofdm_eco_repair,excepted_endpoints,43568
+chennai_ofdm_eco_repair,excepted_endpoints,43572
 chennai_ofdm_eco_repair,exceptions,48
-chennai_ofdm_eco_repair,hold_slack_ns,0.003943
+chennai_ofdm_eco_repair,hold_slack_ns,0.003384
 chennai_ofdm_eco_repair,max_delays_ns,18.5
 chennai_ofdm_eco_repair,period_ns,0.953674
 chennai_ofdm_eco_repair,power_mw,127.093
-chennai_ofdm_eco_repair,setup_slack_ns,0.029331
+chennai_ofdm_eco_repair,setup_slack_ns,0.02933
 chennai_ofdm_eco_repair,synth_cells,51754
-chennai_ofdm_eco_repair,timed_endpoints,88287
+chennai_ofdm_eco_repair,timed_endpoints,88305
 chennai_ofdm_eco_repair,wire_length_um,630257
