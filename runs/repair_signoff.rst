@@ -264,7 +264,7 @@ The run started at 03:39 UTC on 2026-12-24, beside CI until 04:36. The layouts, 
 
 The record check compares the endpoints that the timing exceptions cover with the recorded count and fails on any widening. The count rose by four, the number of flops that the fifth repair adds; no exception was changed, and which one covers the new flops was not looked up.
 Sign-off's own help asks for ``--record`` after a change that moves the figures, and this run was made without it.
-The timing checks ``exceptions``, ``constrained`` and ``slack`` were then run alone with ``--record`` on the same build and checkout, which renews their figures in ``runs/signoff.csv``: all three passed, and the record wrote 7 figures, among them 43,572 excepted and 88,305 timed endpoints and the hold slack of +3.4 ps, each now the value of the whole run. No whole run has judged the record check since.
+The timing checks ``exceptions``, ``constrained`` and ``slack`` were then run alone with ``--record`` on the same build and checkout, which renews their figures in ``runs/signoff.csv``: all three passed, and the record wrote 7 figures, among them 43,572 excepted and 88,305 timed endpoints and the hold slack of +3.4 ps, each now the value of the whole run. The same four checks were then run again without ``--record`` (``--only exceptions,constrained,slack,record``, 07:08 to 07:45 UTC): all passed, the record check with 8 of 8 figures, which are those that these checks measure. No whole run has judged the record check since, so its other 8 figures were last compared in the five-repair run, where they passed.
 
 The mutant draw follows the RTL. In the control draw, survivor 109 inverts the short-null return's condition where it clears the new flop, so a stream whose null ends too soon keeps the right to start the next one at once. The main draw's survivors are those of the earlier runs (1, 2, 4, 16 and 24), which the pending row gives. In control logic 17 of 20 were caught (85%, bar 70%), with survivors 94, 97 and 109.
 
