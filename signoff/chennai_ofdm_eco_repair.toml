@@ -17,6 +17,23 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# The two-frame run of the repaired bench, as in the released configuration: it plays two frames (216,165 lines,
+# 27.7 million clk_dsp cycles), far longer than the main bench's runs. Two faults need a second frame: a header's
+# frame field taken from the other tuner, because both tuners count frame 0 from their first lock, and a bit of the
+# drift rate step, which only a phase-reference result in tracking uses.
+[[extra_bench]]
+top = "chennai_ofdm_tb"
+files = [
+  "build/repair/src/tb/ofdm_tb_clocks.sv",
+  "build/repair/src/tb/ofdm_tb_regport.sv",
+  "build/repair/src/tb/ofdm_tb_samples.sv",
+  "build/repair/src/tb/ofdm_tb_link.sv",
+  "build/repair/src/tb/ofdm_tb_scoreboard.sv",
+  "build/repair/src/tb/ofdm_tb_passthru.sv",
+  "build/repair/src/tb/chennai_ofdm_tb.sv",
+]
+plusargs = ["+test=frames"]
+
 [files]
 synth = "build/repair/1_synth.v"
 def = "build/repair/final.def"
