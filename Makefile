@@ -167,7 +167,7 @@ mutants:
 	signoff run signoff/$(TOP).toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants
 
 # Continuous integration, each step counted
-# Every demodulating run of a mutant takes about three minutes, and the repaired RTL's two long runs play five
+# Every demodulating run of a mutant takes about three minutes, and the repaired RTL's three long runs play five
 # frames each, side by side, so those two steps start first and run beside the other steps, which share the rest
 # of the cores.
 # The patched copies and the cell models are made before, so that no two steps make them at once.
@@ -205,7 +205,7 @@ ci:
 # Sign-off: every stage from an empty build folder to release 1.1's routed database, release 1.2's engineering
 # change on it, the repairs on release 1.2's routed database and the repaired layout's views, whose pin orders
 # sign-off compares with the committed ones, then the whole sign-off run of the repaired layout, the project's own
-# checks on its routed database and the long run of the repaired RTL
+# checks on its routed database and the long runs of the repaired RTL
 # SIGNOFF_CHECKS narrows the run to a list of checks (the verdict is then partial), and SIGNOFF_FLAGS adds
 # options such as -j or --record.
 SIGNOFF_CHECKS ?=

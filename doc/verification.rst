@@ -863,23 +863,24 @@ the repaired RTL with the bench before and after the patch:
 Signal-loss runs
 ----------------
 
-``signal_loss`` and ``signal_silence`` are long runs of the repaired bench
-(``eco/repair/long.patch``), which, like ``frames``, are not among the twelve.
+``signal_loss``, ``signal_silence`` and ``signal_return`` are long runs of the
+repaired bench (``eco/repair/long.patch``), which, like ``frames``, are not
+among the twelve.
 Each case holds about 1.2 million lines (40 MB), or 153 million ``clk_dsp``
 cycles at the bench's rate, too large to commit.
 ``make repair-long`` therefore writes them into ``build/repair/long/cases``
 with ``python3 -m model.long_cases --case NAME``, which takes about 20 seconds
 a case and gives the same file every time, and then runs the bench on
-``build/repair/src`` in the simulator of the project checks, both runs side by
-side.
+``build/repair/src`` in the simulator of the project checks, the three runs
+side by side.
 ``make repair-long-release`` runs the same bench on release 1.2's RTL and
 passes only when each run fails there, and ``make repair-long-fault`` runs one
 of them (``LONG_RUN``) on the repaired RTL broken by a patch of
 ``tests/faults/repair`` and passes only when it fails with the patch's text.
 The targets show the runs' own lines, among them the line and the four states
 every 65,536 lines, and keep the whole logs in ``build/repair/long``.
-To start a run by hand, give ``+test=signal_loss +cases=build/repair/long/cases``
-or ``+test=signal_silence``.
+To start a run by hand, give ``+test=signal_loss +cases=build/repair/long/cases``,
+``+test=signal_silence`` or ``+test=signal_return``.
 The patch also raises the sample driver's limit from 262,144 to 1,310,720 lines.
 
 Both tuners of each case are those of ``traffic``, at 30 dB SNR, and stream 2
@@ -895,13 +896,17 @@ loses its signal over the phase-reference symbols of frames 1 to 3.
   187,945) to that of symbol 4 of frame 3 (line 609,337). The sum stays below
   the threshold for the whole loss, a run far longer than a null, and about
   6,700 samples of it follow the stream's third failed measurement.
+* In ``signal_return`` stream 2 delivers the same noise from the same line,
+  and the silence lasts two symbols longer, to the end of the useful part of
+  symbol 6 of frame 3 (line 614,441).
 
-From the return on, stream 2 carries its signal again, 640 lines later than
-before.
-That is more than the guard and less than the half symbol that the Interface
-document allows between the two antennas of a tuner.
+From the return on, stream 2 carries its signal again.
+In ``signal_loss`` and ``signal_silence`` it comes 640 lines later than
+before, more than the guard and less than the half symbol that the Interface
+document allows between the two antennas of a tuner; in ``signal_return`` it
+keeps its old timing.
 Each case ends three frames after the return and gives the line at which the
-first null after the return ends (796,377).
+first null after the return ends (796,377 with the move, 795,737 without).
 
 .. list-table::
    :header-rows: 1
@@ -913,11 +918,11 @@ first null after the return ends (796,377).
      - symbols 2 and 3 of frame 0 of each tuner whole, combined and without bit errors, every stream tracking before line 185,393, and streams 0, 1 and 3 in state 5 at every read from then on
    * - stream 2 without signal over three phase-reference symbols
      - stream 2 in the null search (state 1 or 2) at the return, after its third failed measurement (Plan, section Loops and acquisition), with ``STREAM_FREQ`` printed
-   * - stream 2's signal back, 640 lines later
+   * - stream 2's signal back, 640 lines later or with its old timing
      - stream 2 in the null search at every read from the return until the first null after it has ended, since only that null may start its acquisition (Plan, sections Null detector and Loops and acquisition); in state 5 within three frames (589,824 lines) of the return; at its first read in state 5 a frame field equal to that of stream 3, read right after it, and to that of the next two headers of tuner 1; the same after those headers; every stream in state 5 at the end
 
-The signal returns later than stream 3's rather than earlier, so stream 3 and
-tuner 1's later headers are never behind stream 2.
+The signal returns with stream 3's timing or later, never earlier, so stream
+3 and tuner 1's later headers are never behind stream 2.
 A frame field is therefore held one above stream 2's exactly where its symbol
 index is lower than that of stream 2's last useful part.
 The run stops as soon as these checks are made, and it plays the whole case
@@ -940,6 +945,12 @@ only when stream 2 does not track again.
      - ``BENCH PASS``. Stream 2 enters state 1 at its third failed measurement (line 602,632) and stays there through the rest of the silence, since no block above the threshold has come, reads ``STREAM_FREQ`` 0 at the return (line 609,337), enters state 2 at the first null after it (line 793,953) and tracks again at line 799,514, 190,177 lines after the return, with frame 4 in both streams' ``STREAM_STATUS`` and in the next two headers
    * - ``signal_silence``, repaired without the null-start repair (``make repair-long-fault FAULT=null_start LONG_RUN=signal_silence``)
      - ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030103 at line 609410, 73 lines after its signal's return, before the first null after it ended at line 796377; expected the null search (state 1 or 2)``. Stream 2 enters state 2 one block after its third failed measurement, returns to state 1 after 4,095 samples (line 606,752) and enters state 2 again at once; the return ends that piece of the silence 2,580 samples later, which is taken for a null, and the stream enters state 3
+   * - ``signal_return``, release 1.2
+     - ``BENCH FAIL: signal_return: stream 2 STREAM_STATUS 0x00030604 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``
+   * - ``signal_return``, repaired
+     - ``BENCH PASS``. Stream 2 enters state 1 at its third failed measurement (line 602,632), reads ``STREAM_FREQ`` 0 at the return (line 614,441), stays in state 1 until the first null after it (state 2 at line 793,314, state 4 at 795,810) and tracks again at line 799,343, 184,902 lines after the return, with frame 4 in both streams' ``STREAM_STATUS`` and in the next two headers
+   * - ``signal_return``, repaired without the null-start repair (``make repair-long-fault FAULT=null_start LONG_RUN=signal_return``)
+     - ``BENCH FAIL: signal_return: stream 2 STREAM_STATUS 0x00030103 at line 614529, 88 lines after its signal's return, before the first null after it ended at line 795737; expected the null search (state 1 or 2)``. The silence is cut into pieces of 4,095 samples as in ``signal_silence``, and the return ends its third piece about 3,580 samples in, which is taken for a null; the reads saw the second piece start (line 606,757) but not the few lines of state 1 before the third
 
 The run uses the four-state simulator, because ``workload`` took 26 seconds
 there, build included, against 26 seconds with Verilator after a build of five
@@ -952,16 +963,19 @@ Limits of the long runs
   case has expected bits for frame 0 alone.
   With stream 2 640 lines behind, stream 3 finishes each transform before
   stream 2's useful part of the same symbol ends, so tuner 1 sends stream 3
-  alone after the join (``antenna`` 1).
+  alone after the join (``antenna`` 1) in ``signal_loss`` and
+  ``signal_silence``.
 * On release 1.2 stream 2 also tracks again within the three frames of
   ``signal_loss``, from its old window, so only the check of the null search
   finds the fault there.
-* ``signal_silence`` catches a null search that takes the end of the silence
-  for a null only where the stream has searched long enough before the
-  return for the last piece to reach 1,536 samples; the case places the
-  return 2,580 samples into the second piece, on the repaired RTL's timing.
-  Other return times, the return with the old timing and samples 128 to 144
-  cycles apart were not run.
+* ``signal_silence`` and ``signal_return`` catch a null search that takes the
+  end of the silence for a null only where the stream has searched long
+  enough before the return for the last piece to reach 1,536 samples; on
+  the timing of the RTL without the null-start repair the cases place the
+  return 2,580 samples into the second piece and about 3,580 into the third.
+  Other return times, other seeds, ``FFT_BUTTERFLIES`` at 2, samples 128 to
+  144 cycles apart and register and link traffic around the return were not
+  run.
   The run does not check the window on which stream 2 tracks.
 * The reads lie about four lines apart, so a state that lasts less than that
   can go unseen.

@@ -1,4 +1,4 @@
-# Cases of the signal_loss and signal_silence runs
+# Cases of the signal_loss, signal_silence and signal_return runs
 import argparse
 from dataclasses import replace
 from pathlib import Path
@@ -33,21 +33,24 @@ NOISE_SEED = 9
 EXPECTED_SYMBOLS = 2
 
 
-# Each run's case: whether the lost signal leaves its noise at the level it had, and the symbols of frames 0 and
-# RETURN_FRAME whose guards start the loss and the return. The silent case's loss runs from the end of the useful part
-# of symbol 70 to that of symbol 4, where the stream has searched for a null for about 6,700 samples.
+# Each run's case: whether the lost signal leaves its noise at the level it had, the symbols of frames 0 and
+# RETURN_FRAME whose guards start the loss and the return, and how much later the signal returns. The silent cases'
+# loss runs from the end of the useful part of symbol 70: in signal_silence to that of symbol 4, where the stream has
+# searched for a null for about 6,700 samples, and in signal_return to that of symbol 6, two symbols later, with the
+# signal's old timing.
 CASES = {
     "signal_loss": {"silent": False, "loss_symbol": LOSS_SYMBOL, "return_symbol": RETURN_SYMBOL},
     "signal_silence": {"silent": True, "loss_symbol": LOSS_SYMBOL + 1, "return_symbol": RETURN_SYMBOL + 1},
+    "signal_return": {"silent": True, "loss_symbol": LOSS_SYMBOL + 1, "return_symbol": RETURN_SYMBOL + 3, "move_lines": 0},
 }
 
 
-def build(lead=LEAD_LINES, silent=False, loss_symbol=LOSS_SYMBOL, return_symbol=RETURN_SYMBOL):
-    """Samples, params and expected bits of the signal_loss or signal_silence case.
+def build(lead=LEAD_LINES, silent=False, loss_symbol=LOSS_SYMBOL, return_symbol=RETURN_SYMBOL, move_lines=MOVE_LINES):
+    """Samples, params and expected bits of a long run's case.
 
     Both tuners are those of the traffic case. Stream 2 loses its signal from
     the guard of loss_symbol of frame 0 to the guard of return_symbol of frame
-    3, and then receives it again MOVE_LINES later than before. While the signal is
+    3, and then receives it again move_lines later than before. While the signal is
     lost, the stream delivers noise alone: at the power of its signal, as from
     a front end that keeps its output level, or, when silent, the noise that it
     had before, SNR_DB below the signal, as from an antenna that has lost the
@@ -77,7 +80,7 @@ def build(lead=LEAD_LINES, silent=False, loss_symbol=LOSS_SYMBOL, return_symbol=
     noise = receive(transmitter, absent, lines, SNR_DB, generator)[0]
     if silent:
         noise = noise * 10 ** (-SNR_DB / 20)
-    moved = replace(lost_tuner, start=lost_tuner.start - MOVE_LINES, antennas=[antenna])
+    moved = replace(lost_tuner, start=lost_tuner.start - move_lines, antennas=[antenna])
     returned = receive(transmitter, moved, lines, SNR_DB, generator)[0]
     null_end_line = moved.line_of((RETURN_FRAME + 1) * dab.FRAME_SAMPLES + dab.symbol_start(1))
     line = np.arange(lines)
@@ -97,7 +100,7 @@ def build(lead=LEAD_LINES, silent=False, loss_symbol=LOSS_SYMBOL, return_symbol=
     params[casefiles.PARAM_TUNER_MASK] = 0b11
     params[PARAM_LOSS_LINE] = loss_line
     params[PARAM_RETURN_LINE] = return_line
-    params[PARAM_MOVE_LINES] = MOVE_LINES
+    params[PARAM_MOVE_LINES] = move_lines
     params[PARAM_NULL_END_LINE] = null_end_line
     return np.stack(streams, axis=1), params, expected
 
@@ -115,7 +118,7 @@ def main():
     peak = int(np.max(np.abs(np.concatenate([samples.real, samples.imag]))))
     print(
         f"{name}: {params[casefiles.PARAM_LINES]} lines in {folder}, stream {LOST_STREAM} lost from line "
-        f"{params[PARAM_LOSS_LINE]} to {params[PARAM_RETURN_LINE]}, back {MOVE_LINES} lines later, first null after "
+        f"{params[PARAM_LOSS_LINE]} to {params[PARAM_RETURN_LINE]}, back {params[PARAM_MOVE_LINES]} lines later, first null after "
         f"the return ending at line {params[PARAM_NULL_END_LINE]}, peak sample {peak}"
     )
 

@@ -1,5 +1,6 @@
 # Long runs of the bench: a tracking stream that loses its signal, with noise at its signal's power
-# (signal_loss) and with noise at the level that it had beside the signal (signal_silence)
+# (signal_loss) and with noise at the level that it had beside the signal, the signal returning later
+# (signal_silence) or with its old timing two symbols after that (signal_return)
 
 REPAIR ?= build/repair
 REPAIR_SRC ?= $(REPAIR)/src
@@ -7,7 +8,7 @@ LONG = $(REPAIR)/long
 LONG_CASES = $(LONG)/cases
 LONG_RELEASE_SRC = $(LONG)/release/src
 LONG_RELEASE_PATCHES = $(ECO_PATCHES) $(wildcard eco/repair/tb.patch) eco/repair/long.patch
-LONG_RUNS = signal_loss signal_silence
+LONG_RUNS = signal_loss signal_silence signal_return
 LONG_RUN ?= signal_loss
 LONG_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 

@@ -1,20 +1,22 @@
 --- a/tb/chennai_ofdm_tb.sv
 +++ b/tb/chennai_ofdm_tb.sv
-@@ -1775,6 +1775,189 @@
+@@ -1775,6 +1775,191 @@
      check_stream_registers(4'hF);
    endtask
  
 +  // Stream 2 loses its signal for three phase-reference symbols
-+  // The case's stream 2 carries noise alone from the guard of symbol 70 of
-+  // frame 0 to that of symbol 4 of frame 3, and then its signal again, later
-+  // than before by more than the guard. In signal_loss the noise has its
-+  // signal's power; in signal_silence it keeps the level it had beside the
-+  // signal, so that the front end sees a run below the null threshold far
-+  // longer than a null. The run polls STREAM_STATUS of every stream, stream 2
-+  // first and stream 3 right after it. Stream 2 must be in the null search
-+  // from its signal's return until the first null after it has ended. The
-+  // run ends once stream 2 tracks again and two headers of tuner 1 have
-+  // followed, or when the three frames after the return have passed.
++  // The case's stream 2 carries noise alone from a guard of frame 0 to one of
++  // frame 3 after its third phase-reference symbol, and then its signal again:
++  // later than before by more than the guard in signal_loss and
++  // signal_silence, with its old timing in signal_return. In signal_loss the
++  // noise has its signal's power; in signal_silence and signal_return it
++  // keeps the level it had beside the signal, so that the front end sees a
++  // run below the null threshold far longer than a null. The run polls
++  // STREAM_STATUS of every stream, stream 2 first and stream 3 right after
++  // it. Stream 2 must be in the null search from its signal's return until
++  // the first null after it has ended. The run ends once stream 2 tracks
++  // again and two headers of tuner 1 have followed, or when the three frames
++  // after the return have passed.
 +  localparam int LOSS_PARAM_LOSS_LINE = 9;
 +  localparam int LOSS_PARAM_RETURN_LINE = 10;
 +  localparam int LOSS_PARAM_MOVE_LINES = 11;
@@ -28,9 +30,9 @@
 +  localparam int JOIN_HEADERS = 2;
 +
 +  // Frame count of a later symbol from the frame and symbol of an earlier status
-+  // The signal returns later than stream 3's, so stream 3 and the headers of
-+  // tuner 1 are at or after stream 2's last useful part, and a lower symbol
-+  // index lies in the next frame.
++  // The signal returns with stream 3's timing or later, so stream 3 and the
++  // headers of tuner 1 are at or after stream 2's last useful part, and a
++  // lower symbol index lies in the next frame.
 +  function automatic logic [11:0] frame_after(input logic [31:0] status, input logic [7:0] later_symbol);
 +    return (later_symbol >= status[15:8]) ? status[27:16] : status[27:16] + 12'd1;
 +  endfunction
@@ -64,8 +66,8 @@
 +        || tracking_line > int'(params[PARAM_LINES])) begin
 +      fail($sformatf("%s/params.hex gives no loss and return of stream 2 that the case holds", case_dir));
 +    end
-+    if (move_lines <= GUARD_LINES || move_lines >= HALF_SYMBOL_LINES) begin
-+      fail($sformatf("stream 2's signal returns %0d lines later, the run needs more than the guard and less than half a symbol",
++    if (move_lines != 0 && (move_lines <= GUARD_LINES || move_lines >= HALF_SYMBOL_LINES)) begin
++      fail($sformatf("stream 2's signal returns %0d lines later, the run needs its old timing, or more than the guard and less than half a symbol",
 +                     move_lines));
 +    end
 +    stop_if_unreadable();
@@ -190,12 +192,13 @@
    // Pick the run
    initial begin
      $timeformat(-9, 3, " ns", 0);
-@@ -1802,6 +1985,8 @@
+@@ -1802,6 +1987,9 @@
        "tuner_offset":   run_tuner_offset();
        "drift":          run_drift();
        "frames":         run_frames();
 +      "signal_loss":    run_signal_loss("signal_loss");
 +      "signal_silence": run_signal_loss("signal_silence");
++      "signal_return":  run_signal_loss("signal_return");
        "soft_scale":     run_soft_scale();
        default:          fail("no such run");
      endcase

@@ -1,4 +1,4 @@
-# Tests of the generator of the signal_loss and signal_silence cases
+# Tests of the generator of the long runs' cases
 import numpy as np
 import pytest
 
@@ -23,6 +23,11 @@ def silent_case():
     return long_cases.build(**long_cases.CASES["signal_silence"])
 
 
+@pytest.fixture(scope="module")
+def return_case():
+    return long_cases.build(**long_cases.CASES["signal_return"])
+
+
 def correlation(first, second):
     return abs(np.vdot(first, second)) / np.sqrt(np.vdot(first, first).real * np.vdot(second, second).real)
 
@@ -32,7 +37,8 @@ def test_lines_cover_three_frames_after_the_return(any_case):
     assert params[long_cases.PARAM_LOSS_LINE] < params[long_cases.PARAM_RETURN_LINE]
     tracking_end = params[long_cases.PARAM_RETURN_LINE] + long_cases.TRACKING_FRAMES * dab.FRAME_SAMPLES
     assert params[casefiles.PARAM_LINES] == len(samples) > tracking_end
-    assert dab.GUARD_SAMPLES < params[long_cases.PARAM_MOVE_LINES] < dab.SYMBOL_SAMPLES // 2
+    move = params[long_cases.PARAM_MOVE_LINES]
+    assert move == 0 or dab.GUARD_SAMPLES < move < dab.SYMBOL_SAMPLES // 2
 
 
 def test_lost_stream_keeps_its_power(case):
@@ -56,7 +62,8 @@ def test_signal_returns_later_by_the_move(any_case):
     move = params[long_cases.PARAM_MOVE_LINES]
     returned = samples[back : back + SPAN, 2]
     assert correlation(returned, samples[back - move : back - move + SPAN, 3]) > 0.9
-    assert correlation(returned, samples[back : back + SPAN, 3]) < 0.1
+    if move:
+        assert correlation(returned, samples[back : back + SPAN, 3]) < 0.1
 
 
 def test_first_null_after_the_return_ends_at_its_line(any_case):
@@ -82,3 +89,22 @@ def test_silent_loss_lies_a_useful_part_after_the_other(case, silent_case):
     silent_params = silent_case[1]
     for line in (long_cases.PARAM_LOSS_LINE, long_cases.PARAM_RETURN_LINE):
         assert silent_params[line] - params[line] == dab.SYMBOL_SAMPLES
+
+
+def test_return_case_keeps_the_old_timing_two_symbols_later(silent_case, return_case):
+    params = silent_case[1]
+    return_params = return_case[1]
+    assert return_params[long_cases.PARAM_MOVE_LINES] == 0
+    assert return_params[long_cases.PARAM_LOSS_LINE] == params[long_cases.PARAM_LOSS_LINE]
+    move = params[long_cases.PARAM_MOVE_LINES]
+    assert return_params[long_cases.PARAM_RETURN_LINE] - params[long_cases.PARAM_RETURN_LINE] == 2 * dab.SYMBOL_SAMPLES
+    assert params[long_cases.PARAM_NULL_END_LINE] - return_params[long_cases.PARAM_NULL_END_LINE] == move
+
+
+def test_return_case_keeps_its_noise_level(return_case):
+    samples, params, _ = return_case
+    loss = params[long_cases.PARAM_LOSS_LINE]
+    back = params[long_cases.PARAM_RETURN_LINE]
+    before = np.mean(np.abs(samples[loss - SPAN : loss, 2]) ** 2)
+    during = np.mean(np.abs(samples[back - SPAN : back, 2]) ** 2)
+    assert during / before == pytest.approx(10 ** (-long_cases.SNR_DB / 10), rel=0.1)
