@@ -277,7 +277,15 @@ Every project check passed on the repaired database: the reset check on the RTL,
    load_views: passthru_out ss: the hand-off constraints give setup 186.561096 and hold 149.881668 ps, the source ones 180.703888 and 150.030273
    load_views: FAIL 1 faults
 
-The gap is 5.9 ps against the comparison's tolerance of 5 ps. Release 1.2's gap of 6.1 ps came from the reference register that the source constraints pick (``runs/release12_signoff.rst``); on these views the cause was not traced. The tolerance was not changed, and the item is open. Functional hold at the pass-through inputs at FF is +4.7 ps with the hand-off views.
+The gap is 5.9 ps against the comparison's tolerance of 5 ps. The tolerance was not changed, and the item is open. Functional hold at the pass-through inputs at FF is +4.7 ps with the hand-off views.
+
+A timing session of its own on the same views (SS netlist and SPEF, ``report_checks -format full_clock_expanded`` to the pass-through outputs with each set of constraints) found the cause, which is that of release 1.2's gap (``runs/release12_signoff.rst``).
+Both sets give the worst setup path, from ``u_passthru.pt_we_out[150]`` to ``pt_we_out[150]``, the same arrival (457.13 ps) and a reference register with almost the same clock arrival, but on different branches of the ``clk_noc`` tree:
+
+* the hand-off constraints: ``u_passthru.ew_stage[158]``, 1150.57 ps, under ``clkbuf_2_3__f__013043_`` as the launching flop, so the reconvergence pessimism credit is 23.13 ps;
+* the source constraints at SS: ``u_passthru.pt_ew_out[108]``, 1150.67 ps, under ``clkbuf_2_0__f__013043_``, a credit of 17.16 ps.
+
+The 5.97 ps between the credits is the gap. Both figures are far positive; the hold figures agree within 0.2 ps.
 
 .. list-table:: The four repairs (first run) and the five (this run)
    :header-rows: 1
@@ -347,5 +355,5 @@ Not done
 * ``signal_loss`` and ``signal_silence`` check tuner 1 after the return for framing only, since after the join tuner 1 sends stream 3 alone; they do not show that stream 2 tracks on the right window, and ``FFT_BUTTERFLIES`` = 2 and other seeds were not run.
 * ``signal_silence`` holds one return time, 2,580 samples into the second piece of the silence on the RTL without the null-start repair. The return with the old timing a few symbols after the third phase-reference symbol, and samples 128 to 144 cycles apart with register and link traffic around them, were not run.
 * The five-repair run failed the record check; the figure was renewed afterwards by the timing checks alone, and no whole run has judged the record since.
-* ``make views-load`` on the views of the five repairs fails its comparison at the pass-through outputs by 0.9 ps beyond the tolerance; the cause was not traced on these views.
+* ``make views-load`` on the views of the five repairs fails its comparison at the pass-through outputs by 0.9 ps beyond the tolerance, because the hand-off and the source constraints take reference registers on different branches of the ``clk_noc`` tree.
 * The first run was made with ``--record``, and no run with ``--release``; the second run judged the record check.
