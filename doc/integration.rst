@@ -22,6 +22,7 @@ Only the pin orders are committed, in ``doc/handoff/``.
 
 Release 1.2 is release 1.1's layout changed by an engineering change order that adds the ``SOFT_SCALE`` register and the scale field of the soft-bit header (Interface document), and the repaired layout is release 1.2's changed again by five RTL repairs that add no feature.
 ``make repair-views`` writes the same files from the repaired database (``build/repair/12_hold.odb``) into ``build/repair/views/``, and these are the views to integrate.
+The repaired layout is signed off without the release bars (repair run record, signed-off run). ``make views-load`` on its views fails its own comparison at the pass-through outputs at SS, where the hand-off constraints give a setup 5.9 ps above their sources' (+186.6 against +180.7 ps), 0.9 ps beyond its tolerance, because the two take reference registers on different branches of the ``clk_noc`` tree.
 The outline, pins, pin orders, supplies and clock tree are those of release 1.1, so the figures below still hold, with these differences measured on the repaired layout (repair run record): functional hold at the pass-through inputs at FF is +4.7 ps with the hand-off views where release 1.1's gave -0.2 ps, the workload draws 127.1 mW, and the static drop on VDD is 2.51%.
 
 .. list-table::

@@ -4,6 +4,7 @@ Repairs of release 1.2
 Five RTL faults of release 1.2, each seen at the block's ports, were repaired in one engineering change on release 1.2's routed database.
 Four were repaired first, and two whole sign-off runs were made of that layout.
 The fifth, a null search that took the end of a lost signal for a null, showed once the repair of the lost signal returned such a stream to the null search; its repair joined the same change, and the layout with all five was built and judged in a third whole run.
+A fourth whole run, with the two-frame run added to the repaired configuration as an extra bench, ended in ``SIGNOFF PASS``.
 This record gives each fault with its cause and repair, the tests that show it, the change stage's figures, and the sign-off runs.
 
 Faults and repairs
@@ -45,7 +46,7 @@ Synthesis gives 51,642 cells where release 1.2 gave 51,481, and 11,721 registers
 Tests
 -----
 
-The bench keeps its twelve runs, so ``eco/repair/tb.patch`` adds the checks of three repairs to existing runs, and ``eco/repair/long.patch`` adds the long runs ``signal_loss`` and ``signal_silence`` (Verification document, sections Repair checks and Signal-loss runs).
+The bench keeps its twelve runs, so ``eco/repair/tb.patch`` adds the checks of three repairs to existing runs, and ``eco/repair/long.patch`` adds the long runs ``signal_loss``, ``signal_silence`` and ``signal_return`` (Verification document, sections Repair checks and Signal-loss runs).
 Each check was run on release 1.2's RTL with the repaired bench, where it must fail, and on the repaired RTL, where it must pass.
 The make targets that repeat this are given with each.
 
@@ -76,9 +77,14 @@ The make targets that repeat this are given with each.
      - ``signal_silence``: stream 2 keeps only its noise, 30 dB below its signal, from the end of the useful part of symbol 70 of frame 0 to that of symbol 4 of frame 3, and must be in the null search from the return until the first null after it has ended (``make repair-long-fault FAULT=null_start LONG_RUN=signal_silence``, ``make repair-long``); ``signal_loss`` makes the same check
      - On the repaired RTL without the null-start repair (``tests/faults/repair/null_start.patch``, the RTL as the first four repairs left it): ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030103 at line 609410, 73 lines after its signal's return, before the first null after it ended at line 796377; expected the null search (state 1 or 2)``. On release 1.2: ``BENCH FAIL: signal_silence: stream 2 STREAM_STATUS 0x00030404 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``, then the same 5 lines later against the first null. Stream 2 stays in state 4 from its first measurement without signal and reads ``STREAM_FREQ`` 53,107 at the return
      - pass, in state 1 from the third failed measurement to the first null after the return, tracking again 190,177 lines after the return
+   * - End of a lost signal taken for a null, the signal back with its old timing
+     - ``signal_return``: the same silence two symbols longer, to the end of the useful part of symbol 6 of frame 3, and the signal back with its old timing (``make repair-long-fault FAULT=null_start LONG_RUN=signal_return``, ``make repair-long``)
+     - On the repaired RTL without the null-start repair: ``BENCH FAIL: signal_return: stream 2 STREAM_STATUS 0x00030103 at line 614529, 88 lines after its signal's return, before the first null after it ended at line 795737; expected the null search (state 1 or 2)``. On release 1.2: ``BENCH FAIL: signal_return: stream 2 STREAM_STATUS 0x00030604 after three phase-reference symbols without signal, expected the null search (state 1 or 2)``
+     - pass, in state 1 from the third failed measurement to the first null after the return, tracking again 184,902 lines after the return
 
 ``signal_loss`` took 868 s of CPU time on the RTL of the first four repairs (98.15 ms simulated) and 1,055 s on release 1.2, in the simulator of the project checks; on the RTL of all five it ran to the same line, 98.15 ms, as did ``signal_silence``.
 A first ``signal_silence`` case, with the silence from the guard of symbol 70 to that of symbol 4 as in ``signal_loss``, ended the silence 28 lines into its second piece, so the RTL without the null-start repair passed it; the case was moved by a symbol's useful part and guard, which places the return 2,580 samples into that piece.
+The three ``signal_return`` runs were made on commit 1fe646f's patches in the working checkout, three side by side, about 12 minutes each.
 The target ``repair-release-regmap`` was also run on the repaired RTL, where it failed as it should (``regmap passed on release 1.2``).
 The target ``repair-long-fault`` was also run with a patch that changes only a comment, where the run passed and the target failed, as it should.
 
@@ -336,6 +342,49 @@ The 5.97 ps between the credits is the gap. Both figures are far positive; the h
      - 1,407 added, 458 removed, 3 resized, 3 moved, 3,183 nets rerouted
      - 1,284 added (at most 1,600), 483 removed (at most 550), 5 resized (at most 10), 5 moved (at most 10), 2,981 nets rerouted (at most 3,300)
 
+Signed-off run of the five repairs
+----------------------------------
+
+The repaired configuration then gained the two-frame run of the repaired bench as an extra bench (``[[extra_bench]]``, ``+test=frames``), as the released configuration has had since release 1.1; it counts in the coverage and mutant checks but not in the bench check, and not at a release.
+Before that, the two faults of the main draw that need a second frame were put into a copy of the repaired sources by hand and ``frames`` was run on each in the simulator of the project checks: the header's frame field taken from the other tuner failed with ``tuner 1 sent frame 1 symbol 2, which the case does not expect``, bit 9 of the drift rate step held at 0 with ``stream 0 STREAM_TIMING reads 0x000c0f86, the model holds 0x000c0f85``, and the unchanged copy passed, in about 2.5 minutes each.
+The mutant row then left ``signoff/pending``.
+
+The whole sign-off of the repaired layout was run again, without ``--record``, from a clean checkout of commit 3bce4da with an empty build folder (signed-off run):
+
+.. code-block:: sh
+
+   make signoff THREADS=8 SIGNOFF_FLAGS="-j 10"
+
+A start on commit 05ff47f, without the extra bench, was stopped by hand after 20 minutes, in the layout stages, when the extra bench was added.
+The run started at 14:58 UTC on 2026-12-24. The layouts, the change stages and the views were built again by 15:05, the sign-off command wrote its report at 18:07, and the project checks and the long runs ``signal_loss`` and ``signal_silence`` ended at 18:20.
+CI ran beside it from 18:04.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 259 s
+           note: clock_tree: frozen.except allows 4 changes
+           note: placement: frozen.except allows 488 changes
+   PASS  slack        54 of 54 items passed, 474 s
+   PASS  bench        18 of 18 items passed, 3556 s
+           note: the runs took 167 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 5812 s
+   PASS  ir           2 of 2 items passed, 7059 s
+   PASS  drc          3 of 3 items passed, 8151 s
+   PASS  gatesim      24 of 24 items passed, 8336 s
+   PASS  mutants      2 of 2 items passed, 10976 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS chennai_ofdm_eco_repair: 31 passed; not applicable: antenna, levels, faults
+
+The mutant check caught 27 of 30 (90%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), with one mutant set aside by rule and one proved equivalent in the control draw.
+``frames`` caught mutants 1 (``tuner`` inverted in the header's frame field) and 24 (``result_rate_step[9]`` stuck at 0); survivors 2, 4 and 16 of the main draw and 94, 97 and 109 of the control draw are those of the five-repair run.
+By the main bench alone the check gives 83.3%, which is what binds at a release, so this run does not show the release bars met, and none was applied.
+The record check passed on all 16 figures, against the values that the timing checks renewed after the five-repair run.
+
+Every other figure equals the five-repair run's: 51,632 synthesized cells, 60,904 placed, setup +29.3 ps and hold +3.4 ps (shift, FF), 127.1 mW, 2.51% IR drop, the frozen figures, and the project checks' figures (clk_dsp skew 51.6 ps, SLVT 4.5%, 12,467 reset samples, 16 scan chains, floorplan 40 of 40).
+Coverage, now with ``frames``, is 94.1% of lines and 93.9% of branches, and the twelve bench runs took 167 s on the shared machine.
+Every project check, ``signal_loss`` and ``signal_silence`` passed at the end of the same command; ``signal_return`` was added after the run's commit and is not part of it.
+
 CI time
 -------
 
@@ -349,11 +398,11 @@ The 20-minute aim is missed.
 Not done
 --------
 
-* The mutant miss above. Survivor 16 only keeps a forward request waiting longer in the loop controller, and by the Plan's schedule no input that the Interface allows changes the order or start of a transform, so no bench run can catch it; ``make repair-queue-probe`` shows the same outputs in every cycle on a staggered workload (Verification document, section Transform queue probe). The release 1.1 survivors that a second frame would show (1 and 24) need a run about ten times as long as the others, which the gate-level simulation could not afford.
+* The release bars. At a release the mutant check counts the main bench alone, which catches 25 of 30 (83.3%, bar 85%). Survivor 16 only keeps a forward request waiting longer in the loop controller, and by the Plan's schedule no input that the Interface allows changes the order or start of a transform, so no bench run can catch it; ``make repair-queue-probe`` shows the same outputs in every cycle on a staggered workload (Verification document, section Transform queue probe). Survivors 1 and 24 need a second frame, which only the two-frame extra bench reaches, a run about ten times as long as the others, which the gate-level simulation could not afford. No run of the repaired layout applied the release bars.
 * In the second run the project checks and ``signal_loss`` after the sign-off command had not ended when the work was landed.
 * The frame watch in ``acquisition`` cannot fail on release 1.2 within the main bench; the join is shown only by the long run.
-* ``signal_loss`` and ``signal_silence`` check tuner 1 after the return for framing only, since after the join tuner 1 sends stream 3 alone; they do not show that stream 2 tracks on the right window, and ``FFT_BUTTERFLIES`` = 2 and other seeds were not run.
-* ``signal_silence`` holds one return time, 2,580 samples into the second piece of the silence on the RTL without the null-start repair. The return with the old timing a few symbols after the third phase-reference symbol, and samples 128 to 144 cycles apart with register and link traffic around them, were not run.
-* The five-repair run failed the record check; the figure was renewed afterwards by the timing checks alone, and no whole run has judged the record since.
-* ``make views-load`` on the views of the five repairs fails its comparison at the pass-through outputs by 0.9 ps beyond the tolerance, because the hand-off and the source constraints take reference registers on different branches of the ``clk_noc`` tree.
-* The first run was made with ``--record``, and no run with ``--release``; the second run judged the record check.
+* The long runs check tuner 1 after the return for framing only; they do not show that stream 2 tracks on the right window, and ``FFT_BUTTERFLIES`` = 2 and other seeds were not run.
+* ``signal_silence`` and ``signal_return`` hold one return time each, 2,580 samples into the second piece of the silence and about 3,580 into the third on the RTL without the null-start repair. Samples 128 to 144 cycles apart with register and link traffic around the return were not run, since the bench drives one sample every 128 cycles.
+* ``signal_return`` is not part of the signed-off run's commit; it ran on its own in the working checkout.
+* ``make views-load`` on the views of the five repairs fails its comparison at the pass-through outputs by 0.9 ps beyond the tolerance, because the hand-off and the source constraints take reference registers on different branches of the ``clk_noc`` tree; the miss stands in ``signoff/pending``.
+* The first run was made with ``--record``, and no run with ``--release``; the second and the signed-off run judged the record check.

@@ -178,3 +178,23 @@ Area is that of the standard cells, without the SRAMs.
      - 0 (router); none beyond stock blocks in the deck
      - 9,195
      - repair_signoff.rst
+   * - Five repairs from a clean checkout (commit c3eab0a): ``SIGNOFF FAIL`` on the record check, mutants open with the pending row (25 of 30)
+     - GDS and hand-off views of the repaired layout
+     - 60,904
+     - +29.3 (extracted)
+     - 0
+     - +3.4 (shift, FF)
+     - the repair stage on release 1.2's database, incremental route of 2,981 nets
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,190
+     - repair_signoff.rst
+   * - Five repairs from a clean checkout with the two-frame extra bench (commit 3bce4da): ``SIGNOFF PASS``, mutants 27 of 30
+     - GDS and hand-off views of the repaired layout
+     - 60,904
+     - +29.3 (extracted)
+     - 0
+     - +3.4 (shift, FF)
+     - the repair stage on release 1.2's database, incremental route of 2,981 nets
+     - 0 (router); none beyond stock blocks in the deck
+     - 9,190
+     - repair_signoff.rst
