@@ -313,8 +313,11 @@ That is about ten times the length of every other run, and the netlist and
 mutant checks repeat the main bench's runs many times, so ``frames`` is not
 one of them.
 Sign-off runs it as an extra bench of the same top (``[[extra_bench]]`` in
-``signoff/chennai_ofdm.toml``), which counts in the coverage and mutant
-checks but not in the bench check.
+``signoff/chennai_ofdm.toml``, and with the repaired bench's files in
+``signoff/chennai_ofdm_eco_repair.toml``), which counts in the coverage and
+mutant checks but not in the bench check, nor at a release.
+In the repaired configuration's signed-off run it caught mutants 1 and 24,
+the two that need a second frame, for 27 of 30.
 Start it by hand with ``+test=frames``.
 It took 314 seconds of CPU time (384 seconds on a loaded machine) with
 Verilator.
