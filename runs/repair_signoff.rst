@@ -393,6 +393,7 @@ The mutant check took 5,210 s and the long run 1,026 s, both beside the other st
 ``.ci/run`` ran again on a clean checkout of commit 8791dd4, which adds the transform queue probe, with an empty ``HOME`` and beside the second sign-off run, from 16:32 to 18:18 UTC, and passed all ten steps in 105 minutes: the mutant check took 6,298 s and the long run 1,035 s, both beside the other steps, and the bench 628 s.
 ``.ci/run`` ran on a clean checkout of commit c3eab0a, which adds the null-start repair and ``signal_silence``, with an empty ``HOME`` and beside the third sign-off run, from 03:39 to 04:36 UTC on 2026-12-24, and passed all ten steps in 57 minutes: the mutant check took 3,424 s and the two long runs, side by side, 632 s, both beside the other steps; the bench took 267 s and the early constraint checks 527 s.
 It ran again on a clean checkout of commit b3190ea, which adds the renewed figures, the run record and the picture, beside the timing checks' record run, from 07:08 to 07:54 UTC, and passed all ten steps in 46 minutes: the mutant check took 2,768 s and the two long runs 577 s.
+``.ci/run`` ran on a clean checkout of commit 00e1845, which adds ``signal_return`` and the repaired configuration's extra bench, with an empty ``HOME`` and beside the end of the signed-off run, from 18:04 to 19:01 UTC, and passed all ten steps in 57 minutes: the mutant check took 3,417 s and the three long runs, side by side, 703 s, both beside the other steps; the bench took 265 s and the early constraint checks 472 s.
 The 20-minute aim is missed.
 
 Not done
